@@ -134,16 +134,16 @@ early-hist_partition: place-hist_partition
 	signoff run signoff/hist_partition.toml -j $(NUM_CORES) \
 	  --early $(PARTITION)/results/3_place.odb --out $(BUILD)/signoff-early/hist_partition
 
-# What CI runs on every landing: the bench and its mutants at both levels, the partition
+# What CI runs on every landing: the bench, its mutants and coverage at both levels, the partition
 # through placement with its floorplan check and early sign-off, and the top's early
 # sign-off on its synthesized netlist, read with the partition's views from its clock tree
 .PHONY: ci ci-bench ci-early-banister_hist
 ci: ci-bench place-hist_partition check-floorplan early-hist_partition ci-early-banister_hist
 
 ci-bench:
-	signoff run signoff/hist_partition.toml -j $(NUM_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/hist_partition.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff-ci/hist_partition
-	signoff run signoff/banister_hist.toml -j $(NUM_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/banister_hist.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff-ci/banister_hist
 
 ci-early-banister_hist:
@@ -153,3 +153,39 @@ ci-early-banister_hist:
 
 # Chip top targets, kept with its flow
 -include flow/banister_hist/targets.mk
+
+# ---------------------------------------------------------------------------
+# Full sign-off: both levels to GDS from this checkout, the sign-off command at each level, and the
+# project's own checks. Every step runs even when an earlier one fails; the target fails at the end.
+SIGNOFF_OUT = $(BUILD)/signoff
+OWN_CHECKS = $(BUILD)/own-checks
+
+.PHONY: signoff signoff-hist_partition signoff-banister_hist own-checks
+signoff: gds-hist_partition abstract-hist_partition gds-banister_hist finish-hist_partition finish-banister_hist
+	status=0; \
+	$(MAKE) --no-print-directory signoff-hist_partition || status=1; \
+	$(MAKE) --no-print-directory signoff-banister_hist || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-hist_partition:
+	signoff run signoff/hist_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/hist_partition
+
+signoff-banister_hist:
+	signoff run signoff/banister_hist.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/banister_hist
+
+# The project's own checks, each leaving its log in build/own-checks: flat timing across the
+# hierarchy and the per-region clock report on both routed levels, the scan shift simulation on
+# the final netlists, and the four-state reset simulation
+own-checks:
+	mkdir -p $(OWN_CHECKS)
+	status=0; \
+	scripts/flat_timing.sh $(OWN_CHECKS)/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
+	tail -6 $(OWN_CHECKS)/flat_timing.log; \
+	scripts/clock_report.sh $(OWN_CHECKS)/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
+	grep '^CLOCK' $(OWN_CHECKS)/clock_report.log; \
+	tests/run_scan_shift.sh > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
+	tail -3 $(OWN_CHECKS)/scan_shift.log; \
+	BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_x tests/run_reset_x.sh > $(OWN_CHECKS)/reset_x.log 2>&1 || status=1; \
+	tail -1 $(OWN_CHECKS)/reset_x.log; \
+	exit $$status

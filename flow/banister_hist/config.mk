@@ -85,10 +85,20 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/check_place.tcl
 
-# Clock tree: leaves within the Liberty fanout of 8
+# Clock tree: a hand-built trunk to the regional gates, and trees below them with leaves within
+# the Liberty fanout of 8. Timing is repaired after the port budgets follow the tree.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
 
-# Routing up to TopMetal1, TopMetal2 for power only
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_layers.tcl
+# Routing up to TopMetal1, TopMetal2 for power only, diodes at the partitions' edges. Timing is
+# repaired once, after the tree: the top's logic is small, and a repair at global routing would
+# legalize with the default reach, which cannot bring a buffer out of a channel.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_setup.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

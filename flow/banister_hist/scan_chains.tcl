@@ -43,6 +43,22 @@ proc serpentine {a b} {
 }
 set flops [lsort -command serpentine $flops]
 
+# Put the flops on a divided clock at the head of the first chain, fed straight from its pad.
+# Between a core clock flop and a falling-edge divided clock flop the shift path is a half-cycle
+# path in functional timing, which no hold repair can mend.
+set core_flops {}
+set divided_flops {}
+foreach flop $flops {
+  set driver [[[[lindex $flop 2] findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend core_flops $flop
+  } else {
+    lappend divided_flops $flop
+  }
+}
+set flops [concat $divided_flops $core_flops]
+puts "Scan chains: [llength $divided_flops] flops on divided clocks lead the first chain"
+
 # Create a net on an output pin that has none
 proc output_net {iterm name} {
   set net [$iterm getNet]

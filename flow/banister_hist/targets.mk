@@ -21,20 +21,29 @@ top_hash_floorplan := $(call hash,flow/banister_hist/floorplan.tcl \
 	flow/common/tracks.tcl flow/common/fastroute.tcl,$(top_hash_synth))
 top_hash_place := $(call hash,flow/banister_hist/scan_chains.tcl flow/banister_hist/place_repair.tcl \
 	flow/common/check_place.tcl,$(top_hash_floorplan))
+top_hash_cts := $(call hash,flow/banister_hist/clock_trunk.tcl flow/banister_hist/post_cts.tcl \
+	flow/banister_hist/hold_repair.tcl,$(top_hash_place))
+top_hash_route := $(call hash,flow/banister_hist/route_setup.tcl flow/banister_hist/partition_antennas.tcl \
+	flow/common/route_layers.tcl,$(top_hash_cts))
+top_hash_final := $(call hash,,$(top_hash_route) $(call PARTITION_STAMP,final))
 
 TOP_STAMP = $(TOP)/stamps/$(1)-$(top_hash_$(1))
 
-.PHONY: synth-banister_hist floorplan-banister_hist place-banister_hist \
-	picture-banister_hist early-banister_hist clean-banister_hist
+.PHONY: synth-banister_hist floorplan-banister_hist place-banister_hist cts-banister_hist \
+	route-banister_hist gds-banister_hist picture-banister_hist early-banister_hist clean-banister_hist
 synth-banister_hist: $(call TOP_STAMP,synth)
 floorplan-banister_hist: $(call TOP_STAMP,floorplan)
 place-banister_hist: $(call TOP_STAMP,place)
+cts-banister_hist: $(call TOP_STAMP,cts)
+route-banister_hist: $(call TOP_STAMP,route)
+gds-banister_hist: $(call TOP_STAMP,final)
 
 # Run a stage, stop if the constraints named anything that the netlist lacks, then stamp it
 define top_stage
 $(call TOP_STAMP,$(1)): | $(2)
 	rm -f $(TOP)/stamps/$(1)-*
 	$(TOP_ORFS) $(3)
+	$(5)
 	! grep -E "$(UNMATCHED)" $(TOP)/logs/$(4)_*.log
 	mkdir -p $(TOP)/stamps
 	touch $$@
@@ -56,6 +65,21 @@ top-partition-views: $(if $(filter $(abspath $(PARTITION)/results),$(abspath $(T
 $(eval $(call top_stage,synth,,do-yosys-canonicalize do-yosys do-1_synth,1))
 $(eval $(call top_stage,floorplan,$(call TOP_STAMP,synth),do-floorplan,2))
 $(eval $(call top_stage,place,$(call TOP_STAMP,floorplan),do-place,3))
+$(eval $(call top_stage,cts,$(call TOP_STAMP,place),do-cts,4,$$(TOP_HOLD_REPAIR)))
+$(eval $(call top_stage,route,$(call TOP_STAMP,cts),do-route,5))
+$(eval $(call top_stage,final,$(call TOP_STAMP,route),do-finish do-gds,6))
+
+# Hold repair at the fast corner alone, on the tree's database, in a tool run of its own
+TOP_HOLD_REPAIR = RESULTS_DIR=$(abspath $(TOP))/results FLOW_HOME=$(FLOW_HOME) \
+	  PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) FLOW_SDC=$(abspath constraints/banister_hist.sdc) \
+	  DONT_USE_CELLS='sg13g2_IOPad*' HOLD_SLACK_MARGIN=0.1 \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(abspath $(TOP))/logs/4_2_hold.log \
+	  $(abspath flow/banister_hist/hold_repair.tcl)
+
+# The chip's GDS holds the partition's, so the top finishes only on a routed partition
+ifeq ($(abspath $(TOP_PARTITION_VIEWS)),$(abspath $(PARTITION)/results))
+$(call TOP_STAMP,final): $(call PARTITION_STAMP,final)
+endif
 
 # Placed layout as a picture
 picture-banister_hist: place-banister_hist

@@ -1,0 +1,105 @@
+# Antenna diodes at the partitions' edges
+
+# The partition's abstract carries no gate area, so the router's antenna check cannot see the
+# gates inside a partition that a top net reaches, nor the top gates that a partition's output
+# net reaches through its own wiring. Give every such net a diode before global routing: one
+# at the nearest row to each partition input pin, and one beside each top gate that a
+# partition drives.
+global antenna_rows antenna_core_bottom antenna_row_height block dbu diode_master diode_count
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+# Index the rows by height
+set antenna_row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set antenna_core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set antenna_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {int(round(([$box yMin] / double($dbu) - $antenna_core_bottom) / $antenna_row_height))}]
+  dict lappend antenna_rows $index [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+
+proc in_row {x y} {
+  set index [expr {int(floor(($y - $::antenna_core_bottom) / $::antenna_row_height))}]
+  if {![dict exists $::antenna_rows $index]} {
+    return 0
+  }
+  foreach span [dict get $::antenna_rows $index] {
+    if {$x > [lindex $span 0] + 2.0 && $x < [lindex $span 1] - 2.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Walk from a pin along the channel it faces to the first row
+proc nearest_row {x y} {
+  set best {}
+  foreach direction {{1 0} {-1 0} {0 1} {0 -1}} {
+    foreach side {0 20 -20 40 -40} {
+      for {set reach 2.0} {$reach < 2000.0} {set reach [expr {$reach + 4.0}]} {
+        set px [expr {$x + [lindex $direction 0] * $reach + [lindex $direction 1] * $side}]
+        set py [expr {$y + [lindex $direction 1] * $reach + [lindex $direction 0] * $side}]
+        if {[in_row $px $py]} {
+          set length [expr {$reach + abs($side)}]
+          if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $px $py]
+          }
+          break
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "Antennas: no row reaches the pin at ($x, $y)"
+  }
+  return [lrange $best 1 2]
+}
+
+proc add_diode {net x y} {
+  set name "partition_diode_[incr ::diode_count]"
+  set inst [odb::dbInst_create $::block $::diode_master $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Add the diodes
+set ::diode_count 0
+set input_diodes 0
+set output_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hist_partition"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lassign [nearest_row [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+      add_diode $net $x $y
+      incr input_diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        set load [$sink getInst]
+        if {$load eq $inst || ![$sink isInputSignal] || [[$load getMaster] isBlock] || [[$load getMaster] isPad]} {
+          continue
+        }
+        lassign [$load getLocation] x y
+        add_diode $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        incr output_diodes
+      }
+    }
+  }
+}
+puts "Antennas: $input_diodes diodes at partition input pins, $output_diodes beside gates that partitions drive"
+
+# Join the diodes to the supplies and legalize them
+global_connect
+detailed_placement
+check_placement

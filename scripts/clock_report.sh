@@ -1,0 +1,141 @@
+#!/bin/sh
+# Per-region clock report of the chip
+
+set -u
+cd "$(dirname "$0")/.."
+
+usage="usage: scripts/clock_report.sh [--estimate | --partition] REPORT_DIR"
+estimate=0
+partition=0
+case "${1:-}" in
+  --estimate) estimate=1; shift ;;
+  --partition) partition=1; shift ;;
+esac
+if [ $# -ne 1 ]; then
+  echo "$usage" >&2
+  exit 2
+fi
+reports=$1
+
+# Inputs, overridden from the environment
+TOP_ODB=${TOP_ODB:-build/banister_hist/results/6_final.odb}
+TOP_NETLIST=${TOP_NETLIST:-build/banister_hist/results/6_final.v}
+TOP_SPEF_DIR=${TOP_SPEF_DIR:-build/banister_hist/spef}
+PARTITION_ODB=${PARTITION_ODB:-build/hist_partition/results/6_final.odb}
+PARTITION_NETLIST=${PARTITION_NETLIST:-build/hist_partition/results/6_final.v}
+PARTITION_SPEF_DIR=${PARTITION_SPEF_DIR:-build/hist_partition/spef}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+mkdir -p "$reports" || exit 1
+
+# Extract a level's SPEF for a corner, every run, since a database's date says nothing of its content
+# spef ODB SPEF CORNER ESTIMATE [NETLIST]
+spef() {
+  echo "Extracting $2 from $1"
+  mkdir -p "$(dirname "$2")" || return 1
+  EXTRACT_ODB=$1 EXTRACT_SPEF=$2 EXTRACT_CORNER=$3 EXTRACT_ESTIMATE=$4 EXTRACT_NETLIST=${5:-} \
+    openroad -no_init -no_splash -threads 1 -exit scripts/extract_spef.tcl > "${2%.spef}.log" 2>&1
+  status=$?
+  grep '^EXTRACT\|^ESTIMATE' "${2%.spef}.log"
+  return $status
+}
+
+# Prepare the parasitics
+failed=0
+top_suffix=spef
+if [ $estimate -eq 1 ]; then
+  echo "ESTIMATE: the top's wires are estimated from its placed database $TOP_ODB"
+  top_suffix=estimate.spef
+  TOP_NETLIST=$TOP_SPEF_DIR/placed.v
+  rm -f "$TOP_NETLIST" "$TOP_SPEF_DIR"/*.estimate.spef
+fi
+for corner in slow fast; do
+  spef "$PARTITION_ODB" "$PARTITION_SPEF_DIR/$corner.spef" $corner 0 || failed=1
+  if [ $partition -eq 0 ]; then
+    spef "$TOP_ODB" "$TOP_SPEF_DIR/$corner.$top_suffix" $corner $estimate \
+      "$([ $estimate -eq 1 ] && echo "$TOP_NETLIST")" || failed=1
+  fi
+done
+if [ $failed -ne 0 ]; then
+  echo "FAIL: parasitics could not be made"
+  echo "CLOCK FAIL"
+  exit 1
+fi
+
+# Measure each corner in its own run
+echo "Measuring the clock trees at both corners, logs in $reports"
+for corner in slow fast; do
+  if [ $partition -eq 1 ]; then
+    FLAT_CORNER=$corner FLAT_THREADS=2 \
+    FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
+      sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
+  else
+    FLAT_CORNER=$corner FLAT_THREADS=2 FLAT_TOP_ESTIMATE=$estimate \
+    FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=$TOP_SPEF_DIR/$corner.$top_suffix \
+    FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
+      sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
+  fi
+done
+wait
+
+# Show each corner's table
+# SPEF names that the netlists lack are an unread SPEF, except the antenna diodes,
+# which the final netlist leaves out as physical-only cells.
+for corner in slow fast; do
+  log=$reports/clock_$corner.log
+  echo ""
+  echo "== $corner ($log)"
+  sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Clock report,/,/^Latest/p' "$log"
+  unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
+  if [ "$unknown" -ne 0 ]; then
+    grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -v '\.estimate\.spef' | head -5
+    echo "FAIL: $unknown SPEF names are not in the netlists"
+    failed=1
+  fi
+  if ! grep -q '^TARGET ' "$log"; then
+    echo "FAIL: the run stopped early"
+    tail -5 "$log"
+    failed=1
+  fi
+  grep -q '^CLOCK FAIL$' "$log" && failed=1
+done
+
+# Judge each target by its worse corner
+echo ""
+cat "$reports"/clock_slow.log "$reports"/clock_fast.log | awk '
+  /^TARGET / {
+    name = $2; corner = $3; figure = $4 + 0; unit = $5; sense = $6; limit = $7
+    if (!(name in worst)) { order[++count] = name }
+    if (!(name in worst) || (sense == "limit" && figure > worst[name]) || (sense == "least" && figure < worst[name])) {
+      worst[name] = figure; where[name] = corner; units[name] = unit; senses[name] = sense; limits[name] = limit
+    }
+  }
+  END {
+    missed = 0
+    for (i = 1; i <= count; i++) {
+      name = order[i]
+      met = (senses[name] == "limit") ? worst[name] <= limits[name] : worst[name] >= limits[name]
+      if (!met) missed++
+      printf "CLOCK %-28s %8.3f %-2s %-5s %6.3f %-6s at %s\n", name, worst[name], units[name], senses[name], limits[name], met ? "met" : "missed", where[name]
+    }
+    exit missed > 0
+  }'
+missed=$?
+
+if [ $failed -ne 0 ]; then
+  echo "CLOCK FAIL"
+  exit 1
+fi
+if [ $partition -eq 1 ]; then
+  echo "CLOCK PARTITION: figures of the partition alone, no verdict"
+  exit 0
+fi
+if [ $estimate -eq 1 ]; then
+  echo "CLOCK ESTIMATE: the top's wires are estimated from placement, so there is no verdict"
+  exit 1
+fi
+if [ $missed -ne 0 ]; then
+  echo "CLOCK FAIL"
+  exit 1
+fi
+echo "CLOCK PASS"
