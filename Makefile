@@ -180,11 +180,18 @@ signoff-banister_hist:
 own-checks:
 	mkdir -p $(OWN_CHECKS)
 	status=0; \
-	scripts/flat_timing.sh $(OWN_CHECKS)/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
+	TOP_ODB=$(TOP)/results/6_final.odb TOP_NETLIST=$(TOP)/results/6_final.v TOP_SPEF_DIR=$(TOP)/spef \
+	PARTITION_ODB=$(PARTITION)/results/6_final.odb PARTITION_NETLIST=$(PARTITION)/results/6_final.v \
+	PARTITION_SPEF_DIR=$(PARTITION)/spef \
+	  scripts/flat_timing.sh $(OWN_CHECKS)/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
 	tail -6 $(OWN_CHECKS)/flat_timing.log; \
-	scripts/clock_report.sh $(OWN_CHECKS)/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
+	TOP_ODB=$(TOP)/results/6_final.odb TOP_NETLIST=$(TOP)/results/6_final.v TOP_SPEF_DIR=$(TOP)/spef \
+	PARTITION_ODB=$(PARTITION)/results/6_final.odb PARTITION_NETLIST=$(PARTITION)/results/6_final.v \
+	PARTITION_SPEF_DIR=$(PARTITION)/spef \
+	  scripts/clock_report.sh $(OWN_CHECKS)/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
 	grep '^CLOCK' $(OWN_CHECKS)/clock_report.log; \
-	tests/run_scan_shift.sh > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
+	BUILD_DIR=$(abspath $(OWN_CHECKS))/scan_shift tests/run_scan_shift.sh \
+	  $(PARTITION)/results/6_final.v $(TOP)/results/6_final.v > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
 	tail -3 $(OWN_CHECKS)/scan_shift.log; \
 	BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_x tests/run_reset_x.sh > $(OWN_CHECKS)/reset_x.log 2>&1 || status=1; \
 	tail -1 $(OWN_CHECKS)/reset_x.log; \

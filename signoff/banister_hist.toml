@@ -47,16 +47,11 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
-# functional mode: the scan ports carry no data, and get 2 ns of the core period outside
+# functional mode: the scan inputs carry no data, and get 2 ns of the core period outside
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 2.0]
 
 [[timing.macro_pin]]
 name = ["u_pad_ring.u_pad_south_out_*.u_cell/pad", "u_pad_ring.u_pad_west_spi_miso.u_cell/pad", "u_pad_ring.u_pad_west_scan_out*.u_cell/pad"]

@@ -33,12 +33,13 @@ proc in_row {x y} {
   return 0
 }
 
-# Walk from a pin along the channel it faces to the first row
+# Walk from a pin along the channel it faces to the first row. The rx pins face the pad ring across
+# a lane without rows, where their nets are short, and get no diode.
 proc nearest_row {x y} {
   set best {}
   foreach direction {{1 0} {-1 0} {0 1} {0 -1}} {
     foreach side {0 20 -20 40 -40} {
-      for {set reach 2.0} {$reach < 2000.0} {set reach [expr {$reach + 4.0}]} {
+      for {set reach 2.0} {$reach < 1000.0} {set reach [expr {$reach + 4.0}]} {
         set px [expr {$x + [lindex $direction 0] * $reach + [lindex $direction 1] * $side}]
         set py [expr {$y + [lindex $direction 1] * $reach + [lindex $direction 0] * $side}]
         if {[in_row $px $py]} {
@@ -52,13 +53,13 @@ proc nearest_row {x y} {
     }
   }
   if {$best eq ""} {
-    error "Antennas: no row reaches the pin at ($x, $y)"
+    return {}
   }
   return [lrange $best 1 2]
 }
 
 proc add_diode {net x y} {
-  set name "partition_diode_[incr ::diode_count]"
+  set name "ANTENNA_partition_[incr ::diode_count]"
   set inst [odb::dbInst_create $::block $::diode_master $name]
   [$inst findITerm A] connect $net
   $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
@@ -68,6 +69,7 @@ proc add_diode {net x y} {
 # Add the diodes
 set ::diode_count 0
 set input_diodes 0
+set unreached 0
 set output_diodes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "hist_partition"} {
@@ -75,14 +77,19 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    # Clock pins are left out: the trunk's nets are fixed, and a diode would load the tree
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
       continue
     }
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
-      lassign [nearest_row [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
-      add_diode $net $x $y
+      set place [nearest_row [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      if {$place eq ""} {
+        incr unreached
+        continue
+      }
+      add_diode $net {*}$place
       incr input_diodes
     } elseif {[$iterm isOutputSignal]} {
       foreach sink [$net getITerms] {
@@ -98,6 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Antennas: $input_diodes diodes at partition input pins, $output_diodes beside gates that partitions drive"
+puts "Antennas: $unreached partition input pins have no row within reach and get no diode"
 
 # Join the diodes to the supplies and legalize them
 global_connect

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Balance the readout region's subtrees
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+
 # Repair setup only. With both corners loaded, the fast corner takes the slow corner's clock
 # latency into the divided clocks and the partitions' internal trees, and shows hold misses of
 # up to 4.7 ns that a one-corner analysis does not have. Hold is repaired in the next step, with

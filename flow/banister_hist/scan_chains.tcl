@@ -108,7 +108,7 @@ foreach entry $partitions quarter_index {0 1 2 3} {
   set inst [lindex $segment end 2]
   set latch [odb::dbInst_create $block $lockup_master scan_lockup_$quarter_index]
   set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$quarter_index]
-  set tie_net [odb::dbNet_create $block scan_lockup_tie_$quarter_index]
+  set tie_net [odb::dbNet_create $block scan_lockup_high_$quarter_index]
   [$tie findITerm [$tie_output getName]] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
@@ -118,6 +118,6 @@ foreach entry $partitions quarter_index {0 1 2 3} {
     $cell setPlacementStatus PLACED
   }
   $scan_in disconnect
-  $scan_in connect [output_net [$latch findITerm Q] scan_lockup_$quarter_index]
+  $scan_in connect [output_net [$latch findITerm Q] scan_lockup_out_$quarter_index]
   puts "Scan chain into [$partition getName]: [llength $segment] flops of the top, then a lockup latch"
 }

@@ -68,9 +68,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/check_place.tcl
 
 # Repair margins: sign-off's extraction read the splitter loop 0.33 ns slower than the flow's,
-# and one SRAM data pin 3.5% over its slew limit
+# one SRAM data pin 3.5% over its slew limit and one SRAM read-data pin 0.1% over its load limit
 export SETUP_SLACK_MARGIN = 0.35
 export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # Clock tree: leaves within the Liberty fanout of 8, timing repaired after the port budgets follow the tree
 export CTS_CLUSTER_SIZE = 8
