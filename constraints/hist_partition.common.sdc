@@ -20,7 +20,9 @@ set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads at the boundary
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.030 [all_outputs]
+# An output pin of P1 to P3 sits 0.8 mm down a channel without rows, so its driver here sees that
+# wire and the top's buffer at the channel's mouth
+set_load 0.300 [all_outputs]
 
 # Input port, against rx_clk at the partition pin so that every copy pads its own hold
 set rx_inputs [get_ports {rx_data[*] rx_frame}]

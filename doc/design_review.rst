@@ -153,3 +153,15 @@ nothing was run for them before their fixes were decided.
      - 1 allows automatic gating and 0 keeps the clock running, for all five
        regions. A region is idle only with its status pulses low.
      - Testbench run with the gate enables cleared, and the DR-2 assertion.
+   * - DR-16 The output registers keep their power-up value until the first
+       ``out_div_clk`` edge.
+     - A gate-level run from random power-up values in which the readout
+       region's synchronized reset starts low never sees it fall, so the
+       reset of the registers on ``out_div_clk`` is not applied, and that
+       clock is stopped through reset. ``out_data`` showed ``9ccc`` with
+       ``out_valid`` low at the first ``out_clk`` edge.
+     - medium
+     - ``out_div_clk`` rises once in the two core cycles between the core
+       reset and the readout region's reset rising, while the output
+       registers are still in reset and their inputs are zero.
+     - Sign-off gate-level runs from three random starts and from all ones.

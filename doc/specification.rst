@@ -271,9 +271,12 @@ are ``core_clk`` and ``rx_clk``. The rx clocks are asynchronous to
 The output clocks come from two registers on ``core_clk``. The divider on the
 rising edge makes ``out_clk``, which is forwarded with the data. A register on
 the falling edge samples ``out_clk`` and makes ``out_div_clk``, which clocks
-the output registers. ``out_div_clk`` therefore always follows ``out_clk`` by
-half a core period, whichever register leaves reset first, and the data
-changes 4.35 ns after ``out_clk`` rises. At the pins the output delays are
+the output registers. Out of reset ``out_div_clk`` therefore follows
+``out_clk`` by half a core period, whichever register leaves reset first, and
+the data changes 4.35 ns after ``out_clk`` rises. In the two core cycles
+between the core reset and the readout region's reset rising, ``out_div_clk``
+also rises once, so that the output registers see a clock edge while they are
+still in reset (DR-16). At the pins the output delays are
 7.0 ns maximum and -1.5 ns minimum against ``out_clk``:
 
 =======================================================  =====  =====
@@ -343,11 +346,28 @@ Clock structure
 
 A hand-built trunk carries ``core_clk`` from its pad at the southwest corner
 to five regional gates, one at the clock pin of each partition and one for the
-readout region in the top. The longest branch, to P1, is about 5.3 mm of route
-(2.8 mm east and 2.5 mm north). The other branches are lengthened to the same
-wire length and get the same buffer count, so that the trunk latency stays
-within 0.3 ns across the five gates at both corners. Clock tree synthesis
-builds only the subtrees below the gates.
+readout region in the top. The trunk script (``flow/banister_hist/clock_trunk.tcl``)
+finds the pad, the partitions' clock pins and the readout gate by query and
+places ``sg13g2_buf_16`` buffers at most 360 um apart:
+
+* A common run from the pad to a hub near the east edge of the top's region.
+* Five branches from the hub with the same buffer count and the same length.
+  The clock pins of P1 to P3 lie about 0.8 mm down channels that have no rows,
+  so every branch ends in one unbuffered segment of that length. The branch to
+  P0, whose pin faces the top's region, and the branch to the readout gate end
+  at points chosen a branch length from the hub and a final segment from the
+  gate. A branch that comes out short takes its missing length at a side step
+  of one buffer. In the trial run the five branches were equal within 1 um.
+* The readout branch carries two more buffers next to its gate, as many as the
+  partition's own tree puts between its clock pin and its regional gate.
+
+The readout gate sits at the centre of its sinks. Clock tree synthesis builds
+only the nets below the gates, in the top and in each partition. The tree
+builder balances no clock gate's subtree against another at the top, so a
+balancing step after the tree (``flow/banister_hist/clock_balance.tcl``) delays
+the early leaf drivers of the readout region until its sinks lie within 0.3 ns
+of each other at placement.
+
 The insertion delay is budgeted as follows:
 
 ==========================  ========
@@ -458,25 +478,26 @@ with scan flops), which the script turned into a core of 1571.04 x 1099.98 um
 and an outline of 1581.60 x 1115.10 um.
 
 The partitions keep a 15 um lane from the core edge for port routes, and the
-plain channels between them are 40 um wide. Two partitions and a channel
-across the north edge leave room for (3605 - 30 - 40) / 2 = 1767 um of
-width, and three partitions and two channels down the east edge for
-(3605 - 30 - 80) / 3 = 1165 um of height. For the planned outline the
+plain channels between them are 50 um wide, the most that the requirements
+allow. Two partitions and a channel across the north edge leave room for
+(3605 - 30 - 50) / 2 = 1762 um of width, and three partitions and two
+channels down the east edge for (3605 - 30 - 100) / 3 = 1158 um of height. For the planned outline the
 partitions sit as follows (lower left corner in core coordinates):
 
 =========  ===============  ===========  ========================================
 Partition  Lower left (um)  Orientation  Placement
 =========  ===============  ===========  ========================================
-P0         388, 2450        R0           along the north edge, 40 um west of P1
+P0         388, 2450        R0           along the north edge, 50 um west of P1
 P1         2009, 2450       R0           northeast corner
 P2         2009, 1270       R0           below P1, along the east edge
 P3         2009, 89         MX           below P2, near the core's south edge
 =========  ===============  ===========  ========================================
 
 P2 and P3 face each other and share the channel between them for their
-clock, readout and status pins, about 140 signals. A 40 um horizontal
-channel holds about 190 tracks on Metal3 and Metal5 (95 each at the 0.42 um
-pitch). P1's south pins and P2's rx routes share the channel between P1 and
+clock, readout and status pins, about 140 signals. A 50 um horizontal
+channel holds about 238 tracks on Metal3 and Metal5 (119 each at the 0.42 um
+pitch). At 40 um the routes along it came out long enough in a trial run to
+load their drivers with up to 1.1 pF, so the channels were widened. P1's south pins and P2's rx routes share the channel between P1 and
 P2, which rx2's pads reach across. P3's rx routes run along the strip below
 it, near the south end of rx3's pads. The top's own logic fills the
 L-shaped region to the southwest, about 5.4 mm², and is lightly used: the

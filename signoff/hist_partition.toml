@@ -56,11 +56,11 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# every pin: a mid-size driver in the top, and the top's wire and buffer as load
+# every pin: a mid-size driver in the top, and as load the top's wire along a channel with its buffer
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
-load_ff = 30
+load_ff = 300
 
 # one scan chain and the clock gates' test enables, added in the flow
 [[inserted]]

@@ -362,7 +362,8 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2 * $s
   error "Trunk: branch lengths differ: $branch_lengths"
 }
 
-# Keep repair and the tree builder off the trunk
+# Join the new buffers to the supplies, then keep repair and the tree builder off the trunk
+global_connect
 foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }

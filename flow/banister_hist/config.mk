@@ -80,7 +80,10 @@ export SCAN_LOCKUP_TIE = sg13g2_tiehi
 export SCAN_AVOID_LAST = *stage1*
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement aborted in the timer (an assertion in RequiredCmp::requiredsSave, during
+# its rebuffering pass) in the run with 50 um channels and the readout clock pulse in reset. The
+# setup repair after placement and after the tree does that work here.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/check_place.tcl
@@ -96,9 +99,11 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routing up to TopMetal1, TopMetal2 for power only, diodes at the partitions' edges. Timing is
-# repaired once, after the tree: the top's logic is small, and a repair at global routing would
-# legalize with the default reach, which cannot bring a buffer out of a channel.
+# Routing up to TopMetal1, TopMetal2 for power only, diodes at the partitions' edges. The flow's
+# repair at global routing is left out: its legalizer keeps the default reach, which cannot bring
+# a buffer out of a channel. Slew and load are repaired at placement with margins instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_setup.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

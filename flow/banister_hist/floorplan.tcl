@@ -8,9 +8,10 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set ::row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
-# Keep a lane between the partitions and the core edge for the port routes, and plain channels between them
+# Keep a lane between the partitions and the core edge for the port routes, and plain channels between
+# them as wide as the specification allows, since P2 and P3 bring some 140 pins into the one between them
 set edge_margin 15.0
-set channel 40.0
+set channel 50.0
 
 # Snap x to the vertical tracks (0.48 um) and y to the rows, so that block pins land on track
 proc snap_x {x} {

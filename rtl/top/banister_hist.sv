@@ -426,6 +426,7 @@ module banister_hist (
   clock_controller u_clock_controller (
     .clk            (readout_free_clk),
     .rst_n          (readout_rst_n),
+    .core_rst_n     (core_rst_n),
     .test_mode      (test_mode_core),
     .partition_idle (sts_idle),
     .readout_enable (readout_enable),
