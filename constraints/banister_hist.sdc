@@ -55,15 +55,13 @@ foreach port {0 1 2 3} {
 # Scan ports
 # In functional use the scan ports carry no data. The inputs get a short share of the core period.
 # No one reads scan_out in step with core_clk then, and with the tree's 4 to 5 ns of insertion and
-# the pad's 10 pF no output budget can hold, so it is bounded like spi_miso, to two core periods:
-# the partition's abstract counts its own 2.5 ns of clock insertion into the clock-to-output arc,
-# which -ignore_clock_latency does not remove, and the pad takes 3.5 ns into 10 pF.
+# the pad's 10 pF no output budget can hold, so it is bounded to one core period like spi_miso.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock core_clk -max 2.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set_output_delay 0.0 -clock core_clk $scan_outputs
-set_max_delay 17.39 -ignore_clock_latency -to $scan_outputs
+set_max_delay 8.695 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # Asynchronous and static pins

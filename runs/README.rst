@@ -89,3 +89,23 @@ stage did not produce the figure.
      - 
      - 
      - 19.05 mm² die
+   * - `Partition sign-off <partition-signoff.rst>`_
+     - partition
+     - ``9143f27``
+     - GDS, whole sign-off (FAIL: gatesim, electrical, stale pending rows)
+     - +0.020 (sign-off); +0.33 (flow)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.728 mm² core, 57.8% used
+   * - `Top clock trunk, first trial <top-clock-trunk.rst>`_
+     - top
+     - ``9143f27``, older partition
+     - GDS, clock report
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 19.05 mm² die

@@ -6,26 +6,33 @@ set check_name CLOCK
 set load_only 1
 source [file dirname [info script]]/flat_timing.tcl
 
-# Measure the late latency of the rising edge at a pin (ns), from the source edge
-# of the clock that enters at the source pin. The path is returned too, so that
-# its pins can be searched for a regional gate.
+# Measure the late latency at a pin (ns), from the source edge of the clock that
+# enters at the source pin. A falling-edge register's clock pin rises half a period
+# after the source does, so the earlier of the pin's two edges is its latency. The
+# path is returned too, so that its pins can be searched for a regional gate.
 proc arrival {pin source} {
   set vertex [lindex [$pin vertices] 0]
-  set found {}
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    set start [$path start_path]
-    if {[$start pin] ne $source} {
-      continue
+  set best {}
+  foreach edge {rise fall} {
+    set found {}
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set start [$path start_path]
+      if {[$start pin] ne $source} {
+        continue
+      }
+      set latency [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]]
+      if {$found eq {} || $latency > [lindex $found 0]} {
+        set found [list $latency $path]
+      }
     }
-    set latency [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]]
-    if {$found eq {} || $latency > [lindex $found 0]} {
-      set found [list $latency $path]
+    $paths finish
+    if {$found ne {} && ($best eq {} || [lindex $found 0] < [lindex $best 0])} {
+      set best $found
     }
   }
-  $paths finish
-  return $found
+  return $best
 }
 
 # Name the region of a pin: its partition, or the top's own logic
@@ -184,7 +191,7 @@ if {[dict size $port_clocks] == 0} {
 # Report the table
 puts ""
 puts "Clock report, $corner_name, functional mode"
-puts "Latency is the late arrival of the rising edge at each clock pin, measured from the"
+puts "Latency is the late arrival of the earlier edge at each clock pin, measured from the"
 puts "clock's source edge at its pad (or pin), with the 5% derate and the parasitics read above."
 puts "Skew is the spread of these arrivals at the sinks (latest minus earliest), not the"
 puts "path-based figure of report_clock_skew."

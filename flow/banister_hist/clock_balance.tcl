@@ -43,7 +43,10 @@ proc walk {inst} {
         set first [expr {min($first, [lindex $range 0])}]
         set last [expr {max($last, [lindex $range 1])}]
       } elseif {$pin in {CLK A_CLK B_CLK}} {
-        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        # A falling-edge register's clock pin rises half a period after the source, so take the
+        # earlier of its two edges as its latency
+        set pin [sta_pin $iterm]
+        set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
         lappend sinks [list $iterm $arrival]
         set first [expr {min($first, $arrival)}]
         set last [expr {max($last, $arrival)}]
@@ -57,7 +60,7 @@ proc walk {inst} {
 # Delay one pin's clock by a cell sized to the shortfall
 proc delay_pins {pins shortfall} {
   set cell [expr {$shortfall > 0.45 && [llength $pins] == 1 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
-  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_balance -net_name clock_balance
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_balance_cell -net_name clock_balance_net
 }
 
 # Delay the highest subtrees that are early throughout, and early sinks that hang beside later ones

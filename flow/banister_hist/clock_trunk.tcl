@@ -11,8 +11,9 @@ set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set spacing 360.0
 set step 10.0
 
-# The partition's own tree puts this many buffers between its clock pin and its regional gate
-set partition_buffers 2
+# The partition's own tree puts two buffers between its clock pin and its regional gate, with
+# their wires; a third buffer next to the readout gate matches their delay within 0.1 ns
+set partition_buffers 3
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]

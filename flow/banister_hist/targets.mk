@@ -70,13 +70,17 @@ $(eval $(call top_stage,cts,$(call TOP_STAMP,place),do-cts,4,$$(TOP_HOLD_REPAIR)
 $(eval $(call top_stage,route,$(call TOP_STAMP,cts),do-route,5))
 $(eval $(call top_stage,final,$(call TOP_STAMP,route),do-finish do-gds,6))
 
-# Hold repair at each corner alone, on the tree's database, each in a tool run of its own
-TOP_HOLD_REPAIR = for corner in fast slow; do \
+# Hold repair at each corner alone, on the tree's database, each in a tool run of its own, first with
+# the flow's constraints and then with the shift mode's, where every register takes the core clock
+TOP_HOLD_REPAIR = for sdc in constraints/banister_hist.sdc constraints/banister_hist.shift.sdc; do \
+	  for corner in fast slow; do \
 	  RESULTS_DIR=$(abspath $(TOP))/results FLOW_HOME=$(FLOW_HOME) HOLD_CORNER=$$corner \
-	  PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) FLOW_SDC=constraints/banister_hist.sdc \
-	  DONT_USE_CELLS='sg13g2_IOPad*' HOLD_SLACK_MARGIN=0.1 \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(abspath $(TOP))/logs/4_2_hold_$$corner.log \
+	  PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) FLOW_SDC=$$sdc \
+	  DONT_USE_CELLS='sg13g2_IOPad*' HOLD_SLACK_MARGIN=0.2 \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(abspath $(TOP))/logs/4_2_hold_$$(basename $$sdc .sdc)_$$corner.log \
 	  flow/banister_hist/hold_repair.tcl || exit 1; \
+	  done; \
 	done
 
 # The chip's GDS holds the partition's, so the top finishes only on a routed partition
