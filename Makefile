@@ -161,7 +161,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 OWN_CHECKS = $(BUILD)/own-checks
 
 .PHONY: signoff signoff-hist_partition signoff-banister_hist own-checks
-signoff: gds-hist_partition abstract-hist_partition gds-banister_hist finish-hist_partition finish-banister_hist
+signoff: gds-hist_partition abstract-hist_partition gds-banister_hist
 	status=0; \
 	$(MAKE) --no-print-directory signoff-hist_partition || status=1; \
 	$(MAKE) --no-print-directory signoff-banister_hist || status=1; \

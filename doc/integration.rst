@@ -163,8 +163,9 @@ routed databases.
 ============  ===============================================================
 View          Content
 ============  ===============================================================
-GDS           the chip with the partitions merged, the pad ring, the seal ring
-              and metal fill
+GDS           the chip with the partitions merged, the pad ring and the
+              flow's metal fill (the seal ring and device-layer fill are not
+              added yet)
 LEF           an abstract of the partition for the top, and of the chip
 Liberty       timing models of the partition and the chip at the slow,
               typical and fast corners
@@ -174,8 +175,10 @@ SDC           constraints of each level for each mode, ``func`` and ``shift``
 Clock report  the per-region clock figures below
 ============  ===============================================================
 
-The clock report is taken from the routed database with extracted
-parasitics, at the slow and the fast corner. Its sinks are every flip-flop
+The clock report (``scripts/clock_report.sh``, run by ``make own-checks``)
+is taken from both levels' routed databases, read flat with parasitics that
+``scripts/extract_spef.tcl`` extracts for each corner, at the slow and the
+fast corner. Its sinks are every flip-flop
 and SRAM clock pin, on the gated subtrees and on the ungated branches alike.
 
 ==============================================  ====================  ======================

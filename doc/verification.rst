@@ -265,6 +265,21 @@ the aliases above are tried. The data launch time is fixed at 2.5 ns, which
 is the same as any other time within 1.0 to 4.5 ns in a simulation without
 delays. The shift mode is not exercised here.
 
+Checks after layout
+-------------------
+
+Three checks of the project's own run on the final netlists, through
+``make own-checks``. ``tests/run_scan_shift.sh`` traces every scan chain from
+its ``scan_in`` through the scan inputs, checks that every scan register and
+lockup latch is on one chain with its clear held off in shift mode (DR-7), and
+shifts alternating and random patterns through the partition's chain and the
+chip's four chains, which must come out after exactly the chain length.
+``scripts/flat_timing.sh`` times both levels flat in both modes at both
+corners (DR-9). ``scripts/clock_report.sh`` measures the clock targets of the
+specification. ``tests/run_reset_x.sh`` runs the chip's RTL in Icarus from
+unknown values and requires every control output to be known after reset.
+The capture cycle with ``scan_en`` low is not simulated on the netlists.
+
 Mutants
 -------
 

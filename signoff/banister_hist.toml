@@ -63,6 +63,36 @@ ports = ["scan_in*"]
 stage = "layout"
 reason = "the flow swaps the top's registers for scan flops at the floorplan and chains them after placement, from each scan_in pad into its partition"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where each chip chain passes from the top's clock tree into a partition's"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_partition*.scan_in"]
+reason = "scan chain link into a partition; it carries data only while shifting, when every register of the chain takes the core clock, and the partition's chain starts on its rx tree"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_file.port_reset"]
+to = ["u_partition*.cfg_port_reset"]
+reason = "port soft reset bit; inside the partition it asserts the rx reset and releases it through the rx reset synchronizer, a crossing that the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_file.port_enable"]
+to = ["u_partition*.cfg_port_enable"]
+reason = "port enable level; the partition takes it into its rx domain through a two-register synchronizer, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_partition*.rst_n"]
+modes = ["func"]
+reason = "chip reset pin into each partition, which releases it into its rx domain through its own reset synchronizer, checked by the partition's sign-off"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi"]

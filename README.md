@@ -12,33 +12,38 @@ once and placed four times, and the top `banister_hist` with the pad ring, the r
 FIFO, the SPI register port and the clock controller. Together they hold 18 two-port 512x32
 SRAMs.
 
-![Placed chip: pad ring, four partitions along the north and east edges, readout FIFO SRAMs at the south](runs/img/banister_hist-place.png)
+![Routed chip: pad ring, four partitions along the north and east edges, readout FIFO SRAMs at the south](runs/img/banister_hist-route.png)
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, constraints for both modes and the flow of
-both levels through placement are in place, and the partition has been routed to GDS by the same
-flow. The clock structure of the plan (hand-built trunk, balanced ungated branches), routing of
-the top and a whole sign-off run at both levels are the next work. The figures below come from commit `0476b35` unless the run names another.
+The design is not signed off. Both levels are routed to GDS by the flow in this repository, and a
+whole `signoff` run has been made at each level. The partition gives `SIGNOFF FAIL` on one
+check only: a hold miss of 0.4 ps on one SRAM write-data pin at the fast corner. The chip top's
+misses are listed in `signoff/pending` and in [the top's run record](runs/top-route.rst). The GDS
+has no seal ring or chip fill yet, beyond the flow's own metal fill.
+
+The RTL was frozen at commit `6b2455e`. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload` |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
-| Partition setup slack at placement, slow corner, 115 MHz, with OCV and uncertainty | at least -0.43 ns | -0.02 ns | [partition placement](runs/partition-place.rst) |
-| Top setup slack at placement, slow corner, with the partition's abstract | at least -0.43 ns | 0.00 ns | [top placement](runs/top-place.rst) |
-| Partition setup and hold slack after routing, sign-off timing | 0 ns | -0.117 ns setup on 3 endpoints, +0.009 ns hold | [partition routed](runs/partition-route.rst) |
-| Partition cells | 16,000 planned | 19,088 without buffers and ties | [first synthesis](runs/first-synthesis.rst) |
-| Top cells of its own | 11,000 planned | 3,358 | [first synthesis](runs/first-synthesis.rst) |
-| core_clk insertion delay | at most 5.9 ns | not measured yet | |
-| Trunk latency across the five regional gates | within 0.3 ns | not measured yet | |
-| core_clk skew, region and domain | 0.5 ns and 0.8 ns | not measured yet | |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | not measured yet | |
-| core_clk registers behind a regional gate | at least 90% | not measured yet | |
-| Static IR drop | 1.0% partition, 2.0% top | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run whole | |
+| Partition setup and hold slack after routing, sign-off, slow and fast corners | 0 ns | setup +0.111 ns, hold -0.0004 ns (one pin) | [partition sign-off](runs/partition-signoff.rst) |
+| Partition static IR drop | at most 1.0% | 0.054% | [partition sign-off](runs/partition-signoff.rst) |
+| Partition cells | 16,000 planned | 19,082 logic cells, 27,243 placed | [partition sign-off](runs/partition-signoff.rst) |
+| Top cells of its own | 11,000 planned | 3,358 at first synthesis | [first synthesis](runs/first-synthesis.rst) |
+| Coverage of the RTL by the testbench | 90% lines and branches | 100% and 99.6% | `make ci` |
+| core_clk insertion delay | at most 5.9 ns | TOP_INSERTION | [top route](runs/top-route.rst) |
+| Trunk latency across the five regional gates | within 0.3 ns | TOP_TRUNK | [top route](runs/top-route.rst) |
+| core_clk skew, within a region and across the domain | 0.5 ns and 0.8 ns | TOP_SKEW | [top route](runs/top-route.rst) |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | TOP_RX | [top route](runs/top-route.rst) |
+| core_clk registers behind a regional gate | at least 90% | TOP_GATED | [top route](runs/top-route.rst) |
+| Static IR drop, top | at most 2.0% | TOP_IR | [top route](runs/top-route.rst) |
+| Sign-off | SIGNOFF PASS | partition FAIL (one hold pin), top TOP_VERDICT | [partition](runs/partition-signoff.rst), [top](runs/top-route.rst) |
 
-What is open stands in `signoff/pending`, one row for each miss, with its figure.
+What is open stands in `signoff/pending`, one row for each miss, with its figure. The clock figures
+come from the project's own clock report on the flat chip with extracted parasitics.
 
 ## Tools
 
@@ -56,17 +61,28 @@ The project needs these installed tools and reads the kit from `$PDK_ROOT`:
 make ci
 ```
 
-This runs the testbench and its mutants at both levels through `signoff`, places the partition
-(which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply), holds the placed partition to its floorplan and scan targets, and runs
-`signoff --early` on the placed partition and on the top's synthesized netlist. `.ci/run`
+This runs the testbench, its mutants and coverage at both levels through `signoff`, places the
+partition (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), holds the placed partition to its floorplan and scan targets, and
+runs `signoff --early` on the placed partition and on the top's synthesized netlist. `.ci/run`
 installs what it needs and calls it.
 
-Other targets: `make place-hist_partition`, `make cts-hist_partition`, `make route-hist_partition`,
-`make gds-hist_partition`, `make abstract-hist_partition`, `make place-banister_hist`,
-`make bench`, `make early`, `make check-floorplan`, and the own checks `tests/run_reset_x.sh`
-(four-state reset check in Icarus) and `tests/run_crossbar_bank.sh`. `NUM_CORES` (4) sets the
-threads of every run, and a stage is redone only when the content of its inputs changes.
+`make signoff` rebuilds both levels from a clean checkout to GDS (about two and a half hours on
+four threads), runs `signoff` on each level and then the project's own checks, which `signoff`
+does not make:
+
+| Check | Script |
+|---|---|
+| Flat timing across the hierarchy at both corners, both modes | `scripts/flat_timing.sh` |
+| Per-region clock report: insertion, skew, trunk latency, rx trees, gated share | `scripts/clock_report.sh` |
+| Scan shift simulation through every chain, both levels, on the final netlists | `tests/run_scan_shift.sh` |
+| Four-state reset simulation in Icarus, no control output unknown after reset | `tests/run_reset_x.sh` |
+
+Each was seen to fail on a bad input (a missing or cut SPEF, a partition left as a black box, a
+chain cut or a reset bypass removed in a netlist copy, a reset removed). Other targets:
+`make gds-hist_partition`, `make abstract-hist_partition`, `make gds-banister_hist`, `make bench`,
+`make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (4) sets the threads of every
+run, and a stage is redone only when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -74,10 +90,10 @@ threads of every run, and a stage is redone only when the content of its inputs 
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/` and `top/` units |
 | `tb/` | chip testbench and reference model |
-| `tests/` | unit bench of the crossbar and banks, four-state reset check |
+| `tests/` | unit bench of the crossbar and banks, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture |
 | `signoff/` | limits, sign-off configurations, pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and records |
