@@ -109,3 +109,13 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 19.05 mm² die
+   * - `Chip top routed <top-route.rst>`_
+     - top
+     - ``9bc69ce``
+     - GDS, clock report, flat timing, sign-off without DRC
+     - -0.690 (sign-off); -0.812 (flat)
+     - 
+     - -0.166 (sign-off, slow)
+     - 0
+     - 0 (router)
+     - 19.05 mm² die

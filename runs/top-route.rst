@@ -104,3 +104,43 @@ The scan shift simulation (``tests/run_scan_shift.sh``) passed on the final
 netlists: the partition chain and the four chip chains shifted alternating
 and random patterns with every bit out after exactly its chain length (7 of 7
 runs passed). The four-state reset simulation passed (211 of 211 signals).
+
+Sign-off
+--------
+
+``signoff run signoff/banister_hist.toml --record`` was started on this
+database. When the work had to stop, 19 checks had passed and 7 had failed,
+and the kit's DRC deck and the mutant runs were still going after 45 minutes
+(DRC of the previous top database had also run over 26 minutes without
+ending). ``levels``, ``goals``, ``faults`` and ``record`` come after them and
+were not reached, so the run has no verdict and wrote no row to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, bench, coverage, gatesim, placement, grid,
+       antenna, parasitics, corners, clocks, sdc, constrained, exceptions,
+       macros, power, ir, lvs
+     - pass (gate-level runs from random starts pass after DR-16)
+   * - structure, crossings
+     - failed on the lockup latches and four crossings into the partitions
+       that the configuration did not list; listed since, and a run of
+       ``--only structure,crossings`` passes (7 of 7, 10 of 10)
+   * - equiv, rtl
+     - the four partitions' ``scan_in`` pins, fed through the lockup latches
+       added at layout, count as changed macro inputs
+   * - routing
+     - the 106 chip ports reach TopMetal2 at the kit's bond pads
+   * - electrical
+     - rx2's data pads drive P2's pins along the channel below P1 (slew up
+       to 1.55 ns against 1.2 ns, 559 fF against 512 fF); four readout
+       request registers drive 320 to 330 fF against 300 fF
+   * - slack
+     - setup -0.690 ns (functional, slow) on 74 endpoints in the readout
+       region; hold -0.166 ns (slow) and -0.077 ns (fast) at the readout FIFO
+       SRAMs' write-data pins
+
+Every failure stands in ``signoff/pending``.

@@ -16,11 +16,13 @@ SRAMs.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS by the flow in this repository, and a
-whole `signoff` run has been made at each level. The partition gives `SIGNOFF FAIL` on one
-check only: a hold miss of 0.4 ps on one SRAM write-data pin at the fast corner. The chip top's
-misses are listed in `signoff/pending` and in [the top's run record](runs/top-route.rst). The GDS
-has no seal ring or chip fill yet, beyond the flow's own metal fill.
+The design is not signed off. Both levels are routed to GDS by the flow in this repository. A
+whole `signoff` run of the partition gives `SIGNOFF FAIL` on one check only: a hold miss of 0.4 ps
+on one SRAM write-data pin at the fast corner. A whole run of the chip top was started on the
+routed top; every check but DRC had reported when its DRC step was stopped after 45 minutes, so
+the top has no verdict. Its misses are listed in `signoff/pending` and in
+[the top's run record](runs/top-route.rst). The GDS has no seal ring or chip fill yet, beyond the
+flow's own metal fill.
 
 The RTL was frozen at commit `6b2455e`. Later RTL changes need a reason from a report, a review or a
 failing test.
@@ -34,13 +36,13 @@ failing test.
 | Partition cells | 16,000 planned | 19,082 logic cells, 27,243 placed | [partition sign-off](runs/partition-signoff.rst) |
 | Top cells of its own | 11,000 planned | 3,358 at first synthesis | [first synthesis](runs/first-synthesis.rst) |
 | Coverage of the RTL by the testbench | 90% lines and branches | 100% and 99.6% | `make ci` |
-| core_clk insertion delay | at most 5.9 ns | TOP_INSERTION | [top route](runs/top-route.rst) |
-| Trunk latency across the five regional gates | within 0.3 ns | TOP_TRUNK | [top route](runs/top-route.rst) |
-| core_clk skew, within a region and across the domain | 0.5 ns and 0.8 ns | TOP_SKEW | [top route](runs/top-route.rst) |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | TOP_RX | [top route](runs/top-route.rst) |
-| core_clk registers behind a regional gate | at least 90% | TOP_GATED | [top route](runs/top-route.rst) |
-| Static IR drop, top | at most 2.0% | TOP_IR | [top route](runs/top-route.rst) |
-| Sign-off | SIGNOFF PASS | partition FAIL (one hold pin), top TOP_VERDICT | [partition](runs/partition-signoff.rst), [top](runs/top-route.rst) |
+| core_clk insertion delay | at most 5.9 ns | 5.819 ns slow, 2.541 ns fast | [top route](runs/top-route.rst) |
+| Trunk latency across the five regional gates | within 0.3 ns | 0.137 ns slow, 0.094 ns fast | [top route](runs/top-route.rst) |
+| core_clk skew, within a region and across the domain | 0.5 ns and 0.8 ns | regions 0.274 to 0.482 ns; domain 1.160 ns slow (missed), 0.472 ns fast | [top route](runs/top-route.rst) |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.411 ns and 0.047 ns | [top route](runs/top-route.rst) |
+| core_clk registers behind a regional gate | at least 90% | 95.0% | [top route](runs/top-route.rst) |
+| Static IR drop, top | at most 2.0% | sign-off ir check passed; figure not recorded, the run did not finish | [top route](runs/top-route.rst) |
+| Sign-off | SIGNOFF PASS | partition FAIL (one hold pin); top without a verdict, 19 checks passed and 7 failed before DRC and mutants finished | [partition](runs/partition-signoff.rst), [top](runs/top-route.rst) |
 
 What is open stands in `signoff/pending`, one row for each miss, with its figure. The clock figures
 come from the project's own clock report on the flat chip with extracted parasitics.
