@@ -86,3 +86,8 @@ load_ff = 10000
 # lowest port's histogrammed hits per 1000 core cycles, dense full quarter cores at line rate
 figure = "bench_hits_per_kcycle"
 min = 2000
+
+[[goal]]
+# outline at RTL freeze: the pad-limited square die, 4365 um a side
+figure = "die_area_um2"
+max = 19054000

@@ -50,3 +50,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+# outline at RTL freeze: the frozen RTL's cells and four SRAMs at 52% of the core, 1581.60 x 1115.10 um
+figure = "die_area_um2"
+max = 1764000
