@@ -538,9 +538,46 @@ slow corner, and routes only the nets that changed. The top's
 (``flow/banister_hist/eco_repair.tcl``) loads one corner a run, since with two
 corners loaded the divided clocks and the partitions' trees take the slow
 corner's latency at the fast one: slew, load and setup at the slow corner with
-the functional constraints, then hold at each corner in each mode. It then
-routes the whole top again (``flow/banister_hist/eco_route.tcl``), since routing
-only the changed nets left broken connections in the detailed router's check.
+the functional constraints, then hold at each corner in each mode.
+
+The top's ECO works in rounds on its routed database, and each round makes
+these steps:
+
+1. Extract both corners from the database that the last round routed.
+2. Put a buffer beside every gate over the antenna rule
+   (``flow/banister_hist/eco_antennas.tcl``).
+3. Balance the readout region's clock again on the slow corner's extraction
+   (``flow/banister_hist/eco_clock.tcl``).
+4. Repair slew, load, setup and hold, one corner and one mode a run.
+5. Route only what changed (``flow/banister_hist/eco_route.tcl``).
+
+Every cell that keeps its master is locked while the new and resized cells are
+legalized, so the routing of the nets around them can stay. A net keeps its
+wire when its pins, with their cells' masters, places and orientations, read
+as they do in the round's routed input. A cell resized in place therefore
+counts as a change. Every kept wire is written as FIXED during the routing, so
+that the detailed router routes the other nets around it and never moves it,
+clock nets included. When violations are left that only a held wire could
+clear, the held nets that they name are released and routed with the changed
+nets, and the stage lists them. The rounds end with the first round that
+makes no edit, so that the figures of that round belong to the database that
+the stage writes. The stage stops with an error after three rounds with edits.
+
+A diode protects a gate at a metal layer only when that layer or a lower one
+joins them. The router reaches a diode beside the gate from its own track and
+may join it to the net one layer higher, and the diode then counts for
+nothing at the layer that breaks the rule. The ECO therefore puts a buffer
+beside such a gate, so that the long wire ends at the buffer's larger input
+and the gate gets a short net of its own. The ratio falls in proportion to the
+gate area (sg13g2_dlygate4sd3_1 0.109, sg13g2_buf_4 0.315, sg13g2_buf_8 0.725
+and sg13g2_buf_16 1.451 um2 in the kit's LEF), and the smallest buffer that
+brings the ratio under 80% of the limit is used.
+
+The readout region is balanced again because the tree stage judged it on
+placement estimates. The ECO's balance delays the early subtrees until every
+sink lies within 0.30 ns below the region's latest sink on the slow corner's
+extraction. That leaves 0.2 ns under the region's 0.5 ns skew limit, half of it
+for the nets that the round routes again after the balance.
 
 The partition's timing views are written one corner a run from its routed
 database, with that corner's extraction and without the driving cells of its

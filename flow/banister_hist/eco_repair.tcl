@@ -8,8 +8,8 @@
 #   design  slew, capacitance and fanout, with margins
 #   setup   setup at the given margin
 #   hold    hold at the given margin, keeping setup at this corner
-# Cells move only to legal sites; flow/banister_hist/eco_route.tcl routes the result again. A net
-# that an earlier run changed keeps the parasitics extracted before the change.
+# Cells move only to legal sites; flow/banister_hist/eco_route.tcl routes what changed. A net that
+# an earlier run changed keeps the parasitics extracted before the change.
 foreach name {ECO_CORNER ECO_SDC ECO_STEPS ECO_INPUT ECO_OUTPUT ECO_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
@@ -44,7 +44,13 @@ report_worst_slack -min
 report_worst_slack -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Note each cell's master, to find the edits
 remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 if {"design" in $::env(ECO_STEPS)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
@@ -54,10 +60,32 @@ if {"setup" in $::env(ECO_STEPS)} {
 if {"hold" in $::env(ECO_STEPS)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-# The channels between the partitions have no rows, so a cell may need to travel to the nearest one
+# Count the edits and lock every cell that kept its master, so that only new and resized cells
+# move and the routing of every other net can stay. The channels between the partitions have no
+# rows, so a new cell may need to travel to the nearest one.
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
 detailed_placement -max_displacement {2000 1000}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
+puts "ECO: $added cells added, $resized resized, $removed removed"
+puts "ECO EDITS [expr {$added + $resized + $removed}]"
 puts "ECO: after the edits"
 report_worst_slack -min
 report_worst_slack -max

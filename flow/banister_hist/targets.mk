@@ -28,10 +28,11 @@ top_hash_cts := $(call hash,flow/banister_hist/clock_trunk.tcl flow/banister_his
 top_hash_route := $(call hash,flow/banister_hist/route_setup.tcl flow/banister_hist/partition_antennas.tcl \
 	flow/common/route_layers.tcl,$(top_hash_cts))
 top_hash_eco := $(call hash,flow/banister_hist/eco_repair.tcl flow/banister_hist/eco_route.tcl \
-	scripts/extract_spef.tcl constraints/banister_hist.shift.sdc,$(top_hash_route) $(TOP_ECO_MARGINS))
+	flow/banister_hist/eco_nets.tcl flow/banister_hist/eco_antennas.tcl flow/banister_hist/eco_clock.tcl \
+	flow/banister_hist/clock_delay.tcl scripts/extract_spef.tcl constraints/banister_hist.shift.sdc,$(top_hash_route) \
+	$(TOP_ECO_MARGINS) rounds $(TOP_ECO_ROUNDS))
 # The final stage merges the partition's filled GDS (flow/common/gds.mk)
-top_hash_antenna := $(call hash,flow/banister_hist/eco_antennas.tcl,$(top_hash_eco))
-top_hash_final := $(call hash,scripts/gds_fill.py,$(top_hash_antenna) $(call PARTITION_STAMP,final))
+top_hash_final := $(call hash,scripts/gds_fill.py,$(top_hash_eco) $(call PARTITION_STAMP,final))
 
 TOP_STAMP = $(TOP)/stamps/$(1)-$(top_hash_$(1))
 
@@ -73,50 +74,68 @@ $(eval $(call top_stage,floorplan,$(call TOP_STAMP,synth),do-floorplan,2))
 $(eval $(call top_stage,place,$(call TOP_STAMP,floorplan),do-place,3))
 $(eval $(call top_stage,cts,$(call TOP_STAMP,place),do-cts,4,$$(TOP_HOLD_REPAIR)))
 $(eval $(call top_stage,route,$(call TOP_STAMP,cts),do-route,5))
-$(eval $(call top_stage,final,$(call TOP_STAMP,antenna),do-finish do-gds,6))
+$(eval $(call top_stage,final,$(call TOP_STAMP,eco),do-finish do-gds,6))
 
-# Antenna repair after the ECO's routing, as the route stage does after detailed routing
-# (flow/banister_hist/eco_antennas.tcl, in place on 5_route.odb)
-$(call TOP_STAMP,antenna): | $(call TOP_STAMP,eco)
-	rm -f $(TOP)/stamps/antenna-* $(TOP)/logs/5_6_eco_antennas.log
-	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/banister_hist/eco_antennas.tcl) RUN_LOG_NAME_STEM=5_6_eco_antennas run
-	grep -q '^ECO ANTENNAS DONE' $(TOP)/logs/5_6_eco_antennas.log
-	mkdir -p $(TOP)/stamps
-	touch $@
-
-# ECO on the routed top: extract both corners from the route stage's database, repair slew, load
-# and setup at the slow corner and then hold one corner and one mode a run
-# (flow/banister_hist/eco_repair.tcl), and route the result again (flow/banister_hist/eco_route.tcl)
-# into 5_route.odb, which the final stage reads
+# ECO on the routed top, in rounds on the database that the last round routed: extract both corners,
+# buffer the gates over the antenna rule (flow/banister_hist/eco_antennas.tcl), balance the readout
+# region's clock (flow/banister_hist/eco_clock.tcl), repair slew, load and setup at the slow corner
+# and then hold one corner and one mode a run (flow/banister_hist/eco_repair.tcl), and route only
+# what changed (flow/banister_hist/eco_route.tcl). The rounds end when one makes no edit, so the
+# last round's figures are those of 5_route.odb, which the final stage reads.
 TOP_ECO_MARGINS = ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+TOP_ECO_ROUNDS = 3
 TOP_ECO = $(abspath $(TOP))/eco
+TOP_ECO_LOG = $(abspath $(TOP))/logs/5_4_r$${round}
+TOP_ECO_SESSION = FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='sg13g2_IOPad*' PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # top_eco_repair SDC CORNER STEPS
 top_eco_repair = $(TOP_ECO_MARGINS) ECO_CORNER=$(2) ECO_SDC=constraints/$(1).sdc ECO_STEPS="$(3)" \
 	ECO_INPUT=$(TOP_ECO)/edit.odb ECO_OUTPUT=$(TOP_ECO)/edit.odb ECO_SPEF=$(TOP_ECO)/$(2).spef \
-	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='sg13g2_IOPad*' PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) \
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(abspath $(TOP))/logs/5_4_eco_$(1)_$(2)_$(firstword $(3)).log \
-	flow/banister_hist/eco_repair.tcl && grep -q '^ECO REPAIR DONE' $(abspath $(TOP))/logs/5_4_eco_$(1)_$(2)_$(firstword $(3)).log
+	$(TOP_ECO_SESSION) -log $(TOP_ECO_LOG)_$(1)_$(2)_$(firstword $(3)).log flow/banister_hist/eco_repair.tcl \
+	&& grep -q '^ECO REPAIR DONE' $(TOP_ECO_LOG)_$(1)_$(2)_$(firstword $(3)).log
 $(call TOP_STAMP,eco): | $(call TOP_STAMP,route)
 	rm -f $(TOP)/stamps/eco-* $(TOP)/logs/5_4_*.log $(TOP)/logs/5_5_*.log
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
-	for corner in slow fast; do \
-	  EXTRACT_ODB=$(TOP)/results/5_3_fillcell.odb EXTRACT_SPEF=$(TOP_ECO)/$$corner.spef \
-	  EXTRACT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/extract_spef.tcl \
-	    > $(TOP)/logs/5_4_extract_$$corner.log 2>&1 || exit 1; \
-	  grep '^EXTRACT DONE' $(TOP)/logs/5_4_extract_$$corner.log || exit 1; \
+	cp $(TOP)/results/5_3_fillcell.odb $(TOP_ECO)/routed.odb
+	round=1; \
+	while :; do \
+	  for corner in slow fast; do \
+	    EXTRACT_ODB=$(TOP_ECO)/routed.odb EXTRACT_SPEF=$(TOP_ECO)/$$corner.spef \
+	    EXTRACT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/extract_spef.tcl \
+	      > $(TOP_ECO_LOG)_extract_$$corner.log 2>&1 || exit 1; \
+	    grep '^EXTRACT DONE' $(TOP_ECO_LOG)_extract_$$corner.log || exit 1; \
+	  done; \
+	  ECO_INPUT=$(TOP_ECO)/routed.odb ECO_OUTPUT=$(TOP_ECO)/edit.odb ECO_REPORT=$(TOP_ECO)/antennas_r$$round.rpt \
+	    $(TOP_ECO_SESSION) -log $(TOP_ECO_LOG)_antennas.log flow/banister_hist/eco_antennas.tcl && \
+	    grep -q '^ECO ANTENNAS DONE' $(TOP_ECO_LOG)_antennas.log || exit 1; \
+	  ECO_INPUT=$(TOP_ECO)/edit.odb ECO_OUTPUT=$(TOP_ECO)/edit.odb ECO_SPEF=$(TOP_ECO)/slow.spef \
+	    ECO_SDC=constraints/banister_hist.sdc $(TOP_ECO_SESSION) -log $(TOP_ECO_LOG)_clock.log \
+	    flow/banister_hist/eco_clock.tcl && grep -q '^ECO CLOCK DONE' $(TOP_ECO_LOG)_clock.log || exit 1; \
+	  $(call top_eco_repair,banister_hist,slow,design setup) || exit 1; \
+	  $(call top_eco_repair,banister_hist,fast,hold) || exit 1; \
+	  $(call top_eco_repair,banister_hist,slow,hold) || exit 1; \
+	  $(call top_eco_repair,banister_hist.shift,fast,hold) || exit 1; \
+	  $(call top_eco_repair,banister_hist.shift,slow,hold) || exit 1; \
+	  edits=$$(cat $(TOP_ECO_LOG)_*.log | awk '/^ECO EDITS / {sum += $$3} END {print sum + 0}'); \
+	  echo "ECO round $$round: $$edits edits"; \
+	  if [ $$edits -eq 0 ]; then break; fi; \
+	  if [ $$round -ge $(TOP_ECO_ROUNDS) ]; then echo "ECO: $$edits edits still in round $$round"; exit 1; fi; \
+	  for attempt in 1 2 3; do \
+	    $(TOP_ORFS) ECO_INPUT=$(TOP_ECO)/edit.odb ECO_REFERENCE=$(TOP_ECO)/routed.odb \
+	      ECO_OUTPUT=$(TOP_ECO)/routed_next.odb ECO_RELEASE=$(TOP_ECO)/release_r$$round.txt \
+	      RUN_SCRIPT=$(abspath flow/banister_hist/eco_route.tcl) \
+	      RUN_LOG_NAME_STEM=5_5_eco_route_r$${round}_$$attempt run || exit 1; \
+	    grep -q '^ECO ROUTE DONE' $(TOP)/logs/5_5_eco_route_r$${round}_$$attempt.log && break; \
+	    grep -q '^ECO ROUTE RELEASE' $(TOP)/logs/5_5_eco_route_r$${round}_$$attempt.log || exit 1; \
+	  done; \
+	  test -f $(TOP_ECO)/routed_next.odb || exit 1; \
+	  mv $(TOP_ECO)/routed_next.odb $(TOP_ECO)/routed.odb; \
+	  round=$$((round + 1)); \
 	done
-	cp $(TOP)/results/5_3_fillcell.odb $(TOP_ECO)/edit.odb
-	$(call top_eco_repair,banister_hist,slow,design setup)
-	$(call top_eco_repair,banister_hist,fast,hold)
-	$(call top_eco_repair,banister_hist,slow,hold)
-	$(call top_eco_repair,banister_hist.shift,fast,hold)
-	$(call top_eco_repair,banister_hist.shift,slow,hold)
-	$(TOP_ORFS) ECO_INPUT=$(TOP_ECO)/edit.odb ECO_OUTPUT=$(abspath $(TOP))/results/5_route.odb \
-	  RUN_SCRIPT=$(abspath flow/banister_hist/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route run
-	grep -q '^ECO ROUTE DONE' $(TOP)/logs/5_5_eco_route.log
-	! grep -E "$(UNMATCHED)" $(TOP)/logs/5_4_eco*.log
+	! grep -E "$(UNMATCHED)" $(TOP)/logs/5_4_*.log
+	cp $(TOP_ECO)/routed.odb $(TOP)/results/5_route.odb
 	mkdir -p $(TOP)/stamps
 	touch $@
 .PHONY: eco-banister_hist

@@ -1,0 +1,132 @@
+# Readout region clock balance on the routed top
+
+# The tree stage balanced the region on placement estimates, and its sinks spread over 0.53 ns
+# once routed and extracted (ungated branch 4.625 to 5.031 ns, gated branch 4.814 to 5.157 ns at
+# the slow corner). This run reads the slow corner's extraction of the routed database and delays
+# the early subtrees again, as flow/banister_hist/clock_balance.tcl does, until every sink lies
+# within the window below the region's latest sink. The window is 0.1 ns under the 0.4 ns that the
+# region is held to, since the nets that the ECO changes are routed again after this run.
+foreach name {ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "ECO: $name is not set"
+  }
+}
+global balance_tree balance_ranges balance_limits block roots delay_cells
+set window 0.30
+set passes 6
+
+# Load the slow corner
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+foreach library [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   ${sram}_slow_1p08V_125C.lib $::env(PARTITION_VIEWS)/hist_partition_slow.lib] {
+  read_liberty $library
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+
+source [file join [file dirname [info script]] clock_delay.tcl]
+
+# Find the readout gate's two cells, the roots of the region's tree
+set roots {}
+foreach inst [$block getInsts] {
+  if {[string match *u_readout_gate* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend roots $inst
+  }
+}
+if {[llength $roots] != 2} {
+  error "ECO: found [llength $roots] cells of the readout gate, not 2"
+}
+
+# Measure the region on the extracted wires. A net that this run changes keeps its extracted wire,
+# and a new cell's output net counts its pins alone until it is routed and extracted.
+proc measure {} {
+  set ::balance_tree [dict create]
+  set ::balance_ranges [dict create]
+  set first 1e9
+  set last -1e9
+  foreach root $::roots {
+    lassign [walk $root] range
+    set first [expr {min($first, [lindex $range 0])}]
+    set last [expr {max($last, [lindex $range 1])}]
+  }
+  return [list $first $last]
+}
+lassign [measure] first last
+set sinks 0
+dict for {inst record} $balance_tree {
+  incr sinks [llength [lindex $record 1]]
+}
+set target $last
+puts [format "ECO clock: %d readout region sinks from %.3f to %.3f ns, spread %.3f ns" $sinks $first $last \
+  [expr {$last - $first}]]
+puts [format "ECO clock: target %.3f ns, window %.2f ns" $target $window]
+
+# Delay the early subtrees, pass by pass
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set balance_limits [dict create]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  if {$first >= $target - $window} {
+    break
+  }
+  set inserted {}
+  foreach root $roots {
+    set inserted [concat $inserted [balance $root $target $window]]
+  }
+  if {[llength $inserted] == 0} {
+    break
+  }
+  lassign [measure] first last
+
+  # Take out every cell that put a sink after the target, and offer its loads shorter ones
+  set removed 0
+  foreach record $inserted {
+    lassign $record inst key level
+    lassign [dict get $balance_ranges [$inst getName]] below_first below_last
+    if {$below_last > $target + 0.02} {
+      remove_delay $inst
+      dict set balance_limits $key $level
+      incr removed
+    }
+  }
+  if {$removed} {
+    lassign [measure] first last
+  }
+  puts [format "ECO clock: pass %d kept %d of %d delay cells, sinks from %.3f to %.3f ns" \
+    $pass [expr {[llength $inserted] - $removed}] [llength $inserted] $first $last]
+}
+
+# Legalize the new cells alone, with every other cell locked where it stands
+remove_fillers
+set added 0
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {500 200}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+lassign [measure] first last
+puts "ECO: $added cells added, 0 resized, 0 removed"
+puts "ECO EDITS $added"
+puts [format "ECO clock: after placement, sinks from %.3f to %.3f ns, spread %.3f ns" $first $last [expr {$last - $first}]]
+write_db $::env(ECO_OUTPUT)
+puts "ECO CLOCK DONE"

@@ -76,9 +76,10 @@ installs what it needs and calls it.
 `make signoff` rebuilds both levels from a clean checkout to their filled GDS, the chip's with its
 seal ring (about three and a half hours on four threads), runs `signoff` on each level and then
 the project's own checks, which `signoff` does not make. Each level's routing ends in an ECO stage
-on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`), and the chip's in an antenna
-repair after it; `fill-hist_partition` and `seal-banister_hist` add the fill and the seal ring
-after the final stage. The project's own checks:
+on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`) that routes only the nets it
+changed. The chip's works in rounds, each with its antenna repair and a new balance of the readout
+region's clock, until a round makes no edit. `fill-hist_partition` and `seal-banister_hist` add
+the fill and the seal ring after the final stage. The project's own checks:
 
 | Check | Script |
 |---|---|
