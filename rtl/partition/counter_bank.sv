@@ -14,18 +14,13 @@ module counter_bank (
   output logic        busy
 );
 
-  localparam int QUEUE_DEPTH = 4;
   localparam logic [11:0] COUNT_MAX = 12'hFFF;
   localparam logic [8:0] LAST_WORD = 9'd511;
 
-  logic [QUEUE_DEPTH-1:0]      queue_clear;
-  logic [QUEUE_DEPTH-1:0][8:0] queue_word;
-  logic [QUEUE_DEPTH-1:0][3:0] queue_tot;
-  logic [1:0]                  queue_write_ptr;
-  logic [1:0]                  queue_read_ptr;
-  logic [2:0]                  queue_count;
-  logic                        queue_push;
-  logic                        queue_pop;
+  logic        entry_valid;
+  logic        entry_clear;
+  logic [8:0]  entry_word;
+  logic [3:0]  entry_tot;
 
   logic        init_active;
   logic [8:0]  init_word;
@@ -79,33 +74,21 @@ module counter_bank (
 
   assign init_done = !init_active;
 
-  // Operation queue
-  assign op_ready   = !init_active && (queue_count != 3'(QUEUE_DEPTH));
-  assign queue_push = op_valid && op_ready;
-  assign queue_pop  = (queue_count != 3'd0);
+  // Accept one operation every cycle
+  assign op_ready = !init_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write_ptr <= '0;
-      queue_read_ptr  <= '0;
-      queue_count     <= '0;
+      entry_valid <= 1'b0;
     end else begin
-      if (queue_push) begin
-        queue_write_ptr <= queue_write_ptr + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_read_ptr <= queue_read_ptr + 2'd1;
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      entry_valid <= op_valid && op_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_clear[queue_write_ptr] <= op_clear;
-      queue_word[queue_write_ptr]  <= op_word;
-      queue_tot[queue_write_ptr]   <= op_tot;
-    end
+    entry_clear <= op_clear;
+    entry_word  <= op_word;
+    entry_tot   <= op_tot;
   end
 
   // Issue stage (I) drives the read port
@@ -113,14 +96,14 @@ module counter_bank (
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= queue_pop;
+      issue_valid <= entry_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_clear <= queue_clear[queue_read_ptr];
-    issue_word  <= queue_word[queue_read_ptr];
-    issue_tot   <= queue_tot[queue_read_ptr];
+    issue_clear <= entry_clear;
+    issue_word  <= entry_word;
+    issue_tot   <= entry_tot;
   end
 
   // Read stage (R) compares with the two older operations in flight
@@ -230,7 +213,7 @@ module counter_bank (
   end
 
   assign busy = init_active
-             || queue_pop
+             || entry_valid
              || issue_valid
              || read_valid
              || modify_valid
