@@ -9,7 +9,7 @@ export PDK_ROOT
 export TMPDIR = /tmp
 
 # Threads for every tool run, and the build folder
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 BUILD ?= build
 
 # Partition parameters: empty DECODERS takes the RTL's default

@@ -42,10 +42,13 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan: outline, scan flops, tracks, SRAMs in the corners, rows, grid
-export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW)/floorplan.tcl
+# The outline is fixed, since the top's floorplan is built around it. It holds the frozen RTL's cells
+# and SRAMs at 52% of the core (the specification's floorplan section derives it), so a later change
+# in the netlist shows as utilization.
+export DIE_AREA = 0 0 1581.60 1115.10
+export CORE_AREA = 5.28 7.56 1576.32 1107.54
 export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_GAP = 200
-export FLOORPLAN_MARGIN = 5
+export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl

@@ -96,7 +96,7 @@ TopMetal2, as signal routing of the 106 chip ports, while no wire of the chip ru
 TopMetal1. Other targets:
 `make gds-hist_partition`, `make abstract-hist_partition`, `make fill-hist_partition`,
 `make gds-banister_hist`, `make seal-banister_hist`, `make bench`,
-`make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (4) sets the threads of every
+`make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (8) sets the threads of every
 run, and a stage is redone only when the content of its inputs changes.
 
 ## Layout of the repository
