@@ -478,25 +478,34 @@ the planned 16,000 cells take 0.320 mm², and the four SRAMs take
 4 x 685.49 x 219.77 um² = 0.603 mm². Divided by 0.52 that is 1.774 mm², so the
 core is 1,774,000 / 1571 = 1129 um tall, rounded up to 1130 um (299 rows of
 3.78 um). With a 5 um margin the outline is 1581 x 1140 um. The cell figure is
-an estimate. The floorplan script computes the outline in the same way from
-the synthesized cell area. The first synthesis gave 19,088 cells (0.294 mm²
-with scan flops), which the script turned into a core of 1571.04 x 1099.98 um
-and an outline of 1581.60 x 1115.10 um.
+an estimate. The first synthesis gave 19,088 cells, 0.294 mm² with scan
+flops, for a core of 1571.04 x 1099.98 um (291 rows) and an outline of
+1581.60 x 1115.10 um with the margin rounded to the site and row grid
+(5.28 and 7.56 um). That outline is fixed in the partition's flow settings
+as numbers, since the chip's floorplan is built around it. A later change
+of the netlist therefore shows as utilization and never moves the
+partition under the top. With the counter banks' one-entry stage (see
+Counter banks) the same outline holds the cells at a lower utilization.
 
-The partitions keep a 15 um lane from the core edge for port routes, and the
-plain channels between them are 50 um wide, the most that the requirements
-allow. Two partitions and a channel across the north edge leave room for
-(3605 - 30 - 50) / 2 = 1762 um of width, and three partitions and two
-channels down the east edge for (3605 - 30 - 100) / 3 = 1158 um of height. For the planned outline the
-partitions sit as follows (lower left corner in core coordinates):
+The partitions keep a 15 um lane from the core's north edge and a 90.6 um
+lane from its east edge for port routes, and the plain channels between
+them are 50 um wide, the most that the requirements allow. The east lane is
+one TopMetal1 strap pitch (75.6 um) wider than the north one, so that it
+keeps rows for the east pads' repeaters (see Pad repeaters) beyond the
+25 um halo that clears the channels, with a strap over them, and so that
+the partitions keep their place against the straps. Two partitions and a
+channel across the north edge need 2 x 1581.6 + 50 = 3213 um of the core's
+3605 um, and three partitions and two channels down the east edge need
+3 x 1115.1 + 100 = 3445 um. The partitions sit as follows (lower left
+corner in die coordinates, from the floorplan log):
 
 =========  ===============  ===========  ========================================
 Partition  Lower left (um)  Orientation  Placement
 =========  ===============  ===========  ========================================
-P0         388, 2450        R0           along the north edge, 50 um west of P1
-P1         2009, 2450       R0           northeast corner
-P2         2009, 1270       R0           below P1, along the east edge
-P3         2009, 89         MX           below P2, near the core's south edge
+P0         680.64, 2853.90  R0           along the north edge, 50 um west of P1
+P1         2312.64, 2853.90 R0           northeast corner
+P2         2312.64, 1685.88 R0           below P1, along the east edge
+P3         2312.64, 517.86  MX           below P2, near the core's south edge
 =========  ===============  ===========  ========================================
 
 P2 and P3 face each other and share the channel between them for their
@@ -504,7 +513,7 @@ clock, readout and status pins, about 140 signals. A 50 um horizontal
 channel holds about 238 tracks on Metal3 and Metal5 (119 each at the 0.42 um
 pitch). At 40 um the routes along it came out long enough in a trial run to
 load their drivers with up to 1.1 pF, so the channels were widened. P1's south pins and P2's rx routes share the channel between P1 and
-P2, which rx2's pads reach across. P3's rx routes run along the strip below
+P2, which rx2's repeaters reach across. P3's rx routes run along the strip below
 it, near the south end of rx3's pads. The top's own logic fills the
 L-shaped region to the southwest, about 5.4 mm², and is lightly used: the
 plan's 11,000 cells came to 3,400 at the first synthesis (about 0.07 mm²),
@@ -526,6 +535,53 @@ from the north gap through the FIFOs, splitter, decoders and crossbar to the
 four bank pipelines along the SRAM pin edges, and the readout path leaves at
 the south gap. No crossbar route has to cross an SRAM. The regional gate
 sits beside the clock pin.
+
+Pad repeaters
+~~~~~~~~~~~~~
+
+An input pad's core output (``p2c``) drives at most 512 fF with a slew of
+at most 1.2 ns at the slow corner. The routes from the east pads to the rx
+pins of P2 and P3 are long: P2's rx pins face the channel between P1 and P2,
+about 880 um west of the east lane, and rx2's pads reach up to 980 um north
+of that channel, while rx3's pads reach up to 1500 um north of P3's pins,
+which face the strip below it. Routed without repeaters, five rx2 pads
+missed both limits (rx2_data0 with 1.674 ns and 604 fF).
+
+Three floorplans were compared:
+
+- Rx pins on the partition's east edge. This puts P2's and P3's pins beside
+  their pads, but the one hardened partition then shows the same edge to P0
+  and P1, whose pads are on the north edge as the requirements place them.
+  P0's pins would face the channel between P0 and P1, up to 1.8 mm from its
+  pads, so this option was rejected without a run.
+- Rx2's pad group moved south to centre on the channel between P1 and P2.
+  The east edge is full (52 pads of 81 um pitch), so the group can move only
+  by the two slots of its supply pair, which shortens the longest route by
+  about 160 um. Rejected.
+- A repeater beside each east input pad. Every east input pad drives one
+  sg13g2_buf_8 in the east lane, in the row nearest its pad's centre line,
+  and the repeater drives the route. Data, frame and clock of a port get the
+  same cell at the same distance from their pads, so the link's timing at
+  the partition pins keeps the skew of the routes alone. The repeaters are
+  placed in the floorplan (``flow/banister_hist/pad_repeaters.tcl``, after
+  the macro step), fixed and marked do-not-touch, so that repair neither
+  moves nor resizes them.
+
+Global routing on the placed chip, slow corner (estimates, before the clock
+tree):
+
+==============================================  =========  ==============
+East pad nets (36)                              Without    With repeaters
+==============================================  =========  ==============
+Largest load on a pad's ``p2c``                 401.8 fF   23.1 fF
+Largest slew at a pad's ``p2c``                 1.057 ns   0.202 ns
+Largest load on a repeater output (limit 2.4    -          406.6 fF
+pF)
+Largest slew at a partition rx pin              2.033 ns   1.696 ns
+==============================================  =========  ==============
+
+The repeaters were chosen. The north pads' nets are short (at most 174 fF
+and 0.50 ns at global routing) and keep no repeater.
 
 Closure after routing
 ---------------------

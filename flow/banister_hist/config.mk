@@ -70,6 +70,8 @@ export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export PDN_TCL       = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL  = $(TOP_FLOW)/pad_straps.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pad_repeaters.tcl
+export PAD_REPEATER_CELL = sg13g2_buf_8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 

@@ -19,6 +19,7 @@ top_hash_synth := $(call hash,$(TOP_RTL) $(wildcard $(TOP_PARTITION_FILES)) \
 top_hash_floorplan := $(call hash,flow/banister_hist/floorplan.tcl \
 	flow/banister_hist/pad_ring.tcl flow/banister_hist/pdn.tcl \
 	flow/banister_hist/pad_straps.tcl flow/banister_hist/scan.tcl \
+	flow/banister_hist/pad_repeaters.tcl \
 	flow/common/tracks.tcl flow/common/fastroute.tcl,$(top_hash_synth))
 top_hash_place := $(call hash,flow/banister_hist/scan_chains.tcl flow/banister_hist/place_repair.tcl \
 	flow/common/check_place.tcl,$(top_hash_floorplan))

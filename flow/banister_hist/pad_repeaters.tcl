@@ -1,0 +1,102 @@
+# Pad repeaters
+
+# An input pad drives at most 512 fF with a 1.2 ns slew, and the routes from the east pads to the
+# rx pins of P2 and P3 run 1.9 to 2.5 mm. Each east input pad therefore drives one repeater in the
+# east lane beside it, and the repeater drives the route. Every port's data, frame and clock get the
+# same cell at the same distance from their pads, so the link's timing at the partition pins keeps
+# the skew of the routes alone.
+set block [ord::get_db_block]
+set repeater_master [[ord::get_db] findMaster $::env(PAD_REPEATER_CELL)]
+if {$repeater_master eq "NULL"} {
+  error "no cell $::env(PAD_REPEATER_CELL) for the pad repeaters"
+}
+set core [$block getCoreArea]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
+if {$power eq "NULL" || $ground eq "NULL"} {
+  error "no VDD and VSS nets for the pad repeaters"
+}
+
+# Find the east lane: the rows east of every partition
+set partitions_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hist_partition"} {
+    set partitions_east [expr {max($partitions_east, [[$inst getBBox] xMax])}]
+  }
+}
+set lane_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMin] >= $partitions_east} {
+    lappend lane_rows $row
+  }
+}
+if {[llength $lane_rows] == 0} {
+  error "no rows in the east lane for the pad repeaters"
+}
+
+# Find the east input pads, from the north
+set east_pads {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isPad] && [$master getName] eq "sg13g2_IOPadIn" && [[$inst getBBox] xMin] >= [$core xMax]} {
+    lappend east_pads $inst
+  }
+}
+if {[llength $east_pads] == 0} {
+  error "no input pads on the east edge"
+}
+
+# Put each repeater at the lane's east end, in the row nearest its pad's centre
+set used_rows {}
+set placed 0
+foreach pad $east_pads {
+  set pad_box [$pad getBBox]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set best_row ""
+  set best_distance ""
+  foreach row $lane_rows {
+    if {$row in $used_rows} {
+      continue
+    }
+    set row_box [$row getBBox]
+    set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pad_y)}]
+    if {$best_row eq "" || $distance < $best_distance} {
+      set best_row $row
+      set best_distance $distance
+    }
+  }
+  if {$best_row eq ""} {
+    error "no lane row left for the repeater of [$pad getName]"
+  }
+  lappend used_rows $best_row
+  set row_box [$best_row getBBox]
+  set site_width [[$best_row getSite] getWidth]
+  set x [expr {[$row_box xMin] + (([$row_box xMax] - [$repeater_master getWidth] - [$row_box xMin]) / $site_width) * $site_width}]
+
+  # Name the repeater after the chip port that the pad serves
+  set port [lindex [[[$pad findITerm pad] getNet] getBTerms] 0]
+  set name [string map {[ "" ] ""} [$port getName]]
+  set pad_output [$pad findITerm p2c]
+  set route [$pad_output getNet]
+  set repeater [odb::dbInst_create $block $repeater_master pad_repeater_$name]
+  set pad_net [odb::dbNet_create $block pad_repeater_${name}_in]
+
+  # Move the route onto the repeater's output and join the pad to its input
+  $pad_output disconnect
+  $pad_output connect $pad_net
+  [$repeater findITerm A] connect $pad_net
+  [$repeater findITerm X] connect $route
+
+  # Join the supplies here, since the grid's global connection skips cells marked do-not-touch
+  [$repeater findITerm VDD] connect $power
+  [$repeater findITerm VSS] connect $ground
+
+  $repeater setOrient [$best_row getOrient]
+  $repeater setLocation $x [$row_box yMin]
+  $repeater setPlacementStatus FIRM
+  $repeater setDoNotTouch 1
+  incr placed
+  puts [format "Pad repeaters: %s at (%.2f, %.2f), %.1f um from its pad's centre line" [$repeater getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]] [ord::dbu_to_microns $best_distance]]
+}
+puts "Pad repeaters: $placed $::env(PAD_REPEATER_CELL) beside the east input pads"
