@@ -84,13 +84,17 @@ if {$estimate} {
 sta::set_thread_count [setting FLAT_THREADS 1]
 
 # Read the corner's libraries
+# Take the standard cells from the flow's platform, as both levels' flows and sign-off do.
+# The kit's own copy is a later revision with slower tables, which made a path inside a
+# partition 0.21 ns worse here than in the partition's sign-off.
 set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
 set libraries(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 set libraries(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach library $libraries($corner) {
