@@ -281,10 +281,13 @@ lockup latch is on one chain with its clear held off in shift mode (DR-7), and
 shifts alternating and random patterns through the partition's chain and the
 chip's four chains, which must come out after exactly the chain length.
 ``scripts/flat_timing.sh`` times both levels flat in both modes at both
-corners (DR-9). ``scripts/clock_report.sh`` measures the clock targets of the
-specification. ``tests/run_reset_x.sh`` runs the chip's RTL in Icarus from
-unknown values and requires every control output to be known after reset.
-The capture cycle with ``scan_en`` low is not simulated on the netlists.
+corners (DR-9). It reads the standard cells from the flow's platform folder,
+as the flows and sign-off do, because the kit's later copy of that Liberty is
+slower and would open a gap that has no cause in the hierarchy.
+``scripts/clock_report.sh`` measures the clock targets of the specification.
+``tests/run_reset_x.sh`` runs the chip's RTL in Icarus from unknown values and
+requires every control output to be known after reset. The capture cycle with
+``scan_en`` low is not simulated on the netlists.
 
 Mutants
 -------

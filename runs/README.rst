@@ -139,3 +139,13 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 19.05 mm² die
+   * - `Flat timing against the partition's sign-off <flat-timing-gap.rst>`_
+     - top
+     - ``3dca3b8``
+     - flat timing on the routed chip of the top sign-off run
+     - +0.070 (flat); -0.099 before the fix
+     - 0
+     - +0.033 (flat); -0.008 before the fix
+     - 
+     - 
+     - 19.05 mm² die
