@@ -182,6 +182,11 @@ each corner, which sign-off does not. That costs the flat check 0.010 ns of
 setup on the splitter path, on the safe side. It was left alone because the
 flow's ECO stages and the partition's timing views read the same
 extraction. ``scripts/clock_report.tcl`` builds on ``scripts/flat_timing.tcl``,
-so its figures change with this fix and were not run again.
-``scripts/flat_timing.sh`` as a whole was not run, since it starts four
-timing runs at once.
+so its figures move with this fix. Run again on the same data, one corner a
+run, it reads 5.105 ns of insertion (was 5.157), 0.270 ns of skew in each
+partition (was 0.274) and 0.519 ns in the readout region (was 0.532) at the
+slow corner. The readout region still misses its 0.5 ns limit. At the fast
+corner every target is met as before (insertion 2.234 ns, readout region
+0.240 ns). ``scripts/flat_timing.sh`` and ``scripts/clock_report.sh`` as
+wholes were not run, since each starts its timing runs at once on more
+threads.
