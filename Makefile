@@ -185,11 +185,18 @@ early-hist_partition: place-hist_partition
 	signoff run signoff/hist_partition.toml -j $(NUM_CORES) \
 	  --early $(PARTITION)/results/3_place.odb --out $(BUILD)/signoff-early/hist_partition
 
-# What CI runs on every landing: the bench, its mutants and coverage at both levels, the partition
-# through placement with its floorplan check and early sign-off, and the top's early
-# sign-off on its synthesized netlist, read with the partition's views from its clock tree
+# Unit testbenches of the crossbar and banks and of the status counters
+.PHONY: unit
+unit:
+	BUILD_DIR=$(abspath $(BUILD))/unit/crossbar_bank tests/run_crossbar_bank.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/status_counters tests/run_status_counters.sh
+
+# What CI runs on every landing: the bench, its mutants and coverage at both levels, the unit
+# testbenches, the partition through placement with its floorplan check and early sign-off, and
+# the top's early sign-off on its synthesized netlist, read with the partition's views from its
+# clock tree
 .PHONY: ci ci-bench ci-early-banister_hist
-ci: ci-bench place-hist_partition check-floorplan early-hist_partition ci-early-banister_hist
+ci: ci-bench unit place-hist_partition check-floorplan early-hist_partition ci-early-banister_hist
 
 ci-bench:
 	signoff run signoff/hist_partition.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \

@@ -67,7 +67,8 @@ The project needs these installed tools and reads the kit from `$PDK_ROOT`:
 make ci
 ```
 
-This runs the testbench, its mutants and coverage at both levels through `signoff`, places the
+This runs the testbench, its mutants and coverage at both levels through `signoff`, the unit
+testbenches of the crossbar and banks and of the status counters (`make unit`), places the
 partition (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), holds the placed partition to its floorplan and scan targets, and
 runs `signoff --early` on the placed partition and on the top's synthesized netlist. `.ci/run`
@@ -95,7 +96,7 @@ starts with 'tool:' in `signoff/pending`: sign-off counts the kit's bond pads, d
 TopMetal2, as signal routing of the 106 chip ports, while no wire of the chip runs above
 TopMetal1. Other targets:
 `make gds-hist_partition`, `make abstract-hist_partition`, `make fill-hist_partition`,
-`make gds-banister_hist`, `make seal-banister_hist`, `make bench`,
+`make gds-banister_hist`, `make seal-banister_hist`, `make bench`, `make unit`,
 `make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (4) sets the threads of every
 run, and a stage is redone only when the content of its inputs changes.
 
@@ -105,7 +106,7 @@ run, and a stage is redone only when the content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/` and `top/` units |
 | `tb/` | chip testbench and reference model |
-| `tests/` | unit bench of the crossbar and banks, four-state reset check, scan shift simulation |
+| `tests/` | unit benches of the crossbar and banks and of the status counters, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
 | `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture |
