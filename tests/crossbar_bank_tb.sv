@@ -460,6 +460,7 @@ module crossbar_bank_tb #(
     measure(ONE_BANK, one_bank_per_cycle, lane_spread);
     wait_quiet();
     $display("one bank: %0.3f updates per cycle, lane shares differ by %0d", one_bank_per_cycle, lane_spread);
+    $display("FIGURE one_bank_updates_per_cycle %0.3f", one_bank_per_cycle);
     check(one_bank_per_cycle >= 1.0, "one update per cycle on a single bank");
     check(lane_spread <= 1, "round-robin shares one bank evenly");
     drain_and_compare("one bank", 1'b1);
