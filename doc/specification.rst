@@ -41,11 +41,12 @@ Unit                   Level      Job
                                   index, ToT) per cycle with no bubble between
                                   records, DECODERS copies
 ``hit_crossbar``       partition  routes 2 x DECODERS hit lanes and the readout
-                                  source to four bank queues, round robin on
-                                  conflict. A lane whose hit is not taken holds
-                                  it.
-``counter_bank``       partition  a four-entry queue and a read-modify-write
-                                  pipeline on one SRAM, four copies
+                                  source to the four counter banks, round robin
+                                  on conflict. A lane whose hit is not taken
+                                  holds it.
+``counter_bank``       partition  a one-entry operation register and a
+                                  read-modify-write pipeline on one SRAM, four
+                                  copies
 ``readout_port``       partition  takes one read-and-clear at a time from the
                                   top and returns its word
 ``region_gate``        both       the regional clock gate with its own enable
@@ -92,7 +93,7 @@ The drop reaches the core side through a synchronizer and leaves as the
 holds words. The top's status counters count the three pulses of every port
 on an ungated clock.
 
-The crossbar deals the hits to the bank queues. Each bank adds one to the
+The crossbar deals the hits to the counter banks. Each bank adds one to the
 hit count and the ToT to the sum of the addressed word. A bank word holds the
 count in bits 31:20 and the sum in bits 19:0. The count stops at 4095 and the
 sum stops with it, which keeps the mean ToT exact.
@@ -176,9 +177,24 @@ Counter bank pipeline
 Each bank accepts one operation (increment or read-and-clear) every cycle,
 whatever its pixel. Port A of the SRAM reads and port B writes.
 
+The operation that the crossbar grants is loaded into the bank's entry
+register, which is written in every cycle and passes its operation to the
+issue register in the next. The bank therefore never refuses an operation
+once its words are clear, and it holds at most one operation ahead of stage
+I. When several sources want one bank in the same cycle, those that lose the
+round robin keep their hits in their lane buffers (a head and a spare entry
+per lane) and ask again in the next cycle. A deeper queue that took a second
+operation in a conflict cycle would still drain at one operation per cycle,
+so it would only postpone the wait by a few cycles. The unit testbench of the
+crossbar and banks (``tests/run_crossbar_bank.sh``, seed 1, two decoders)
+measures 4.000 updates per cycle with the hits spread over the banks and
+1.000 with every lane on one bank.
+
 =====  ====================================================================
 Stage  What happens during the cycle
 =====  ====================================================================
+E      The entry register holds the operation granted by the crossbar on
+       the edge that starts the cycle.
 I      The issue register drives the read address and enables. The SRAM
        samples them at the end of the cycle.
 R      The SRAM reads. The word address is compared with the two older
