@@ -6,7 +6,8 @@ work began, by working concrete cases through it. Every finding below has a
 failing case, and every fix is part of the Banister-HIST specification and
 the Banister-HIST interface. DR-1 to DR-11 come from that review. DR-12 to
 DR-15 were found afterwards by reading the plan against the requirements, and
-nothing was run for them before their fixes were decided.
+nothing was run for them before their fixes were decided. DR-17 and DR-18
+come from survivors of the sign-off mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,31 @@ nothing was run for them before their fixes were decided.
        reset and the readout region's reset rising, while the output
        registers are still in reset and their inputs are zero.
      - Sign-off gate-level runs from three random starts and from all ones.
+   * - DR-17 Three of each bank queue's four entries are never used.
+     - The bank takes at most one operation per cycle and pops whenever its
+       queue holds one, so the count never passes 1, even with every lane on
+       one bank. Three entries, both pointers and the count in each of the
+       16 banks serve no function, and two mutants that write the queue in
+       every cycle survived.
+     - low
+     - One entry register per bank, written in every cycle, so the bank
+       still accepts an operation every cycle. Conflicts wait in the lane
+       buffers, as before. The bank's latency and every cycle at the pins
+       stay the same.
+     - Unit testbench of the crossbar and banks: 4.000 updates per cycle
+       spread and 1.000 on one bank, before and after. Chip testbench
+       ``workload``: 2099 hits per 1000 core cycles at a link ceiling of 2099,
+       in 36,761 core cycles, before and after.
+   * - DR-18 ``DROPS`` is never driven to its limit.
+     - 0xFFFD needs 65,533 dropped events. Even if every link word were a
+       dropped header, that is 655 us of full FIFOs on one port, and the
+       FIFOs fill only behind a bank that takes every hit while the core
+       keeps draining them. A compare bit of the 0xFFFF limit inverted,
+       which stops ``DROPS1`` at 0xFFFD, survived.
+     - low
+     - None in the design. A unit testbench of the status counters drives
+       all twelve counters to 0xFFFF and past it, clears each one at the
+       limit and meets a clear with a pulse.
+     - ``tests/run_status_counters.sh``, which fails on a copy of the
+       counters with that mutant. The chip's sign-off mutant check does not
+       run it, so the mutant still survives there.
