@@ -179,16 +179,17 @@ whatever its pixel. Port A of the SRAM reads and port B writes.
 
 The operation that the crossbar grants is loaded into the bank's entry
 register, which is written in every cycle and passes its operation to the
-issue register in the next. The bank therefore never refuses an operation
-once its words are clear, and it holds at most one operation ahead of stage
-I. When several sources want one bank in the same cycle, those that lose the
-round robin keep their hits in their lane buffers (a head and a spare entry
-per lane) and ask again in the next cycle. A deeper queue that took a second
-operation in a conflict cycle would still drain at one operation per cycle,
-so it would only postpone the wait by a few cycles. The unit testbench of the
-crossbar and banks (``tests/run_crossbar_bank.sh``, seed 1, two decoders)
-measures 4.000 updates per cycle with the hits spread over the banks and
-1.000 with every lane on one bank.
+issue register in the next. The bank never refuses an operation once its
+words are clear, and it holds at most one operation ahead of stage I. When
+several sources want one bank in the same cycle, those that lose the round
+robin keep their hits in their lane buffers (a head and a spare entry per
+lane) and ask again in the next cycle. The short queue in front of each bank
+is made of these lane buffers and the bank's own entry register. A deeper
+queue that took a second operation in a conflict cycle would still drain at
+one operation per cycle, so it would only postpone the wait by a few cycles.
+The unit testbench of the crossbar and banks (``tests/run_crossbar_bank.sh``,
+seed 1, two decoders) measures 4.000 updates per cycle with the hits spread
+over the banks and 1.000 with every lane on one bank.
 
 =====  ====================================================================
 Stage  What happens during the cycle
