@@ -262,11 +262,45 @@ does not say how a readout beat appears at the output port when
 whether regions gate their clocks or ``PORT_RESET`` acts in test mode, so the
 run checks none of these. ``scan_en`` stays low throughout.
 
+Unit testbenches
+----------------
+
+Two testbenches under ``tests/`` drive single units where the chip's pins
+cannot reach them in a run of sign-off length. ``make unit`` runs both, and
+``make ci`` runs ``make unit``. Each prints ``PASS`` or ``FAIL`` for every
+check and a summary line, and a missing file or a failed build fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it covers
+     - Passes when
+   * - ``tests/run_crossbar_bank.sh``
+     - The crossbar and the four counter banks with the SRAM model of the
+       PDK: random hits, every lane on its own bank in every cycle, every
+       lane on one bank, one pixel from every lane, three pixels of one bank
+       with read-and-clears between the hits, read-and-clears during spread
+       hits, and 4200 hits on one pixel.
+     - Every read-and-clear returns the word in arrival order, every offered
+       hit is counted once, and the rates are at least 4 updates per cycle
+       spread and 1 on one bank with even lane shares. Prints
+       ``FIGURE updates_per_cycle`` and
+       ``FIGURE one_bank_updates_per_cycle``.
+   * - ``tests/run_status_counters.sh``
+     - The status counters alone: each counter at its own pulse rate, a
+       clear that meets a pulse, all twelve counters to 0xFFFF and 20 pulses
+       past it, then a clear of each counter at the limit (DR-18).
+     - Every counter equals its model after every edge, stops at 0xFFFF and
+       clears from it. A copy with bit 1 of the ``DROPS1`` limit compare
+       inverted stops at 0xFFFD and fails.
+
 Not covered
 -----------
 
-The counters are not driven to 0xFFFF, and a clearing write is not made to
-meet an event in the same cycle. Of the unmapped addresses, only the gaps and
+The chip testbench drives no status counter to 0xFFFF, and it does not make
+a clearing write meet an event in the same cycle. The status counter
+testbench covers both at the unit's ports only. Of the unmapped addresses, only the gaps and
 the aliases above are tried. The data launch time is fixed at 2.5 ns, which
 is the same as any other time within 1.0 to 4.5 ns in a simulation without
 delays. The shift mode is not exercised here.
@@ -289,31 +323,57 @@ The capture cycle with ``scan_en`` low is not simulated on the netlists.
 Mutants
 -------
 
-The sign-off mutant check of the chip configuration caught 28 of 30 mutants in
-the main draw and 15 of 20 in the control draw, and that of the partition
-passed both draws. These mutants survive, and no test at the pins reaches them
-within the time limit of the runs:
+The sign-off mutant check (``signoff run --only mutants``, default draw) of
+the chip configuration caught 28 of 30 mutants in the main draw and 17 of 20 in
+the control draw, and that of the partition 29 of 30 and 17 of 20. One
+mutant of the chip's main draw and one of each control draw were proved
+equivalent and replaced. These mutants survive,
+and no test at the pins reaches them within the time limit of the runs:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Level
+     - Mutant
      - Why no run catches it
-   * - a bit of the 0xFFFF compare of ``DROPS``
-     - the counter must reach 0xFFFD, which takes over 65,000 dropped events,
-       about 2 ms of simulated time on one port
-   * - the region gate's enable without its reset
+   * - chip
+     - bit 1 of the 0xFFFF compare of ``DROPS1`` inverted
+     - the counter must reach 0xFFFD, which takes 65,533 dropped events, at
+       least 655 us of full FIFOs on one port. The status counter testbench
+       catches it (DR-18).
+   * - chip
+     - P0's region gate enable without its reset
      - every bank clears after a reset, which holds the enable at 1 on the
        first edge of the free clock
-   * - the FIFO-not-empty term of a partition's wake request
+   * - chip
+     - the FIFO-not-empty term of P2's wake request
      - the FIFO head's valid flag, which the idle status also reads, wakes the
-       region a cycle earlier; a drop report pending with both FIFOs empty
-       cannot occur, since a drop needs a full FIFO
-   * - the readout port's waiting flag in its busy status
+       region a cycle earlier. A drop report pending with both FIFOs empty
+       cannot occur, since a drop needs a full FIFO.
+   * - chip
+     - the waiting flag in P0's readout port busy status
      - whenever it is set, the bank that holds the read-and-clear is busy too
-   * - a bank queue written on every cycle (two mutants)
-     - the bank pops an entry whenever the queue holds one and never stalls,
-       so the queue holds at most one operation
-   * - the splitter's compare-valid flag without its reset
+   * - chip
+     - P3's splitter compare-valid flag without its reset
      - it is used only with two flags that reset to 0, and is written again
        on the first edge after reset
+   * - partition
+     - the second stage of the rx reset synchronizer without its reset
+     - the rx side then enters reset one ``rx_clk`` edge later. The port's
+       core side is in reset by then, and its FIFO write pointer is reset on
+       that edge, so no word written on it reaches the core.
+   * - partition
+     - bank 2's ``op_ready`` stuck at 1
+     - no header and no readout request is accepted before the banks are
+       clear, so no operation reaches a bank while it clears. The crossbar
+       and bank testbench catches it ("banks refuse operations while
+       clearing").
+   * - partition
+     - the readout port's busy status left out of the idle status
+     - the region's clock can then stop for one cycle between the grant of a
+       read-and-clear and the bank's first stage. Every register of the
+       region stops together, so the response only comes a cycle later.
+   * - partition
+     - ``sts_event`` without its reset
+     - its source is held at 0 in reset, and the region's clock runs in
+       reset, so it is 0 from the first edge of every reset
