@@ -26,7 +26,12 @@ PARTITION_NETLIST=${PARTITION_NETLIST:-build/hist_partition/results/6_final.v}
 PARTITION_SPEF_DIR=${PARTITION_SPEF_DIR:-build/hist_partition/spef}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-mkdir -p "$reports" || exit 1
+mkdir -p "$reports" || exit 3
+
+# Share the threads between the two corners, which run side by side
+threads=${CLOCK_THREADS:-4}
+corner_threads=$((threads / 2))
+[ "$corner_threads" -ge 1 ] || corner_threads=1
 
 # Extract a level's SPEF for a corner, every run, since a database's date says nothing of its content
 # spef ODB SPEF CORNER ESTIMATE [NETLIST]
@@ -42,6 +47,7 @@ spef() {
 
 # Prepare the parasitics
 failed=0
+incomplete=0
 top_suffix=spef
 if [ $estimate -eq 1 ]; then
   echo "ESTIMATE: the top's wires are estimated from its placed database $TOP_ODB"
@@ -59,18 +65,18 @@ done
 if [ $failed -ne 0 ]; then
   echo "FAIL: parasitics could not be made"
   echo "CLOCK FAIL"
-  exit 1
+  exit 3
 fi
 
 # Measure each corner in its own run
 echo "Measuring the clock trees at both corners, logs in $reports"
 for corner in slow fast; do
   if [ $partition -eq 1 ]; then
-    FLAT_CORNER=$corner FLAT_THREADS=2 \
+    FLAT_CORNER=$corner FLAT_THREADS=$corner_threads \
     FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
       sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
   else
-    FLAT_CORNER=$corner FLAT_THREADS=2 FLAT_TOP_ESTIMATE=$estimate \
+    FLAT_CORNER=$corner FLAT_THREADS=$corner_threads FLAT_TOP_ESTIMATE=$estimate \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=$TOP_SPEF_DIR/$corner.$top_suffix \
     FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
       sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
@@ -78,30 +84,68 @@ for corner in slow fast; do
 done
 wait
 
-# Show each corner's table
+# Every target of the requirements, which each corner must give
+if [ $partition -eq 1 ]; then
+  regions="hist_partition"
+  ports="rx_clk"
+else
+  regions="u_partition0 u_partition1 u_partition2 u_partition3 top"
+  ports="rx0_clk rx1_clk rx2_clk rx3_clk"
+fi
+targets="core_clk_insertion core_clk_skew_domain gated_register_share"
+for region in $regions; do
+  targets="$targets core_clk_skew_$region"
+done
+for port in $ports; do
+  targets="$targets ${port}_insertion ${port}_skew"
+done
+[ $partition -eq 1 ] || targets="$targets trunk_latency_spread"
+sections="Regions|Branches|Trunk latency at the regional gates|Port clock trees"
+
+# Show each corner's tables, and keep them in the report file
 # SPEF names that the netlists lack are an unread SPEF, except the antenna diodes,
 # which the final netlist leaves out as physical-only cells.
+summary=$reports/clock_report.txt
+{
+  echo "Per-region clock report"
+  echo "Databases: $TOP_ODB, $PARTITION_ODB"
+  echo "Parasitics: scripts/extract_spef.tcl at each corner, in $TOP_SPEF_DIR and $PARTITION_SPEF_DIR"
+} > "$summary"
 for corner in slow fast; do
   log=$reports/clock_$corner.log
-  echo ""
-  echo "== $corner ($log)"
-  sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Clock report,/,/^Latest/p' "$log"
+  {
+    echo ""
+    echo "== $corner ($log)"
+    sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Clock report,/,/^Latest/p' "$log"
+  } | tee -a "$summary"
   unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
   if [ "$unknown" -ne 0 ]; then
     grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -v '\.estimate\.spef' | head -5
-    echo "FAIL: $unknown SPEF names are not in the netlists"
-    failed=1
+    echo "FAIL: $unknown SPEF names are not in the netlists" | tee -a "$summary"
+    incomplete=1
   fi
   if ! grep -q '^TARGET ' "$log"; then
-    echo "FAIL: the run stopped early"
+    echo "FAIL: the run stopped early" | tee -a "$summary"
     tail -5 "$log"
-    failed=1
+    incomplete=1
   fi
-  grep -q '^CLOCK FAIL$' "$log" && failed=1
+  grep -q '^FAIL: ' "$log" && incomplete=1
+
+  # Check that every section and every target was computed
+  echo "$sections" | tr '|' '\n' | while read -r section; do
+    grep -q "^$section\$" "$log" || echo "FAIL: section '$section' is missing at the $corner corner"
+  done > "$reports/missing_$corner.txt"
+  for name in $targets; do
+    grep -q "^TARGET $name " "$log" || echo "FAIL: target $name was not computed at the $corner corner"
+  done >> "$reports/missing_$corner.txt"
+  if [ -s "$reports/missing_$corner.txt" ]; then
+    tee -a "$summary" < "$reports/missing_$corner.txt"
+    incomplete=1
+  fi
 done
 
 # Judge each target by its worse corner
-echo ""
+echo "" | tee -a "$summary"
 cat "$reports"/clock_slow.log "$reports"/clock_fast.log | awk '
   /^TARGET / {
     name = $2; corner = $3; figure = $4 + 0; unit = $5; sense = $6; limit = $7
@@ -119,23 +163,25 @@ cat "$reports"/clock_slow.log "$reports"/clock_fast.log | awk '
       printf "CLOCK %-28s %8.3f %-2s %-5s %6.3f %-6s at %s\n", name, worst[name], units[name], senses[name], limits[name], met ? "met" : "missed", where[name]
     }
     exit missed > 0
-  }'
+  }' > "$reports/verdict.txt"
 missed=$?
+tee -a "$summary" < "$reports/verdict.txt"
 
-if [ $failed -ne 0 ]; then
-  echo "CLOCK FAIL"
-  exit 1
+# Give the verdict: exit 3 when the report is incomplete, 1 when a target is missed
+verdict() {
+  echo "$1" | tee -a "$summary"
+  exit "$2"
+}
+if [ $incomplete -ne 0 ]; then
+  verdict "CLOCK FAIL: the report is incomplete" 3
 fi
 if [ $partition -eq 1 ]; then
-  echo "CLOCK PARTITION: figures of the partition alone, no verdict"
-  exit 0
+  verdict "CLOCK PARTITION: figures of the partition alone, no verdict" 0
 fi
 if [ $estimate -eq 1 ]; then
-  echo "CLOCK ESTIMATE: the top's wires are estimated from placement, so there is no verdict"
-  exit 1
+  verdict "CLOCK ESTIMATE: the top's wires are estimated from placement, so there is no verdict" 1
 fi
 if [ $missed -ne 0 ]; then
-  echo "CLOCK FAIL"
-  exit 1
+  verdict "CLOCK FAIL" 1
 fi
-echo "CLOCK PASS"
+verdict "CLOCK PASS" 0

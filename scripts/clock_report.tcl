@@ -107,6 +107,7 @@ set core_source [sta::get_port_pin [get_ports core_clk]]
 progress "Measuring [llength [dict get $sinks core_clk]] core_clk sinks"
 set unclocked {}
 set table {}
+set counts {}
 set registers 0
 set gated_registers 0
 set worst_insertion {0 ""}
@@ -132,8 +133,10 @@ foreach pin [dict get $sinks core_clk] {
   dict lappend table [list chip all] $latency
   if {$kind eq "register"} {
     incr registers
+    dict incr counts [list $region registers]
     if {$branch eq "gated"} {
       incr gated_registers
+      dict incr counts [list $region gated_registers]
     }
   } else {
     dict lappend table [list $region sram] $latency
@@ -150,6 +153,9 @@ foreach region $regions {
     fail "region $region has no core_clk sink"
   }
 }
+if {$registers == 0} {
+  fail "no core_clk register was measured, so the gated share cannot be computed"
+}
 
 # Measure the trunk at the regional gates
 set trunk {}
@@ -165,11 +171,20 @@ foreach region $regions {
 }
 
 # Measure the port clocks
+# A chip has one rx tree a port and a partition has its own; each must reach
+# registers in exactly one region.
+set expected_ports [expr {$design eq "banister_hist" ? {rx0_clk rx1_clk rx2_clk rx3_clk} : {rx_clk}}]
+set found_ports [lsort [lmap clock [all_clocks] {
+  set name [get_full_name $clock]
+  if {![string match rx*_clk $name]} continue
+  set name
+}]]
+if {$found_ports ne $expected_ports} {
+  fail "the port clocks are '$found_ports', expected '$expected_ports'"
+}
 set port_clocks {}
-foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
-  if {![string match rx*_clk $clock]} {
-    continue
-  }
+set port_regions {}
+foreach clock $found_ports {
   if {![dict exists $sinks $clock]} {
     fail "$clock reaches no register"
     continue
@@ -182,48 +197,94 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
       continue
     }
     dict lappend port_clocks $clock [lindex $measured 0]
+    dict set port_regions $clock [region_of [get_full_name $pin]] 1
+  }
+  if {[dict exists $port_regions $clock] && [dict size [dict get $port_regions $clock]] != 1} {
+    fail "$clock reaches registers in [lsort [dict keys [dict get $port_regions $clock]]]"
   }
 }
-if {[dict size $port_clocks] == 0} {
-  fail "no port clock was found"
-}
 
-# Report the table
+# Report the tables
+proc figures {values} {
+  if {$values eq {}} {
+    return [format "%9s %9s %9s" - - -]
+  }
+  return [format "%9.3f %9.3f %9.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
+}
+proc entries {table key} {
+  return [expr {[dict exists $table $key] ? [dict get $table $key] : {}}]
+}
 puts ""
 puts "Clock report, $corner_name, functional mode"
 puts "Latency is the late arrival of the earlier edge at each clock pin, measured from the"
 puts "clock's source edge at its pad (or pin), with the 5% derate and the parasitics read above."
 puts "Skew is the spread of these arrivals at the sinks (latest minus earliest), not the"
-puts "path-based figure of report_clock_skew."
+puts "path-based figure of report_clock_skew. Sinks are register clock pins and SRAM clock pins."
 puts ""
-puts [format "  %-14s %-7s %6s %9s %9s %9s" region branch sinks "min (ns)" "max (ns)" "spread"]
+puts "Regions"
+puts [format "  %-14s %9s %9s %9s %7s %7s %7s %7s %9s" region "min (ns)" "max (ns)" "skew" \
+  gated ungated trunk sram "gated"]
+puts [format "  %-14s %9s %9s %9s %7s %7s %7s %7s %9s" "" "" "" "(ns)" sinks sinks sinks pins "registers"]
 foreach region $regions {
-  foreach branch {gated free trunk sram all} {
-    if {![dict exists $table [list $region $branch]]} {
+  set sink_counts [lmap branch {gated free trunk sram} {llength [entries $table [list $region $branch]]}]
+  set region_registers [expr {[dict exists $counts [list $region registers]] ? [dict get $counts [list $region registers]] : 0}]
+  set region_gated [expr {[dict exists $counts [list $region gated_registers]] ? [dict get $counts [list $region gated_registers]] : 0}]
+  set share [expr {$region_registers > 0 ? [format "%.1f%%" [expr {100.0 * $region_gated / $region_registers}]] : "-"}]
+  puts [format "  %-14s %s %7d %7d %7d %7d %9s" $region [figures [entries $table [list $region all]]] {*}$sink_counts $share]
+}
+puts [format "  %-14s %s" chip [figures [entries $table {chip all}]]]
+puts ""
+puts "Branches"
+puts [format "  %-14s %-8s %6s %9s %9s %9s" region branch sinks "min (ns)" "max (ns)" "skew"]
+foreach region $regions {
+  foreach branch {gated free trunk sram} {
+    set values [entries $table [list $region $branch]]
+    if {$values eq {} && $branch in {trunk sram}} {
       continue
     }
-    set values [dict get $table [list $region $branch]]
-    puts [format "  %-14s %-7s %6d %9.3f %9.3f %9.3f" $region $branch [llength $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
+    set label [dict get {gated gated free ungated trunk trunk sram sram} $branch]
+    puts [format "  %-14s %-8s %6d %s" $region $label [llength $values] [figures $values]]
   }
 }
 puts ""
-puts [format "  %-14s %9s %9s" "regional gate" "gated" "free"]
+puts "Trunk latency at the regional gates"
+puts [format "  %-14s %9s %9s" region "gated" "ungated"]
 foreach region $regions {
-  if {[dict exists $trunk $region gated] && [dict exists $trunk $region free]} {
-    puts [format "  %-14s %9.3f %9.3f" $region [dict get $trunk $region gated] [dict get $trunk $region free]]
+  set row {}
+  foreach branch {gated free} {
+    if {[dict exists $trunk $region $branch]} {
+      lappend row [format %.3f [dict get $trunk $region $branch]]
+    } else {
+      lappend row -
+    }
+  }
+  puts [format "  %-14s %9s %9s" $region {*}$row]
+}
+set gate_latencies {}
+foreach region $regions {
+  if {[dict exists $trunk $region gated]} {
+    lappend gate_latencies [dict get $trunk $region gated]
   }
 }
-puts ""
-puts [format "  %-14s %6s %9s %9s %9s" "port clock" sinks "min (ns)" "max (ns)" "spread"]
-dict for {clock values} $port_clocks {
-  puts [format "  %-14s %6d %9.3f %9.3f %9.3f" $clock [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
+if {[llength $regions] > 1 && [llength $gate_latencies] == [llength $regions]} {
+  puts [format "  %-14s %9.3f" "gated spread" [spread $gate_latencies]]
 }
 puts ""
+puts "Port clock trees"
+puts [format "  %-14s %-14s %6s %9s %9s %9s" clock region sinks "min (ns)" "max (ns)" "skew"]
+dict for {clock values} $port_clocks {
+  puts [format "  %-14s %-14s %6d %s" $clock [lindex [dict keys [dict get $port_regions $clock]] 0] \
+    [llength $values] [figures $values]]
+}
+puts ""
+if {$registers > 0} {
+  puts [format "Registers behind a regional gate: %d of %d (%.1f%%)" $gated_registers $registers \
+    [expr {100.0 * $gated_registers / $registers}]]
+}
 puts "Latest core_clk sink: [lindex $worst_insertion 1]"
 
 # Judge the targets
+# A target whose figure could not be computed is a failure, never a silent skip.
 proc target {name figure limit sense unit} {
   global corner_name
   set met [expr {$sense eq "max" ? $figure <= $limit : $figure >= $limit}]
@@ -235,25 +296,37 @@ puts ""
 set missed 0
 if {[dict exists $table {chip all}]} {
   incr missed [expr {![target core_clk_insertion [tcl::mathfunc::max {*}[dict get $table {chip all}]] 5.9 max ns]}]
-  foreach region $regions {
-    if {[dict exists $table [list $region all]]} {
-      incr missed [expr {![target core_clk_skew_$region [spread [dict get $table [list $region all]]] 0.5 max ns]}]
-    }
+} else {
+  fail "core_clk insertion cannot be computed: no sink was measured"
+}
+foreach region $regions {
+  if {[dict exists $table [list $region all]]} {
+    incr missed [expr {![target core_clk_skew_$region [spread [dict get $table [list $region all]]] 0.5 max ns]}]
+  } else {
+    fail "core_clk skew of region $region cannot be computed"
   }
+}
+if {[dict exists $table {chip all}]} {
   incr missed [expr {![target core_clk_skew_domain [spread [dict get $table {chip all}]] 0.8 max ns]}]
 }
-if {[llength $regions] > 1 && [dict size $trunk] == [llength $regions]} {
-  set gate_latencies [lmap region $regions {dict get $trunk $region gated}]
-  incr missed [expr {![target trunk_latency_spread [spread $gate_latencies] 0.3 max ns]}]
+if {[llength $regions] > 1} {
+  if {[llength $gate_latencies] == [llength $regions]} {
+    incr missed [expr {![target trunk_latency_spread [spread $gate_latencies] 0.3 max ns]}]
+  } else {
+    fail "the trunk latency spread cannot be computed: [llength $gate_latencies] of [llength $regions] regional gates measured"
+  }
 }
-dict for {clock values} $port_clocks {
-  incr missed [expr {![target ${clock}_insertion [tcl::mathfunc::max {*}$values] 3.5 max ns]}]
-  incr missed [expr {![target ${clock}_skew [spread $values] 0.5 max ns]}]
+foreach clock $expected_ports {
+  if {[dict exists $port_clocks $clock]} {
+    set values [dict get $port_clocks $clock]
+    incr missed [expr {![target ${clock}_insertion [tcl::mathfunc::max {*}$values] 3.5 max ns]}]
+    incr missed [expr {![target ${clock}_skew [spread $values] 0.5 max ns]}]
+  } else {
+    fail "$clock insertion and skew cannot be computed"
+  }
 }
 if {$registers > 0} {
-  set share [expr {100.0 * $gated_registers / $registers}]
-  puts [format "Registers behind a regional gate: %d of %d" $gated_registers $registers]
-  incr missed [expr {![target gated_register_share $share 90.0 min %]}]
+  incr missed [expr {![target gated_register_share [expr {100.0 * $gated_registers / $registers}] 90.0 min %]}]
 }
 
 # Give the verdict
