@@ -825,6 +825,7 @@ def command_chains(arguments):
     print('scan_shift_netlist: hist_partition holds %d scan flops and %d latch cells' % (total['flop'], total['latch']))
     elements, polarity = trace(partition, 'scan_in', 'scan_out')
     cycles = summarize('hist_partition chain', elements, polarity)
+    listed = [chain_row('hist_partition', '0', 'scan_in', 'scan_out', elements, polarity, cycles, 'the partition alone')]
     check_chain(elements, total, 'hist_partition', failures)
     check_design(partition, failures)
     if not arguments.chip:
@@ -862,6 +863,9 @@ def command_chains(arguments):
             count = sum(1 for e in elements if not e['module'])
             print('scan_shift_netlist: chip chain %d runs through %d elements of the top, then %s'
                   % (chain, count, ', '.join(into) or 'no partition'))
+            listed.append(chain_row('banister_hist', str(chain), 'scan_in[%d]' % chain, 'scan_out[%d]' % chain,
+                                    elements, polarity, cycles,
+                                    '%d elements of the top, then %s' % (count, ', '.join(into) or 'no partition')))
             if len(into) != 1 or into[0] in entered:
                 failures.append('chip chain %d runs through %s' % (chain, ', '.join(into) or 'no partition'))
             entered.update(into)
@@ -877,9 +881,30 @@ def command_chains(arguments):
     # when an element check failed
     with open(arguments.output, 'w') as handle:
         handle.write(' '.join(plusargs) + '\n')
+    if arguments.list:
+        write_chain_list(arguments.list, listed)
     for failure in failures:
         print('scan_shift_netlist: FAIL %s' % failure)
     return 1 if failures else 0
+
+
+def chain_row(level, chain, scan_in, scan_out, elements, polarity, cycles, route):
+    return [level, chain, scan_in, scan_out,
+            str(sum(1 for e in elements if e['kind'] == 'flop')),
+            str(sum(1 for e in elements if e['kind'] == 'latch')),
+            str(cycles), 'yes' if inversion(elements, polarity) else 'no', route]
+
+
+def write_chain_list(path, rows):
+    header = ['level', 'chain', 'scan in', 'scan out', 'scan flops', 'lockup latches', 'shift cycles',
+              'inverting', 'route']
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    with open(path, 'w') as handle:
+        for row in [header] + rows:
+            cells = [cell.rjust(width) if 4 <= index <= 6 else cell.ljust(width)
+                     for index, (cell, width) in enumerate(zip(row, widths))]
+            handle.write('  '.join(cells).rstrip() + '\n')
+    print('scan_shift_netlist: %d chains listed in %s' % (len(rows), path))
 
 
 def check_chain(elements, total, label, failures):
@@ -928,6 +953,7 @@ def main():
     chains.add_argument('--partition', required=True)
     chains.add_argument('--chip')
     chains.add_argument('--output', required=True)
+    chains.add_argument('--list')
     arguments = parser.parse_args()
     try:
         if arguments.command == 'models':
