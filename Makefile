@@ -208,6 +208,9 @@ ci-early-banister_hist:
 # Seal ring and fill of both levels' GDS
 -include flow/common/gds.mk
 
+# Hand-off views and the pinout
+-include flow/common/views.mk
+
 # ---------------------------------------------------------------------------
 # Full sign-off: both levels to GDS from this checkout, the sign-off command at each level, and the
 # project's own checks. Every step runs even when an earlier one fails; the target fails at the end.

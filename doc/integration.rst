@@ -14,25 +14,26 @@ Supplies and pins
 The core runs from 1.2 V and the pad ring from 3.3 V. The chip is timed from
 1.08 V to 1.32 V on the core and 3.0 V to 3.6 V on the ring, between -40 C
 and 125 C. Inputs are sg13g2_IOPadIn cells and outputs sg13g2_IOPadOut16mA
-cells, timed into board loads of 10 pF.
+cells, timed into board loads of 10 pF. The die is 4.365 mm square. Connect
+every supply pad. The ring pairs on the south edge serve the output drivers.
 
-=====  ==========================================================  ======================
-Edge   Signals                                                     Supplies
-=====  ==========================================================  ======================
-North  ``rx0_*`` (west half), ``rx1_*`` (east half)                3 core and 2 ring
-                                                                   pairs
-East   ``rx2_*`` (north half), ``rx3_*`` (south half)              3 core and 2 ring
-                                                                   pairs
-South  ``core_clk`` (first pad from the southwest corner),         5 ring pairs
-       ``out_data[15:0]``, ``out_valid``, ``out_clk``
-West   ``scan_in[3:0]``, ``scan_out[3:0]``, ``test_mode``,         2 core and 1 ring
-       ``scan_en``, ``rst_n``, ``spi_sclk``, ``spi_cs_n``,         pair
-       ``spi_mosi``, ``spi_miso``
-=====  ==========================================================  ======================
+Pinout
+------
 
-The die is 4.365 mm square. The order of the pads on each edge is given in the
-Banister-HIST specification, section "Floorplan". Connect every supply pad.
-The ring pairs on the south edge serve the output drivers.
+The table lists every pad of the routed chip. Each edge is numbered as the pad
+ring is placed, the north and south edges from the west and the east and west
+edges from the north. The coordinates are the centre of the pad cell, in um
+from the lower left corner of the die. The bond pad lies on the same centre
+line outside the cell, and the chip's LEF view gives its opening on TopMetal2.
+The clock domain is the clock that the constraints time the pin against in
+functional mode, or in scan shift where the pin carries data only then. An
+``async`` pin is synchronized inside the chip and a ``static`` pin must be held
+for a whole test or for functional use.
+
+The table is generated from the routed database by ``scripts/pinout.sh``
+(``make pinout``), so a change of the pads must come with the new table.
+
+.. include:: pinout.rst
 
 Power-up and reset
 ------------------

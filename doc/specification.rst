@@ -448,28 +448,21 @@ that for the TopMetal1 and TopMetal2 core ring and is 3605 um square.
 
 Every signal pad is an sg13g2_IOPadIn or sg13g2_IOPadOut16mA. Supply pads are
 sg13g2_IOPadVdd and sg13g2_IOPadVss for the core and sg13g2_IOPadIOVdd and
-sg13g2_IOPadIOVss for the pad ring. An rx group of 20 pads is
-``data[0:7]``, ``clk``, ``frame``, IOVDD, IOVSS, ``data[8:15]``, which puts
-the clock near the middle of its data.
-
-=====  =====================================================================
-Edge   Pads in order
-=====  =====================================================================
-North  from the west: VDD, VSS, rx0 group, VDD, VSS, rx1 group, VDD, VSS
-East   from the north: VDD, VSS, rx2 group, VDD, VSS, rx3 group, VDD, VSS
-South  from the southwest corner: ``core_clk``, then an IOVDD and IOVSS pair
-       before each of ``out_data[0:3]``, ``out_data[4:7]``, ``out_valid``
-       with ``out_clk``, ``out_data[8:11]`` and ``out_data[12:15]``
-West   from the north: VDD, VSS, ``scan_in[0:3]``, ``scan_out[0:3]``, IOVDD,
-       IOVSS, ``test_mode``, ``scan_en``, ``rst_n``, ``spi_sclk``,
-       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS, centred beside
-       the top's own logic
-=====  =====================================================================
+sg13g2_IOPadIOVss for the pad ring. Each rx port's pads form a group of 20
+along its partition, with its clock, frame and a ring supply pair in the
+middle of the data pads, which puts the clock near the middle of its data.
+Core supply pairs stand between the groups and at both ends of the north and
+east edges. On the south edge ``core_clk`` comes first from the southwest
+corner, followed by the output port, with a ring supply pair before each
+group of up to four output pads for the 10 pF loads. The west pads sit
+beside the top's own logic.
 
 The chip has 106 signal pads and 36 supply pads (eight core pairs and ten
 ring pairs). IO fillers close the gaps. The clock pad keeps the previous
 part's position, and the core clock therefore enters far from the north and
-east partitions.
+east partitions. The order and position of every pad are listed once, in the
+pinout of the Banister-HIST integration notes, which is generated from the
+routed chip.
 
 The partition outline is sized so that its cells and SRAMs fill 52% of its
 core. The core is two SRAMs and a 200 um gap wide, 2 x 685.49 + 200 = 1571 um.
