@@ -31,7 +31,8 @@ functional mode, or in scan shift where the pin carries data only then. An
 for a whole test or for functional use.
 
 The table is generated from the routed database by ``scripts/pinout.sh``
-(``make pinout``), so a change of the pads must come with the new table.
+(``make pinout``). ``make views`` generates it again and stops if it differs
+from this one, so a change of the pads must come with the new table.
 
 .. include:: pinout.rst
 
@@ -158,31 +159,87 @@ chain lengths come with the netlist.
 Hand-off views
 --------------
 
-The Makefile builds these views for the chip and for the partition from the
-routed databases.
+``make views`` collects the views of both levels from their routed databases
+into ``build/views``. It builds no stage of the flow. It reads the results of
+the partition's final, fill and abstract stages and of the chip's final and
+seal stages, and it stops when the stamp of any of them is missing for your
+checkout, because the views would then come from other sources. It first
+checks the pinout against the table above. ``manifest.tsv`` in the folder
+gives each file's size and SHA-256, the stage that made it with its stamp,
+the file or script it comes from, and the commit. In the file names, LEVEL
+is ``hist_partition`` or ``banister_hist`` and MODE is ``func`` or
+``shift``.
 
-============  ===============================================================
-View          Content
-============  ===============================================================
-GDS           the chip with the partitions merged, the pad ring, the kit's
-              seal ring and fill on every layer from Activ to TopMetal2
-              (``make seal-banister_hist``); the partition with its own fill
-              up to TopMetal1 (``make fill-hist_partition``), since the chip's
-              TopMetal2 straps run over it
-LEF           an abstract of the partition for the top, and of the chip
-Liberty       timing models of the partition and the chip at the slow,
-              typical and fast corners
-Netlist       the final Verilog netlist of each level, with scan chains
-SPEF          extracted parasitics of each level at each corner
-SDC           constraints of each level for each mode, ``func`` and ``shift``
-Clock report  the per-region clock figures below
-============  ===============================================================
+=============  ===========================================  ====================================
+View           Files                                        Content
+=============  ===========================================  ====================================
+GDS            ``gds/banister_hist.gds``                    the chip with the partitions
+                                                            merged, the pad ring, the kit's
+                                                            seal ring and fill on every layer
+                                                            from Activ to TopMetal2
+                                                            (``make seal-banister_hist``)
+GDS            ``gds/hist_partition.gds``                   the partition with its own fill
+                                                            up to TopMetal1
+                                                            (``make fill-hist_partition``),
+                                                            since the chip's TopMetal2 straps
+                                                            run over it
+LEF            ``lef/hist_partition.lef``                   the partition's abstract, as the
+                                                            top reads it
+LEF            ``lef/banister_hist.lef``                    the chip's outline with its 110
+                                                            ports at their bond pad openings
+                                                            on TopMetal2, and one blockage a
+                                                            layer
+Liberty        ``lib/hist_partition_{slow,typ,fast}.lib``   the partition's timing model at
+                                                            each corner, each written in a
+                                                            session of its own
+Netlist        ``netlist/LEVEL.v``                          the final netlist of each level,
+                                                            with its scan chains
+Netlist        ``netlist/scan_chains.txt``                  each chain with its scan flops,
+                                                            lockup latches and shift cycles
+SPEF           ``spef/LEVEL_{slow,typ,fast}.spef``          each level's own nets at each
+                                                            corner, from the extraction that
+                                                            the flat timing and the clock
+                                                            report read
+SDC            ``sdc/LEVEL.MODE.CORNER.sdc``                each level's constraints in the
+                                                            ``func`` and ``shift`` modes, at
+                                                            each corner
+Clock report   ``clock/clock_report.txt``                   the per-region clock figures
+                                                            below
+Pinout         ``pinout.rst``                               the table above, from the routed
+                                                            chip
+=============  ===========================================  ====================================
 
-The clock report (``scripts/clock_report.sh``, run by ``make own-checks``)
-is taken from both levels' routed databases, read flat with parasitics that
-``scripts/extract_spef.tcl`` extracts for each corner, at the slow and the
-fast corner. Its sinks are every flip-flop
-and SRAM clock pin, on the gated subtrees and on the ungated branches alike.
+The chip's SPEF holds the top's own nets. For a flat analysis you read the
+partition's SPEF once for each instance, under its path (``u_partition0`` to
+``u_partition3``). The SDC files are written by ``write_sdc`` from the
+committed constraints on the routed database, with propagated clocks, so
+that they stand alone. The reasons for the timing exceptions are given in the
+committed constraints. The partition's port budgets count from the register
+clock pin at the mean clock arrival of its tree, which is chosen at each
+corner, so its files differ by that pin. The chip's files are the same at
+every corner.
+
+No Liberty view of the chip is made. ``write_timing_model`` writes no timing
+arc for ``out_data`` and ``out_valid``, which are launched by ``out_div_clk``
+inside the chip and timed against ``out_clk``, a clock generated on an output
+port. A Liberty cell cannot describe such a clock, and a view without the
+output port's arcs would leave those pins unchecked wherever it was used. The
+chip is the whole part, mounted on a board rather than placed in another
+design, so its pin timing is given in the Banister-HIST interface instead.
+
+The clock report (``scripts/clock_report.sh``, also run by
+``make own-checks``) is taken from both levels' routed databases, read flat
+with the parasitics above, at the slow and the fast corner. Its sinks are
+every flip-flop and SRAM clock pin, on the gated subtrees and on the ungated
+branches alike. For each region it gives the earliest and latest insertion
+delay, the skew, and the sinks on the gated and ungated branches. It then
+gives the trunk latency at the gated and ungated gate of each region and the
+spread of the five gated ones, each rx tree with the partition that it
+clocks, and the share of ``core_clk`` registers behind a regional gate, for
+each region and for the chip. Each target is judged at its worse corner. The
+report fails when a section or a target cannot be computed at either corner.
+A missed target does not stop ``make views``, which writes the report's
+verdict into the manifest.
 
 ==============================================  ====================  ======================
 Figure                                          For                   Limit

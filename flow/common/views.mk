@@ -1,6 +1,19 @@
 # Hand-off views of both levels, in build/views
 
-.PHONY: pinout
+VIEWS = $(BUILD)/views
+
+# The views come from the final stages alone. Their stamps are checked and never built, so
+# that a build of other sources stops the target instead of starting a stage.
+VIEWS_STAMPS = PARTITION_FINAL_STAMP=$(call PARTITION_STAMP,final) \
+	PARTITION_FILL_STAMP=$(call PARTITION_STAMP,fill) \
+	PARTITION_ABSTRACT_STAMP=$(call PARTITION_STAMP,abstract) \
+	TOP_FINAL_STAMP=$(call TOP_STAMP,final) \
+	TOP_SEAL_STAMP=$(call TOP_STAMP,seal)
+
+.PHONY: views pinout
+views:
+	$(VIEWS_STAMPS) PARTITION_DIR=$(PARTITION) TOP_DIR=$(TOP) THREADS=$(NUM_CORES) \
+	  scripts/views.sh $(VIEWS)
 
 # Write the routed chip's pinout into doc/pinout.rst, after an intended change of the pads
 pinout:

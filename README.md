@@ -99,6 +99,12 @@ TopMetal1. Other targets:
 `make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (4) sets the threads of every
 run, and a stage is redone only when the content of its inputs changes.
 
+`make views` collects the hand-off views of both levels (GDS, LEF, Liberty, netlists with their
+scan chains, SPEF, SDC by mode and corner, the clock report and the pinout) from their final
+stages into `build/views`, with a manifest. It builds no stage and stops when a final stage is
+not built for the checkout, or when the routed chip's pinout differs from the one in the
+integration notes. `make pinout` writes that pinout again after an intended change of the pads.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -108,7 +114,7 @@ run, and a stage is redone only when the content of its inputs changes.
 | `tests/` | unit bench of the crossbar and banks, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
-| `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture |
+| `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture, pinout, hand-off views |
 | `signoff/` | limits, sign-off configurations, pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and records |
