@@ -64,7 +64,7 @@ for corner in slow fast; do
 done
 if [ $failed -ne 0 ]; then
   echo "FAIL: parasitics could not be made"
-  echo "CLOCK FAIL"
+  echo "CLOCK FAIL: the report is incomplete"
   exit 3
 fi
 
