@@ -84,7 +84,7 @@ for corner in slow fast; do
 done
 wait
 
-# Every target of the requirements, which each corner must give
+# List every target of the requirements, which each corner must give
 if [ $partition -eq 1 ]; then
   regions="hist_partition"
   ports="rx_clk"

@@ -171,8 +171,8 @@ foreach region $regions {
 }
 
 # Measure the port clocks
-# A chip has one rx tree a port and a partition has its own; each must reach
-# registers in exactly one region.
+# A chip has one rx tree for each port, and each tree must reach registers in
+# exactly one region.
 set expected_ports [expr {$design eq "banister_hist" ? {rx0_clk rx1_clk rx2_clk rx3_clk} : {rx_clk}}]
 set found_ports [lsort [lmap clock [all_clocks] {
   set name [get_full_name $clock]

@@ -192,7 +192,7 @@ dict for {name pad} $pads {
   dict set domains $signal [classify $signal]
 }
 
-# The shift run hands its classes to the functional run
+# Hand the shift run's classes to the functional run
 if {$mode eq "shift"} {
   set sink [open $env(PINOUT_OUTPUT) w]
   dict for {signal domain} $domains {

@@ -14,6 +14,7 @@ views=$1
 PARTITION_DIR=${PARTITION_DIR:-build/hist_partition}
 TOP_DIR=${TOP_DIR:-build/banister_hist}
 THREADS=${THREADS:-4}
+UNMATCHED=${UNMATCHED:-'WARNING STA-(0138|0349|0351|0354|0356|0361|0363|0366|0471)\]'}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 partition_results=$PARTITION_DIR/results
@@ -155,6 +156,9 @@ for level in hist_partition banister_hist; do
         > "$work/sdc_$level.$mode.$corner.log" 2>&1
       grep '^VIEW' "$work/sdc_$level.$mode.$corner.log"
       grep -q '^VIEW DONE' "$work/sdc_$level.$mode.$corner.log" || fail "no constraints for $level $mode $corner"
+      if grep -E "$UNMATCHED" "$work/sdc_$level.$mode.$corner.log"; then
+        fail "constraints/$level.$mode.sdc names objects that the routed $level lacks"
+      fi
       record "sdc/$level.$mode.$corner.sdc" "$stage" "scripts/view_sdc.tcl with constraints/$level.$mode.sdc"
     done
   done
@@ -166,6 +170,9 @@ commit=$(git rev-parse HEAD) || fail "no git commit"
 state="clean"
 [ -z "$(git status --porcelain --untracked-files=no)" ] || state="with uncommitted changes"
 clock_verdict=$(grep '^CLOCK \(PASS\|FAIL\)' "$views/clock/clock_report.txt" | tail -1)
+missed=$(awk '/^CLOCK .* missed / { printf "%s%s %s %s at %s", separator, $2, $3, $4, $NF; separator = ", " }' \
+  "$views/clock/clock_report.txt")
+[ -z "$missed" ] || clock_verdict="$clock_verdict, missed: $missed"
 {
   echo "# Banister-HIST hand-off views"
   echo "# commit $commit ($state)"

@@ -12,7 +12,7 @@ VIEWS_STAMPS = PARTITION_FINAL_STAMP=$(call PARTITION_STAMP,final) \
 
 .PHONY: views pinout
 views:
-	$(VIEWS_STAMPS) PARTITION_DIR=$(PARTITION) TOP_DIR=$(TOP) THREADS=$(NUM_CORES) \
+	$(VIEWS_STAMPS) PARTITION_DIR=$(PARTITION) TOP_DIR=$(TOP) THREADS=$(NUM_CORES) UNMATCHED='$(UNMATCHED)' \
 	  scripts/views.sh $(VIEWS)
 
 # Write the routed chip's pinout into doc/pinout.rst, after an intended change of the pads
