@@ -154,7 +154,7 @@ There are four chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
 through a quarter of the top's registers and then through partition k.
 A lockup latch sits wherever a chain passes from one clock tree to another,
 which lets the chains shift with the normal skew between the trees. The
-chain lengths come with the netlist.
+hand-off views list each chain with its length beside the netlists.
 
 Hand-off views
 --------------
