@@ -41,11 +41,12 @@ Unit                   Level      Job
                                   index, ToT) per cycle with no bubble between
                                   records, DECODERS copies
 ``hit_crossbar``       partition  routes 2 x DECODERS hit lanes and the readout
-                                  source to four bank queues, round robin on
-                                  conflict. A lane whose hit is not taken holds
-                                  it.
-``counter_bank``       partition  a four-entry queue and a read-modify-write
-                                  pipeline on one SRAM, four copies
+                                  source to the four counter banks, round robin
+                                  on conflict. A lane whose hit is not taken
+                                  holds it.
+``counter_bank``       partition  a one-entry operation register and a
+                                  read-modify-write pipeline on one SRAM, four
+                                  copies
 ``readout_port``       partition  takes one read-and-clear at a time from the
                                   top and returns its word
 ``region_gate``        both       the regional clock gate with its own enable
@@ -92,7 +93,7 @@ The drop reaches the core side through a synchronizer and leaves as the
 holds words. The top's status counters count the three pulses of every port
 on an ungated clock.
 
-The crossbar deals the hits to the bank queues. Each bank adds one to the
+The crossbar deals the hits to the counter banks. Each bank adds one to the
 hit count and the ToT to the sum of the addressed word. A bank word holds the
 count in bits 31:20 and the sum in bits 19:0. The count stops at 4095 and the
 sum stops with it, which keeps the mean ToT exact.
@@ -176,9 +177,25 @@ Counter bank pipeline
 Each bank accepts one operation (increment or read-and-clear) every cycle,
 whatever its pixel. Port A of the SRAM reads and port B writes.
 
+The operation that the crossbar grants is loaded into the bank's entry
+register, which is written in every cycle and passes its operation to the
+issue register in the next. The bank never refuses an operation once its
+words are clear, and it holds at most one operation ahead of stage I. When
+several sources want one bank in the same cycle, those that lose the round
+robin keep their hits in their lane buffers (a head and a spare entry per
+lane) and ask again in the next cycle. The short queue in front of each bank
+is made of these lane buffers and the bank's own entry register. A deeper
+queue that took a second operation in a conflict cycle would still drain at
+one operation per cycle, so it would only postpone the wait by a few cycles.
+The unit testbench of the crossbar and banks (``tests/run_crossbar_bank.sh``,
+seed 1, two decoders) measures 4.000 updates per cycle with the hits spread
+over the banks and 1.000 with every lane on one bank.
+
 =====  ====================================================================
 Stage  What happens during the cycle
 =====  ====================================================================
+E      The entry register holds the operation granted by the crossbar on
+       the edge that starts the cycle.
 I      The issue register drives the read address and enables. The SRAM
        samples them at the end of the cycle.
 R      The SRAM reads. The word address is compared with the two older
@@ -448,28 +465,21 @@ that for the TopMetal1 and TopMetal2 core ring and is 3605 um square.
 
 Every signal pad is an sg13g2_IOPadIn or sg13g2_IOPadOut16mA. Supply pads are
 sg13g2_IOPadVdd and sg13g2_IOPadVss for the core and sg13g2_IOPadIOVdd and
-sg13g2_IOPadIOVss for the pad ring. An rx group of 20 pads is
-``data[0:7]``, ``clk``, ``frame``, IOVDD, IOVSS, ``data[8:15]``, which puts
-the clock near the middle of its data.
-
-=====  =====================================================================
-Edge   Pads in order
-=====  =====================================================================
-North  from the west: VDD, VSS, rx0 group, VDD, VSS, rx1 group, VDD, VSS
-East   from the north: VDD, VSS, rx2 group, VDD, VSS, rx3 group, VDD, VSS
-South  from the southwest corner: ``core_clk``, then an IOVDD and IOVSS pair
-       before each of ``out_data[0:3]``, ``out_data[4:7]``, ``out_valid``
-       with ``out_clk``, ``out_data[8:11]`` and ``out_data[12:15]``
-West   from the north: VDD, VSS, ``scan_in[0:3]``, ``scan_out[0:3]``, IOVDD,
-       IOVSS, ``test_mode``, ``scan_en``, ``rst_n``, ``spi_sclk``,
-       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS, centred beside
-       the top's own logic
-=====  =====================================================================
+sg13g2_IOPadIOVss for the pad ring. Each rx port's pads form a group of 20
+along its partition, with its clock, frame and a ring supply pair in the
+middle of the data pads, which puts the clock near the middle of its data.
+Core supply pairs stand between the groups and at both ends of the north and
+east edges. On the south edge ``core_clk`` comes first from the southwest
+corner, followed by the output port, with a ring supply pair before each
+group of up to four output pads for the 10 pF loads. The west pads sit
+beside the top's own logic.
 
 The chip has 106 signal pads and 36 supply pads (eight core pairs and ten
 ring pairs). IO fillers close the gaps. The clock pad keeps the previous
 part's position, and the core clock therefore enters far from the north and
-east partitions.
+east partitions. The order and position of every pad are listed once, in the
+pinout of the Banister-HIST integration notes, which is generated from the
+routed chip.
 
 The partition outline is sized so that its cells and SRAMs fill 52% of its
 core. The core is two SRAMs and a 200 um gap wide, 2 x 685.49 + 200 = 1571 um.
@@ -478,25 +488,34 @@ the planned 16,000 cells take 0.320 mm², and the four SRAMs take
 4 x 685.49 x 219.77 um² = 0.603 mm². Divided by 0.52 that is 1.774 mm², so the
 core is 1,774,000 / 1571 = 1129 um tall, rounded up to 1130 um (299 rows of
 3.78 um). With a 5 um margin the outline is 1581 x 1140 um. The cell figure is
-an estimate. The floorplan script computes the outline in the same way from
-the synthesized cell area. The first synthesis gave 19,088 cells (0.294 mm²
-with scan flops), which the script turned into a core of 1571.04 x 1099.98 um
-and an outline of 1581.60 x 1115.10 um.
+an estimate. The first synthesis gave 19,088 cells, 0.294 mm² with scan
+flops, for a core of 1571.04 x 1099.98 um (291 rows) and an outline of
+1581.60 x 1115.10 um with the margin rounded to the site and row grid
+(5.28 and 7.56 um). That outline is fixed in the partition's flow settings
+as numbers, since the chip's floorplan is built around it. A later change
+of the netlist therefore shows as utilization and never moves the
+partition under the top. With the counter banks' one-entry stage (see
+Counter banks) the same outline holds the cells at a lower utilization.
 
-The partitions keep a 15 um lane from the core edge for port routes, and the
-plain channels between them are 50 um wide, the most that the requirements
-allow. Two partitions and a channel across the north edge leave room for
-(3605 - 30 - 50) / 2 = 1762 um of width, and three partitions and two
-channels down the east edge for (3605 - 30 - 100) / 3 = 1158 um of height. For the planned outline the
-partitions sit as follows (lower left corner in core coordinates):
+The partitions keep a 15 um lane from the core's north edge and a 90.6 um
+lane from its east edge for port routes, and the plain channels between
+them are 50 um wide, the most that the requirements allow. The east lane is
+one TopMetal1 strap pitch (75.6 um) wider than the north one, so that it
+keeps rows for the east pads' repeaters (see Pad repeaters) beyond the
+25 um halo that clears the channels, with a strap over them, and so that
+the partitions keep their place against the straps. Two partitions and a
+channel across the north edge need 2 x 1581.6 + 50 = 3213 um of the core's
+3605 um, and three partitions and two channels down the east edge need
+3 x 1115.1 + 100 = 3445 um. The partitions sit as follows (lower left
+corner in die coordinates, from the floorplan log):
 
 =========  ===============  ===========  ========================================
 Partition  Lower left (um)  Orientation  Placement
 =========  ===============  ===========  ========================================
-P0         388, 2450        R0           along the north edge, 50 um west of P1
-P1         2009, 2450       R0           northeast corner
-P2         2009, 1270       R0           below P1, along the east edge
-P3         2009, 89         MX           below P2, near the core's south edge
+P0         680.64, 2853.90  R0           along the north edge, 50 um west of P1
+P1         2312.64, 2853.90 R0           northeast corner
+P2         2312.64, 1685.88 R0           below P1, along the east edge
+P3         2312.64, 517.86  MX           below P2, near the core's south edge
 =========  ===============  ===========  ========================================
 
 P2 and P3 face each other and share the channel between them for their
@@ -504,7 +523,7 @@ clock, readout and status pins, about 140 signals. A 50 um horizontal
 channel holds about 238 tracks on Metal3 and Metal5 (119 each at the 0.42 um
 pitch). At 40 um the routes along it came out long enough in a trial run to
 load their drivers with up to 1.1 pF, so the channels were widened. P1's south pins and P2's rx routes share the channel between P1 and
-P2, which rx2's pads reach across. P3's rx routes run along the strip below
+P2, which rx2's repeaters reach across. P3's rx routes run along the strip below
 it, near the south end of rx3's pads. The top's own logic fills the
 L-shaped region to the southwest, about 5.4 mm², and is lightly used: the
 plan's 11,000 cells came to 3,400 at the first synthesis (about 0.07 mm²),
@@ -526,6 +545,53 @@ from the north gap through the FIFOs, splitter, decoders and crossbar to the
 four bank pipelines along the SRAM pin edges, and the readout path leaves at
 the south gap. No crossbar route has to cross an SRAM. The regional gate
 sits beside the clock pin.
+
+Pad repeaters
+~~~~~~~~~~~~~
+
+An input pad's core output (``p2c``) drives at most 512 fF with a slew of
+at most 1.2 ns at the slow corner. The routes from the east pads to the rx
+pins of P2 and P3 are long: P2's rx pins face the channel between P1 and P2,
+about 880 um west of the east lane, and rx2's pads reach up to 980 um north
+of that channel, while rx3's pads reach up to 1500 um north of P3's pins,
+which face the strip below it. Routed without repeaters, five rx2 pads
+missed both limits (rx2_data0 with 1.674 ns and 604 fF).
+
+Three floorplans were compared:
+
+- Rx pins on the partition's east edge. This puts P2's and P3's pins beside
+  their pads, but the one hardened partition then shows the same edge to P0
+  and P1, whose pads are on the north edge as the requirements place them.
+  P0's pins would face the channel between P0 and P1, up to 1.8 mm from its
+  pads, so this option was rejected without a run.
+- Rx2's pad group moved south to centre on the channel between P1 and P2.
+  The east edge is full (52 pads of 81 um pitch), so the group can move only
+  by the two slots of its supply pair, which shortens the longest route by
+  about 160 um. Rejected.
+- A repeater beside each east input pad. Every east input pad drives one
+  sg13g2_buf_8 in the east lane, in the row nearest its pad's centre line,
+  and the repeater drives the route. Data, frame and clock of a port get the
+  same cell at the same distance from their pads, so the link's timing at
+  the partition pins keeps the skew of the routes alone. The repeaters are
+  placed in the floorplan (``flow/banister_hist/pad_repeaters.tcl``, after
+  the macro step), fixed and marked do-not-touch, so that repair neither
+  moves nor resizes them.
+
+Global routing on the placed chip, slow corner (estimates, before the clock
+tree):
+
+==============================================  =========  ==============
+East pad nets (36)                              Without    With repeaters
+==============================================  =========  ==============
+Largest load on a pad's ``p2c``                 401.8 fF   23.1 fF
+Largest slew at a pad's ``p2c``                 1.057 ns   0.202 ns
+Largest load on a repeater output (limit 2.4    -          406.6 fF
+pF)
+Largest slew at a partition rx pin              2.033 ns   1.696 ns
+==============================================  =========  ==============
+
+The repeaters were chosen. The north pads' nets are short (at most 174 fF
+and 0.50 ns at global routing) and keep no repeater.
 
 Closure after routing
 ---------------------

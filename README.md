@@ -67,7 +67,8 @@ The project needs these installed tools and reads the kit from `$PDK_ROOT`:
 make ci
 ```
 
-This runs the testbench, its mutants and coverage at both levels through `signoff`, places the
+This runs the testbench, its mutants and coverage at both levels through `signoff`, the unit
+testbenches of the crossbar and banks and of the status counters (`make unit`), places the
 partition (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), holds the placed partition to its floorplan and scan targets, and
 runs `signoff --early` on the placed partition and on the top's synthesized netlist. `.ci/run`
@@ -96,9 +97,15 @@ starts with 'tool:' in `signoff/pending`: sign-off counts the kit's bond pads, d
 TopMetal2, as signal routing of the 106 chip ports, while no wire of the chip runs above
 TopMetal1. Other targets:
 `make gds-hist_partition`, `make abstract-hist_partition`, `make fill-hist_partition`,
-`make gds-banister_hist`, `make seal-banister_hist`, `make bench`,
-`make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (4) sets the threads of every
+`make gds-banister_hist`, `make seal-banister_hist`, `make bench`, `make unit`,
+`make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (8) sets the threads of every
 run, and a stage is redone only when the content of its inputs changes.
+
+`make views` collects the hand-off views of both levels (GDS, LEF, Liberty, netlists with their
+scan chains, SPEF, SDC by mode and corner, the clock report and the pinout) from their final
+stages into `build/views`, with a manifest. It builds no stage and stops when a final stage is
+not built for the checkout, or when the routed chip's pinout differs from the one in the
+integration notes. `make pinout` writes that pinout again after an intended change of the pads.
 
 ## Layout of the repository
 
@@ -106,10 +113,10 @@ run, and a stage is redone only when the content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/` and `top/` units |
 | `tb/` | chip testbench and reference model |
-| `tests/` | unit bench of the crossbar and banks, four-state reset check, scan shift simulation |
+| `tests/` | unit benches of the crossbar and banks and of the status counters, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
-| `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture |
+| `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture, pinout, hand-off views |
 | `signoff/` | limits, sign-off configurations, pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and records |
