@@ -95,6 +95,11 @@ foreach pad $east_pads {
   $repeater setLocation $x [$row_box yMin]
   $repeater setPlacementStatus FIRM
   $repeater setDoNotTouch 1
+
+  # Keep repair off the pad's short net: hold repair at the slow corner otherwise tries to buffer
+  # the pad's output ahead of its fixed repeater and stops (RSZ-3009), where a hold buffer after the
+  # repeater serves as well
+  $pad_net setDoNotTouch 1
   incr placed
   puts [format "Pad repeaters: %s at (%.2f, %.2f), %.1f um from its pad's centre line" [$repeater getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns [$row_box yMin]] [ord::dbu_to_microns $best_distance]]
