@@ -6,13 +6,17 @@
 # the early subtrees again, as flow/banister_hist/clock_balance.tcl does, until every sink lies
 # within the window below the region's latest sink. The window is 0.1 ns under the 0.4 ns that the
 # region is held to, since the nets that the ECO changes are routed again after this run.
-foreach name {ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_SDC} {
+foreach name {ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_SDC ECO_CLOCK_TRIGGER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
   }
 }
 global balance_tree balance_ranges balance_limits block roots delay_cells
 set window 0.30
+
+# Balance only when the spread exceeds the trigger. Later rounds take a wider trigger than the
+# window, so that a region balanced in one round and moved a little by its routing makes no edit.
+set trigger $::env(ECO_CLOCK_TRIGGER)
 set passes 6
 
 # Load the slow corner
@@ -67,7 +71,10 @@ dict for {inst record} $balance_tree {
 set target $last
 puts [format "ECO clock: %d readout region sinks from %.3f to %.3f ns, spread %.3f ns" $sinks $first $last \
   [expr {$last - $first}]]
-puts [format "ECO clock: target %.3f ns, window %.2f ns" $target $window]
+puts [format "ECO clock: target %.3f ns, window %.2f ns, trigger %.2f ns" $target $window $trigger]
+if {$last - $first <= $trigger} {
+  set passes 0
+}
 
 # Delay the early subtrees, pass by pass
 set before [dict create]

@@ -31,7 +31,7 @@ top_hash_route := $(call hash,flow/banister_hist/route_setup.tcl flow/banister_h
 top_hash_eco := $(call hash,flow/banister_hist/eco_repair.tcl flow/banister_hist/eco_route.tcl \
 	flow/banister_hist/eco_nets.tcl flow/banister_hist/eco_antennas.tcl flow/banister_hist/eco_clock.tcl \
 	flow/banister_hist/clock_delay.tcl scripts/extract_spef.tcl constraints/banister_hist.shift.sdc,$(top_hash_route) \
-	$(TOP_ECO_MARGINS) rounds $(TOP_ECO_ROUNDS))
+	$(TOP_ECO_MARGINS) $(TOP_ECO_MARGINS_LATER) rounds $(TOP_ECO_ROUNDS))
 # The final stage merges the partition's filled GDS (flow/common/gds.mk)
 top_hash_final := $(call hash,scripts/gds_fill.py,$(top_hash_eco) $(call PARTITION_STAMP,final))
 
@@ -83,14 +83,17 @@ $(eval $(call top_stage,final,$(call TOP_STAMP,eco),do-finish do-gds,6))
 # and then hold one corner and one mode a run (flow/banister_hist/eco_repair.tcl), and route only
 # what changed (flow/banister_hist/eco_route.tcl). The rounds end when one makes no edit, so the
 # last round's figures are those of 5_route.odb, which the final stage reads.
-TOP_ECO_MARGINS = ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+# The first round repairs to the full margins, and later rounds to half of them, so that a path
+# that the first round repaired and its rerouted neighbours moved a little makes no edit again
+TOP_ECO_MARGINS = ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_TRIGGER=0.30
+TOP_ECO_MARGINS_LATER = ECO_SLEW_MARGIN=12 ECO_CAP_MARGIN=12 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.025 ECO_CLOCK_TRIGGER=0.35
 TOP_ECO_ROUNDS = 3
 TOP_ECO = $(abspath $(TOP))/eco
 TOP_ECO_LOG = $(abspath $(TOP))/logs/5_4_r$${round}
 TOP_ECO_SESSION = FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='sg13g2_IOPad*' PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # top_eco_repair SDC CORNER STEPS
-top_eco_repair = $(TOP_ECO_MARGINS) ECO_CORNER=$(2) ECO_SDC=constraints/$(1).sdc ECO_STEPS="$(3)" \
+top_eco_repair = env $$margins ECO_CORNER=$(2) ECO_SDC=constraints/$(1).sdc ECO_STEPS="$(3)" \
 	ECO_INPUT=$(TOP_ECO)/edit.odb ECO_OUTPUT=$(TOP_ECO)/edit.odb ECO_SPEF=$(TOP_ECO)/$(2).spef \
 	$(TOP_ECO_SESSION) -log $(TOP_ECO_LOG)_$(1)_$(2)_$(firstword $(3)).log flow/banister_hist/eco_repair.tcl \
 	&& grep -q '^ECO REPAIR DONE' $(TOP_ECO_LOG)_$(1)_$(2)_$(firstword $(3)).log
@@ -101,6 +104,7 @@ $(call TOP_STAMP,eco): | $(call TOP_STAMP,route)
 	cp $(TOP)/results/5_3_fillcell.odb $(TOP_ECO)/routed.odb
 	round=1; \
 	while :; do \
+	  if [ $$round -eq 1 ]; then margins="$(TOP_ECO_MARGINS)"; else margins="$(TOP_ECO_MARGINS_LATER)"; fi; \
 	  for corner in slow fast; do \
 	    EXTRACT_ODB=$(TOP_ECO)/routed.odb EXTRACT_SPEF=$(TOP_ECO)/$$corner.spef \
 	    EXTRACT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
@@ -112,7 +116,7 @@ $(call TOP_STAMP,eco): | $(call TOP_STAMP,route)
 	    $(TOP_ECO_SESSION) -log $(TOP_ECO_LOG)_antennas.log flow/banister_hist/eco_antennas.tcl && \
 	    grep -q '^ECO ANTENNAS DONE' $(TOP_ECO_LOG)_antennas.log || exit 1; \
 	  ECO_INPUT=$(TOP_ECO)/edit.odb ECO_OUTPUT=$(TOP_ECO)/edit.odb ECO_SPEF=$(TOP_ECO)/slow.spef \
-	    ECO_SDC=constraints/banister_hist.sdc $(TOP_ECO_SESSION) -log $(TOP_ECO_LOG)_clock.log \
+	    ECO_SDC=constraints/banister_hist.sdc env $$margins $(TOP_ECO_SESSION) -log $(TOP_ECO_LOG)_clock.log \
 	    flow/banister_hist/eco_clock.tcl && grep -q '^ECO CLOCK DONE' $(TOP_ECO_LOG)_clock.log || exit 1; \
 	  $(call top_eco_repair,banister_hist,slow,design setup) || exit 1; \
 	  $(call top_eco_repair,banister_hist,fast,hold) || exit 1; \
