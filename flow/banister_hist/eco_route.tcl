@@ -32,12 +32,14 @@ foreach inst [$block getInsts] {
       continue
     }
     set diodes {}
+    set diode_names {}
     set gates {}
     foreach sink [$net getITerms] {
       set load [$sink getInst]
       set master [$load getMaster]
       if {[$master getName] eq "sg13g2_antennanp"} {
         lappend diodes [$load getLocation]
+        lappend diode_names [$load getName]
       } elseif {[$sink isInputSignal] && ![$master isBlock] && ![$master isPad]} {
         lappend gates $load
       }
@@ -50,9 +52,20 @@ foreach inst [$block getInsts] {
           set near 1
         }
       }
+      # A diode that an earlier round added for this gate may have been legalized farther away
+      set name [string map {/ _ . _} "ANTENNA_eco_[$gate getName]"]
+      foreach diode_name $diode_names {
+        if {[string first $name $diode_name] == 0} {
+          set near 1
+        }
+      }
       if {!$near} {
-        set name "ANTENNA_eco_[$gate getName]"
-        set diode [odb::dbInst_create $block $diode_master [string map {/ _ . _} $name]]
+        set suffix 1
+        while {[$block findInst $name] ne "NULL"} {
+          set name [string map {/ _ . _} "ANTENNA_eco_[$gate getName]"]_$suffix
+          incr suffix
+        }
+        set diode [odb::dbInst_create $block $diode_master $name]
         [$diode findITerm A] connect $net
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
