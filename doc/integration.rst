@@ -39,16 +39,74 @@ from this one, so a change of the pads must come with the new table.
 Power-up and reset
 ------------------
 
-1. Hold ``rst_n`` low, and ``test_mode`` and ``scan_en`` low, while the
-   supplies come up. The reset acts asynchronously and needs no clock.
-2. Start ``core_clk``, then release ``rst_n``. The release may be
-   asynchronous, because the chip synchronizes it. ``out_clk`` starts to
-   toggle and every region leaves reset on the same core cycle.
+1. Hold ``rst_n`` low, and ``test_mode`` and ``scan_en`` low, while the core
+   and ring supplies come up. The reset acts asynchronously and needs no
+   clock. No order between the two supplies was analysed for this chip, so
+   keep ``rst_n`` low until both are within their ranges.
+2. Start ``core_clk`` and the rx clocks of the ports that you use, then
+   release ``rst_n``. The release may be asynchronous, because the chip
+   synchronizes it.
 3. Wait for ``STATUS.READY`` to read 0xF. The chip first writes zero to all
-   16 histogram banks, which takes at most 600 core cycles (5.2 us). Headers
-   that arrive before a port is ready are ignored and not counted, and a
-   readout waits until the banks are clear.
+   16 histogram banks, which takes at most 600 core cycles (5.2 us, the
+   Banister-HIST interface, section "Histograms"). Headers that arrive
+   before a port is ready are ignored and not counted, and a readout waits
+   until the banks are clear.
 4. Read ``ID`` (0xBA41) to check the SPI connection.
+
+The release of ``rst_n`` passes through these synchronizers (the
+Banister-HIST specification, section "Resets"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Reset
+     - Synchronized by
+     - Released
+   * - ``core_rst_n``
+     - two registers on ``core_clk`` in the top
+     - on the second ``core_clk`` rising edge after ``rst_n`` rises
+   * - core reset of each region (P0 to P3, readout region)
+     - ``core_rst_n``, registered twice more in the region
+     - on the fourth edge, the same edge in all five regions
+   * - rx side of port i
+     - two registers on ``rx{i}_clk``
+     - on the second ``rx{i}_clk`` rising edge
+   * - FIFO write side of port i
+     - the port's ready flag, passed through two registers on ``rx{i}_clk``
+     - at the first header after the flag has crossed
+
+Each synchronizer can take one edge more when its first register samples
+the release while it changes. A port whose rx clock starts after the release
+stays in reset until that clock has given two edges, so you can start the rx
+clocks in any order against ``rst_n``.
+
+The pins behave as follows during and after reset (the Banister-HIST
+interface, sections "Resets" and "SPI register port"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Pin
+     - While ``rst_n`` is low
+     - After the release
+   * - ``out_clk``
+     - low
+     - toggles at half the core clock from the edge on which the regions
+       leave reset
+   * - ``out_valid``, ``out_data``
+     - low and zero
+     - low and zero until a readout sends a record
+   * - ``spi_miso``
+     - low, cleared asynchronously
+     - low while ``spi_cs_n`` is high
+   * - SPI port
+     - ignores transfers
+     - accepts a transfer that starts 100 ns after ``rst_n`` rises
+   * - input ports
+     - ignore every word
+     - accept headers once ``READY`` and ``PORT_ENABLE`` are set
 
 A later ``rst_n`` ends any readout in progress and clears the histograms
 again. To reset one input port alone, set and then clear its
@@ -58,27 +116,107 @@ histograms.
 Clocks
 ------
 
-``core_clk`` must run at up to 115 MHz (8.695 ns). The timing constraints
-reserve 3% of each period as setup uncertainty, 0.261 ns for ``core_clk``
-and 0.300 ns for an rx clock, and the jitter of your clock source must fit
-within it.
+============================  ======================  =========  ======  ===========  ===========  =========================================
+Clock                         Pin                     Frequency  Period  Setup        Hold         Constraint file
+                                                      (MHz)      (ns)    uncertainty  uncertainty
+                                                                         (ns)         (ns)
+============================  ======================  =========  ======  ===========  ===========  =========================================
+``core_clk``                  ``core_clk``            115        8.695   0.261        0.05         ``constraints/banister_hist.sdc``
+``rx0_clk`` to ``rx3_clk``    ``rx{i}_clk``           100        10.0    0.300        0.05         ``constraints/banister_hist.sdc``
+``out_clk``, ``out_div_clk``  ``out_clk`` (output)    57.5       17.39   0.522        0.05         ``constraints/banister_hist.sdc``
+``core_clk`` in scan shift    ``core_clk``            25         40.0    1.2          0.05         ``constraints/banister_hist.shift.sdc``
+============================  ======================  =========  ======  ===========  ===========  =========================================
+
+The rx clocks are asynchronous to ``core_clk`` and to each other, and
+``out_clk`` is made on the chip from ``core_clk``. The constraints have no
+jitter term of their own. The setup uncertainty, 3% of each period, is the
+whole allowance for the period jitter of your clock sources. No period of
+``core_clk`` may therefore be shorter than 8.695 - 0.261 = 8.434 ns, and no
+period of an rx clock shorter than 9.700 ns. If your source jitters more,
+lower its frequency by the excess. Sign-off found +0.063 ns of setup slack
+beyond the uncertainty (functional mode, slow corner, ``runs/top-signoff.rst``).
+Do not count on it for jitter, because it is the slack of one routed database
+at one corner.
+
+The constraints take ``core_clk`` with a 50% duty cycle. The output registers
+are clocked from its falling edge, so a duty-cycle error moves ``out_data``
+against ``out_clk`` by the same amount and comes out of the budgets in
+"Output port capture".
 
 Each ``rx{i}_clk`` runs at up to 100 MHz and must run continuously while its
 port is enabled and while the port leaves reset. A stopped clock would hold
 back the last word of an event or keep the port from opening, because the
 port writes a word one clock edge after capturing it and opens only after its
-ready flag has crossed into the rx domain. Send idle words with ``frame`` low between events. Data and frame
-must change 1.0 ns to 4.5 ns after ``rx{i}_clk`` rises at the pins. For a
-port that you do not use, tie its clock, data and frame low and leave its
-``PORT_ENABLE`` bit clear.
+ready flag has crossed into the rx domain. Send idle words with ``frame`` low
+between events. For a port that you do not use, tie its clock, data and
+frame low and leave its ``PORT_ENABLE`` bit clear.
 
-Because the SPI pins are sampled by ``core_clk``, ``spi_sclk`` may run at up
-to 12 MHz with each high and low phase at least 40 ns long, and ``spi_cs_n``
-must stay high for at least 100 ns between transfers. ``spi_miso`` changes
-up to 40 ns after the falling edge of ``spi_sclk``. At 12 MHz this leaves less
-than 2 ns before the next rising edge for board delay and the master's setup
-time. If your master needs more, run ``spi_sclk`` slower, for example at
-10 MHz, which leaves 10 ns.
+Input port timing
+-----------------
+
+Data and frame of port i are captured on the rising edge of ``rx{i}_clk``.
+The constraints time them against that clock at the chip pins
+(``constraints/banister_hist.sdc``):
+
+==============================================================  ==========  ===========================
+Figure                                                          Value (ns)  From
+==============================================================  ==========  ===========================
+Period of ``rx{i}_clk``                                         10.0        ``create_clock``
+Earliest change of data and frame after ``rx{i}_clk`` rises     1.0         ``set_input_delay -min``
+Latest change of data and frame after ``rx{i}_clk`` rises       4.5         ``set_input_delay -max``
+Setup at the pins before the capturing edge                     5.5         10.0 - 4.5
+Hold at the pins after the capturing edge                       1.0         ``set_input_delay -min``
+Share of the setup window kept for clock jitter                 0.300       ``set_clock_uncertainty``
+==============================================================  ==========  ===========================
+
+Your front end and board together must keep every change of data and frame
+between 1.0 and 4.5 ns after the rx clock rises, measured at the chip pins.
+That window holds the spread of the sender's clock-to-output and the skew
+between the clock trace and its 17 data and frame traces. For example, a
+sender that launches on the rising edge with 1.5 to 3.0 ns of clock-to-output
+meets it with up to 0.5 ns of trace skew either way, and a sender that
+launches on the falling edge (5.0 ns) does not. Each partition pads its own
+rx inputs for the 1.0 ns of hold (the Banister-HIST design review, DR-9), so
+the board needs no delay of its own. Sign-off holds the constraints to these
+figures (sdc check) and met setup and hold with them at both corners (slack
+check, 39 of 39 items, ``runs/top-signoff.rst``). Port 2 is timed with pad
+nets over their limits (see "Open sign-off items").
+
+SPI timing
+----------
+
+The SPI port is mode 0. ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk`` and ``spi_miso`` changes after the falling edge. The constraints
+treat none of the SPI pins as a clock. Each input passes a two-register
+synchronizer on ``core_clk``, and ``constraints/banister_hist.sdc`` bounds the
+route from the pin to it to one core period (8.695 ns) with no hold check.
+The timing at the pins therefore follows from the core clock:
+
+================================================================  ===================  ==========================================
+Figure                                                            Value                From
+================================================================  ===================  ==========================================
+``spi_sclk`` frequency                                            at most 12 MHz       interface, "SPI register port"
+``spi_sclk`` high phase and low phase                             at least 40 ns each  interface, "SPI register port"
+``spi_mosi`` and ``spi_cs_n`` setup before ``spi_sclk`` rises     at least 8.7 ns      one core period of route bound
+``spi_mosi`` and ``spi_cs_n`` hold after ``spi_sclk`` rises       at least 26.1 ns     three core periods, see below
+``spi_cs_n`` high between transfers                               at least 100 ns      interface, "SPI register port"
+``spi_miso`` change after ``spi_sclk`` falls                      at most 40 ns        interface, "SPI register port"
+First transfer after ``rst_n`` rises                              100 ns               interface, "SPI register port"
+================================================================  ===================  ==========================================
+
+The chip reads ``spi_mosi`` and ``spi_cs_n`` on the core edge at which its
+synchronizer first sees ``spi_sclk`` high. That edge comes up to one core
+period after the rising edge at the pin, or two when the first register
+resolves late, and the routes of two pins can differ by up to the bound of
+one period. The hold figure is the sum of these three periods, and it applies
+to ``spi_cs_n`` after the 24th rising edge of a transfer. A mode 0 master that
+changes ``spi_mosi`` on the falling edge keeps it stable for at least 40 ns on
+either side of the rising edge, which covers both figures.
+
+``spi_miso`` changes up to 4 core cycles and the pad delay after the falling
+edge of ``spi_sclk``. At 12 MHz this leaves less than 2 ns before the next
+rising edge for board delay and the master's setup time. If your master needs
+more, run ``spi_sclk`` slower, for example at 10 MHz, which leaves 10 ns.
 
 Running a scan step
 -------------------
@@ -92,9 +230,10 @@ Running a scan step
 4. Run the traffic. Each event's header must give the record count and the
    payload word count, and the last payload word is padded with zeros.
    Events of eight full records reach at least 2000 histogrammed hits per
-   1000 core cycles on every port. Shorter events cannot, because the link
-   itself limits them (see the Banister-HIST specification, section
-   "Throughput").
+   1000 core cycles on every port (2099 on the lowest port in the
+   testbench's ``workload`` run, ``runs/signoff.csv``). Shorter events
+   cannot, because the link itself limits them (see the Banister-HIST
+   specification, section "Throughput").
 5. Stop the traffic and clear ``PORT_ENABLE``. A cleared bit takes effect at
    the next header, after the event in progress is completed. Wait until the
    ports have drained. With clock gating allowed, ``STATUS`` bits [7:4] read
@@ -102,8 +241,8 @@ Running a scan step
    the 16 words and the few records that a port can hold.
 6. Write 1 to ``READOUT.START`` (0x03) and capture the output port until the
    trailer. A readout takes 142 us for empty histograms and up to 570 us
-   when every pixel has hits. ``READOUT.BUSY`` falls after the trailer's
-   last beat.
+   when every pixel has hits (the Banister-HIST specification, section
+   "Readout"). ``READOUT.BUSY`` falls after the trailer's last beat.
 7. Read ``EVENTS{i}``, ``DROPS{i}`` and ``SKIPS{i}``. ``DROPS`` must be 0 for
    a complete step, and the trailer's record count must equal the number of
    pixel records that you captured.
@@ -114,13 +253,30 @@ step 1.
 Output port capture
 -------------------
 
-Sample ``out_data`` and ``out_valid`` on the rising edge of ``out_clk``
-(57.5 MHz). At the pins the data changes 4.35 ns after ``out_clk`` rises, is
-valid at least 7.0 ns before the next rising edge and stays at least 1.5 ns
-after it. Your receiver's setup and hold times, together with the skew
-between the ``out_clk`` and data traces on the board, must fit within those
-figures. Route the 18 traces with matched lengths. The load on each pin
-must not exceed 10 pF.
+Sample ``out_data`` and ``out_valid`` on the rising edge of ``out_clk``.
+The constraints time the output port against ``out_clk`` at its own pin
+(``constraints/banister_hist.sdc``):
+
+=========================================================  ===================  =================================================
+Figure                                                     Value                From
+=========================================================  ===================  =================================================
+``out_clk``                                                57.5 MHz, 17.39 ns   ``create_generated_clock``, ``core_clk`` / 2
+Data change after ``out_clk`` rises, nominal               4.35 ns              half a core period, specification, "Clocks"
+Data valid before the next rising edge of ``out_clk``      at least 7.0 ns      ``set_output_delay -max 7.0``
+Data held after the rising edge of ``out_clk``             at least 1.5 ns      ``set_output_delay -min -1.5``
+Load on each output pin                                    at most 10 pF        ``set_load 10.0``
+Output pads                                                sg13g2_IOPadOut16mA  pinout above
+=========================================================  ===================  =================================================
+
+Your receiver's setup time, together with any lag of the data traces behind
+the ``out_clk`` trace, must fit within 7.0 ns. Its hold time, together with
+any lag of the ``out_clk`` trace behind the data, must fit within 1.5 ns.
+Because ``out_clk`` leaves through the same pad type into the same load as the
+data, these budgets include the pad delays. Route the 18 traces with matched
+lengths. A load above 10 pF slows the pads beyond what sign-off timed.
+Sign-off met setup and hold with these budgets at the slow and the fast
+corner (slack check, 39 of 39 items, ``runs/top-signoff.rst``). The record
+does not give the output paths' own slack.
 
 A record is four beats, most significant first, each with ``out_valid``
 high. The first valid beat after ``READOUT.START`` begins a record, and you
@@ -143,18 +299,152 @@ readout region) reads 1, since the SPI read itself wakes that region.
 Scan test
 ---------
 
-Tie ``test_mode`` and ``scan_en`` low in functional use. For scan test,
-drive ``test_mode`` high. Every rx tree and both divided clocks then take
-``core_clk``, and every reset network takes the ``rst_n`` pin, which you must
-hold high while shifting so that no register is reset. ``scan_en`` high
-shifts the chains and holds every clock gate open. Shift at up to 25 MHz on
-``core_clk``. The rx clock pins are not used in scan test.
+Tie ``test_mode`` and ``scan_en`` low in functional use. To shift the
+chains, set the pins as ``constraints/banister_hist.shift.sdc`` assumes:
+
+==================================================  ==========================================================
+Pin                                                 While shifting
+==================================================  ==========================================================
+``test_mode``, ``scan_en``                          high
+``rst_n``                                           high
+``core_clk``                                        the shift clock, at most 25 MHz (40 ns)
+``rx{i}_clk``, ``rx{i}_data``, ``rx{i}_frame``      low
+``scan_in[k]``                                      the next bit, changing 0 to 20 ns after ``core_clk`` rises
+``scan_out[k]``                                     valid from 20 ns after ``core_clk`` rises until the next
+                                                    rising edge
+==================================================  ==========================================================
+
+With ``test_mode`` high, every rx tree and both divided clocks take
+``core_clk``, and every reset network takes the ``rst_n`` pin, which must
+stay high so that no register is reset. ``scan_en`` high shifts the chains
+and holds every clock gate open. The ``scan_in`` figures come from the input
+delays of 0 and 20 ns and the ``scan_out`` figures from the output delays of
+0 and 20 ns in that file, all against ``core_clk``.
 
 There are four chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
-through a quarter of the top's registers and then through partition k.
-A lockup latch sits wherever a chain passes from one clock tree to another,
-which lets the chains shift with the normal skew between the trees. The
-hand-off views list each chain with its length beside the netlists.
+through a quarter of the top's registers and then through partition k. A
+lockup latch sits wherever a chain passes from one clock tree to another,
+which lets the chains shift with the normal skew between the trees.
+``netlist/scan_chains.txt`` in the hand-off views lists each chain with its
+scan flops, lockup latches, shift cycles, whether it inverts, and its route,
+as ``tests/scan_shift_netlist.py`` traces them in the final netlists. No run
+record of this release gives the lengths, so take them from that file of
+your views. A bit that you apply to ``scan_in[k]`` before a rising edge
+appears at ``scan_out[k]`` after as many rising edges as the chain's shift
+cycles, inverted where the list says so.
+
+The scan shift simulation shifted alternating and random patterns through
+every chain of both levels on the final netlists and passed (7 of 7 runs,
+``runs/top-signoff.rst``). The constraints time two modes, ``func`` and
+``shift``. A capture cycle with ``test_mode`` high and ``scan_en`` low is
+neither a mode of the constraints nor simulated on the netlists, and no test
+patterns are made for the chip.
+
+Known limitations
+-----------------
+
+The partition is signed off (``SIGNOFF PASS``, ``runs/partition-eco.rst``).
+The chip is not signed off. Its sign-off gives ``SIGNOFF OPEN``
+(``runs/top-signoff.rst``), and every item that it left open stands in
+``signoff/pending`` (see "Open sign-off items"). These limitations apply
+besides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Limitation
+     - Figure
+     - Source
+   * - Standard-cell Liberty revision
+     - The design was closed and signed off with the Liberty in the flow's
+       platform folder (revision 0.1.3). With the kit's revision 0.1.4, a
+       record splitter path in every partition misses setup by 0.099 ns at
+       the slow corner, which would limit ``core_clk`` to about 113.7 MHz
+       there, and an SRAM write-data pin misses hold by 0.008 ns at the fast
+       corner.
+     - ``runs/flat-timing-gap.rst``
+   * - East pad repeaters not yet on a routed chip
+     - The chip of the top's sign-off record was built without the
+       repeaters on the east input pads. With them, global routing estimates a
+       largest load of 23.1 fF and a largest slew of 0.202 ns at a pad's
+       core output, against 401.8 fF and 1.057 ns without. These are
+       estimates before the clock tree.
+     - the Banister-HIST specification, section "Pad repeaters"
+   * - SPI read data at 12 MHz
+     - ``spi_miso`` settles less than 2 ns before the next rising edge of
+       ``spi_sclk``.
+     - the Banister-HIST interface, section "SPI register port"
+   * - Scan capture
+     - Not timed, not simulated, no patterns (see "Scan test").
+     - ``constraints/banister_hist.shift.sdc``
+   * - Timing model of the chip
+     - No Liberty view of the chip is made (see "Hand-off views").
+     - ``make views``
+
+Open sign-off items
+-------------------
+
+Each row of ``signoff/pending`` is an item that the chip's last sign-off or
+one of the project's own checks left open. Its key names the level and check,
+or the project's script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 16 40
+
+   * - Row
+     - Figure
+     - Record
+     - What it means for you
+   * - ``banister_hist:electrical:slew/*``,
+       ``banister_hist:electrical:capacitance/*`` (rx2 pads)
+     - worst ``rx2_data0`` at 1.674 ns against 1.2 ns and 603.5 fF against
+       511.9 fF, slow corner
+     - ``runs/top-signoff.rst``
+     - rx2's pads drive their nets about 2 mm to P2, beyond the load and
+       slew for which the I/O library gives their timing. Port 2's input
+       timing, which sign-off met, then rests on tables extrapolated past
+       their range, and how far that moves port 2's window was not
+       measured. The east pad repeaters are the fix (see "Known
+       limitations").
+   * - ``banister_hist:electrical:capacitance/*`` (``wire2437/X``)
+     - 331 fF against 300 fF in shift mode (332 fF in the row)
+     - ``runs/top-signoff.rst``
+     - A buffer that the ECO put on a channel net drives more than its
+       limit, because the net was routed again longer than the route it was
+       sized on. Setup and hold are met with that load in both modes, and
+       nothing is needed on the board.
+   * - ``banister_hist:antenna:nets``
+     - ``net2459`` at the input of ``wire934``, Metal2 cumulative ratio
+       244.5 against 200
+     - ``runs/top-signoff.rst``
+     - One gate input can be damaged by charge on its wire during
+       manufacture. This is a risk to yield, which the function and timing
+       of a working part do not show.
+   * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
+     - the 106 chip ports reach TopMetal2 at the kit's bond pads
+     - ``runs/top-signoff.rst``
+     - Nothing. No signal or clock wire runs above TopMetal1
+       (``scripts/check_top_layer.tcl``), and the check counts the bond pads
+       as routing.
+   * - ``flat_timing``
+     - setup -0.099 ns (functional, slow corner) and hold -0.008 ns (fast
+       corner), both inside partitions
+     - ``runs/top-signoff.rst``, ``runs/flat-timing-gap.rst``
+     - Both misses came from the kit's later Liberty revision. With the
+       revision that the flows and sign-off read, each mode and corner,
+       run alone, passed with +0.070 ns of setup and +0.033 ns of hold. The
+       row stays until ``scripts/flat_timing.sh`` has run whole on the final
+       chip. It matters to you only if you time the chip with the later
+       revision (see "Known limitations").
+   * - ``clock_report``
+     - ``core_clk`` skew within the readout region 0.532 ns against 0.5 ns
+       at the slow corner, 0.519 ns with the flow's Liberty
+     - ``runs/top-signoff.rst``, ``runs/flat-timing-gap.rst``
+     - A clock target of the specification is missed by 32 ps, while setup
+       and hold are met with that skew at sign-off. Nothing is needed on
+       the board.
 
 Hand-off views
 --------------
