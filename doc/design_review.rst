@@ -3,11 +3,16 @@ Banister-HIST design review
 
 The plan of Banister-HIST was reviewed against its requirements before design
 work began, by working concrete cases through it. Every finding below has a
-failing case, and every fix is part of the Banister-HIST specification and
-the Banister-HIST interface. DR-1 to DR-11 come from that review. DR-12 to
-DR-15 were found afterwards by reading the plan against the requirements, and
-nothing was run for them before their fixes were decided. DR-17 and DR-18
-come from survivors of the sign-off mutant check.
+failing case, and every fix of the design is part of the Banister-HIST
+specification and the Banister-HIST interface. DR-1 to DR-11 come from that
+review. DR-12 to DR-15 were found afterwards by reading the plan against the
+requirements, and nothing was run for them before their fixes were decided.
+DR-17 and DR-18 come from survivors of the sign-off mutant check. DR-19 to
+DR-22 come from closing the routed chip: its sign-off run (DR-19, DR-20), its
+flat timing (DR-21) and the netlist change of DR-17, which the partition's
+outline would have followed (DR-22). The runs named for DR-19, DR-20 and
+DR-22 are those of the partition and chip built again with the fixes. Until
+their records are in ``runs/``, no routed run shows those three fixes.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +199,68 @@ come from survivors of the sign-off mutant check.
      - ``tests/run_status_counters.sh``, which fails on a copy of the
        counters with that mutant. The chip's sign-off mutant check does not
        run it, so the mutant still survives there.
+   * - DR-19 rx2's pads drive their nets past the pad's load and slew
+       limits.
+     - rx2's pads reach up to 980 um north of the channel between P1 and
+       P2, beside P1, while P2's rx pins face that channel about 880 um west
+       of the east lane. Each pad drove about 2 mm of route along a channel
+       without rows. At the slow corner ``rx2_data0`` reached 1.674 ns
+       against the pad's 1.2 ns slew limit and 604 fF against its 512 fF
+       load limit. Routing these nets at twice the spacing stopped global
+       routing in the 15 um lane beside the east pads (GRT-0229).
+     - medium
+     - Every east input pad drives one sg13g2_buf_8 in the east lane, in the
+       row nearest its pad, and the repeater drives the route. The lane is
+       widened to 90.6 um to hold the repeaters. They are placed in the
+       floorplan, fixed and marked do-not-touch
+       (``flow/banister_hist/pad_repeaters.tcl``), and data, frame and clock
+       of a port get the same cell at the same distance from their pads
+       (Banister-HIST specification, "Pad repeaters").
+     - ``runs/pad-repeaters.rst``, sign-off's electrical check on the
+       routed chip. At global routing, before the clock tree, the east pads'
+       largest load fell from 401.8 to 23.1 fF and their largest slew from
+       1.057 to 0.202 ns (estimates).
+   * - DR-20 The chip's ECO routing undoes its own sizing.
+     - The ECO sized cells on the parasitics of the routed database and then
+       routed the whole top again, so every net that it had sized got
+       another route. After it, ``wire2437/X``, a buffer that the ECO put on
+       a channel net, drove 332 fF against 300 fF in shift mode, the readout
+       region's clock skew was 0.532 ns against 0.5 ns at the slow corner,
+       and ``net2459`` kept a Metal2 antenna ratio of 244.5 against 200.
+     - medium
+     - The ECO routes only the nets that it changed and keeps every other
+       wire. It then extracts and repairs again, in rounds until a round
+       makes no edit, so that the final figures come from the database that
+       the last round routed.
+     - ``runs/top-eco.rst``, sign-off's electrical and antenna checks and
+       the clock report on the routed chip.
+   * - DR-21 Flat timing reads a later standard-cell Liberty than sign-off.
+     - ``scripts/flat_timing.tcl`` read the kit's standard-cell Liberty
+       (revision 0.1.4), while both flows and sign-off read the copy in the
+       flow's platform folder (revision 0.1.3). Flat timing of the routed
+       chip then found -0.099 ns of setup on a record splitter path that has
+       +0.111 ns in the partition's sign-off, and -0.008 ns of hold at an
+       SRAM write-data pin that has +0.034 ns, in every partition. Of the
+       0.210 ns setup gap, 0.208 ns came from the Liberty.
+     - low
+     - Flat timing reads the standard cells from the flow's platform folder,
+       as the flows and sign-off do. The SRAM and I/O views still come from
+       the kit.
+     - ``runs/flat-timing-gap.rst``: each mode and corner run alone ends
+       ``FLAT PASS``, with +0.070 ns of setup and +0.033 ns of hold.
+       ``scripts/flat_timing.sh`` as a whole was not run after the fix.
+   * - DR-22 The partition's outline follows its netlist.
+     - The partition's floorplan script computed the outline from the
+       synthesized cell area at 52% utilization, and the chip's floorplan
+       places the four partitions from the size of their abstract, against
+       the lanes, the 50 um channels and the TopMetal2 straps. A netlist
+       change such as DR-17, which takes cells out of all 16 banks, would
+       have given the partition another outline and moved the partitions and
+       their pins under the chip's floorplan.
+     - medium
+     - The outline is fixed as numbers in ``flow/hist_partition/config.mk``
+       (1581.60 x 1115.10 um), the frozen RTL's cells and four SRAMs at 52%
+       of the core, and derived in the Banister-HIST specification,
+       "Floorplan". A netlist change now shows as utilization.
+     - ``runs/partition-rebuild.rst``, and sign-off's goal of at most
+       1,764,000 um² of partition die area.
