@@ -616,6 +616,95 @@ TopMetal1, and the chip's takes the kit's seal ring and fill outside the
 partitions, 11.2 um clear of each pad opening (``scripts/gds_fill.py``,
 ``scripts/gds_sealring.sh``).
 
+Sizes as built
+--------------
+
+The figures below come from the latest committed run records, with
+DECODERS at 2. Both levels in them were built from the RTL as frozen, which
+still has the four-entry bank queues that DR-17 removed. No committed record
+gives sizes after that change. The requirements (section Function) and the
+plan give the same estimates, which the Estimate column repeats. A cell here
+is a standard cell. Fill cells, the pad ring and the SRAMs are not counted
+as cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Figure
+     - Built
+     - Estimate
+     - Record
+   * - Partition, logic cells (synthesized, without buffers and ties)
+     - 19,088
+     - 16,000
+     - ``runs/first-synthesis.rst``
+   * - Partition, synthesized cells
+     - 20,638 at the first synthesis, 20,635 at sign-off
+     - 
+     - ``runs/first-synthesis.rst``, ``runs/signoff.csv``
+   * - Partition, placed cells
+     - 27,245
+     - 16,000
+     - ``runs/partition-eco.rst``
+   * - Partition, standard-cell area
+     - 0.395 mm²
+     - 0.320 mm²
+     - ``runs/signoff.csv``
+   * - Top, synthesized cells of its own
+     - 3,358 at the first synthesis, 3,467 at sign-off
+     - 11,000
+     - ``runs/first-synthesis.rst``, ``runs/signoff.csv``
+   * - Top, placed cells of its own
+     - not recorded
+     - 11,000
+     - 
+   * - Top, standard-cell area of its own
+     - 0.122 mm²
+     - 
+     - ``runs/signoff.csv``
+   * - Chip, placed cells
+     - 108,980 in the four partitions, and the top's own
+     - 75,000
+     - ``runs/partition-eco.rst``
+   * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 18 (4 in each partition, 2 in the top), 2.712 mm²
+     - 18
+     - 
+
+The partition's logic lies 19% above its estimate. The estimate was a
+planning figure, and the splitter alone takes 6,770 cells, about half of
+them in the tree sizer that finds a record's length in one cycle
+(``runs/first-synthesis.rst``). Three decoders would have given 23,284 logic
+cells, further from 16,000 (DR-10). The 1,550 buffers and ties of the
+synthesized netlist are removed again at the floorplan. At the floorplan the
+scan flops replace the plain ones, which raises the area and not the count
+(0.294 mm² for the logic cells). The roughly 8,150 cells that layout adds up
+to 27,245 are the clock tree below the regional gate and its ungated branch,
+the buffers of slew, load, setup and hold repair at placement, clock tree
+and routing, the two hold buffers of the ECO, and the antenna diodes. The
+kit has no tap or end-cap cells, so none are placed, and the records give no
+split of the added cells by kind. The area estimate counted 20 um² a cell (see
+Floorplan), and the placed cells average 14.5 um².
+
+The top's own logic lies far below its estimate, because its readout engine,
+FIFO control, SPI port, registers and counters need no more, and no logic is
+added to reach a size. Its two synthesized counts differ by 109 cells, from
+the RTL of the first synthesis to the frozen RTL. Its placed area of 0.122 mm² against about 0.07 mm² at
+synthesis comes from the cells that layout adds: the 29 sg13g2_buf_16 of the
+clock trunk, the readout region's subtree and balancing cells, the diodes
+beside the partition pins and the gates that partitions drive, the lockup
+latches of the four chains, and the ECO's 28 buffers, 29 resized cells, 38
+hold buffers and 17 diodes (``runs/top-route.rst``,
+``runs/top-signoff.rst``). The 36 repeaters of the east pads (see Pad
+repeaters) were not in that build. No record gives the top's placed cell
+count, so the chip's placed total is not given either. Its partitions alone
+hold 4 x 27,245 = 108,980 placed cells, against the 64,000 that the estimate
+gave them, for the reasons above.
+
+The 18 SRAMs are those of the plan, each 685.49 x 219.77 um, 0.603 mm² in
+a partition and 0.301 mm² in the top.
+
 Power
 -----
 
