@@ -509,14 +509,14 @@ channel across the north edge need 2 x 1581.6 + 50 = 3213 um of the core's
 3 x 1115.1 + 100 = 3445 um. The partitions sit as follows (lower left
 corner in die coordinates, from the floorplan log):
 
-=========  ===============  ===========  ========================================
-Partition  Lower left (um)  Orientation  Placement
-=========  ===============  ===========  ========================================
-P0         680.64, 2853.90  R0           along the north edge, 50 um west of P1
-P1         2312.64, 2853.90 R0           northeast corner
-P2         2312.64, 1685.88 R0           below P1, along the east edge
-P3         2312.64, 517.86  MX           below P2, near the core's south edge
-=========  ===============  ===========  ========================================
+=========  ================  ===========  ========================================
+Partition  Lower left (um)   Orientation  Placement
+=========  ================  ===========  ========================================
+P0         680.64, 2853.90   R0           along the north edge, 50 um west of P1
+P1         2312.64, 2853.90  R0           northeast corner
+P2         2312.64, 1685.88  R0           below P1, along the east edge
+P3         2312.64, 517.86   MX           below P2, near the core's south edge
+=========  ================  ===========  ========================================
 
 P2 and P3 face each other and share the channel between them for their
 clock, readout and status pins, about 140 signals. A 50 um horizontal
