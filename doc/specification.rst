@@ -664,7 +664,8 @@ as cells.
      - 
      - ``runs/signoff.csv``
    * - Chip, placed cells
-     - 108,980 in the four partitions, and the top's own
+     - 108,980 in the four partitions, plus the top's own, which no record
+       gives
      - 75,000
      - ``runs/partition-eco.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
