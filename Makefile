@@ -60,8 +60,10 @@ partition_hash_place := $(call hash,flow/common/scan_stitch.tcl \
 	flow/common/check_place.tcl,$(partition_hash_floorplan))
 partition_hash_cts := $(call hash,flow/common/post_cts.tcl,$(partition_hash_place))
 partition_hash_route := $(call hash,flow/common/route_layers.tcl,$(partition_hash_cts))
+PARTITION_ECO_HOLD_MARGIN ?= 0.03
+PARTITION_ECO_SETUP_MARGIN ?= 0.1
 partition_hash_eco := $(call hash,flow/hist_partition/eco.tcl scripts/extract_spef.tcl,$(partition_hash_route) \
-	margin $(PARTITION_ECO_HOLD_MARGIN))
+	margins $(PARTITION_ECO_HOLD_MARGIN) $(PARTITION_ECO_SETUP_MARGIN))
 partition_hash_final := $(call hash,scripts/fill_config.py,$(partition_hash_eco))
 partition_hash_abstract := $(call hash,flow/hist_partition/abstract.tcl scripts/extract_spef.tcl,$(partition_hash_final))
 
@@ -99,10 +101,9 @@ $(eval $(call partition_stage,route,$(call PARTITION_STAMP,cts),do-route,5))
 $(eval $(call partition_stage,final,$(call PARTITION_STAMP,eco),do-finish do-gds,6,\
 	python3 scripts/fill_config.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(PARTITION)/fill.json TopMetal2))
 
-# Hold ECO on the routed database: extract both corners, repair hold at a small margin with
-# setup kept, and route what changed (flow/hist_partition/eco.tcl). It reads the route stage's
+# ECO on the routed database: extract both corners, repair setup and then hold at small margins,
+# hold with setup kept, and route what changed (flow/hist_partition/eco.tcl). It reads the route stage's
 # 5_3_fillcell.odb and writes 5_route.odb, which the final stage reads.
-PARTITION_ECO_HOLD_MARGIN ?= 0.03
 $(call PARTITION_STAMP,eco): | $(call PARTITION_STAMP,route)
 	rm -f $(PARTITION)/stamps/eco-* $(PARTITION)/logs/5_4_eco.log
 	mkdir -p $(PARTITION)/eco
@@ -114,7 +115,7 @@ $(call PARTITION_STAMP,eco): | $(call PARTITION_STAMP,route)
 	  grep '^EXTRACT DONE' $(PARTITION)/logs/5_4_extract_$$corner.log || exit 1; \
 	done
 	$(PARTITION_ORFS) ECO_SPEF_DIR=$(abspath $(PARTITION))/eco ECO_HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) \
-	  RUN_SCRIPT=$(abspath flow/hist_partition/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	  ECO_SETUP_MARGIN=$(PARTITION_ECO_SETUP_MARGIN) RUN_SCRIPT=$(abspath flow/hist_partition/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q '^ECO DONE' $(PARTITION)/logs/5_4_eco.log
 	! grep -E "$(UNMATCHED)" $(PARTITION)/logs/5_4_eco.log
 	mkdir -p $(PARTITION)/stamps

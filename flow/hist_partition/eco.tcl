@@ -1,4 +1,4 @@
-# Hold ECO on the routed partition
+# ECO on the routed partition
 
 # Sign-off's extraction reads hold a few picoseconds shorter at SRAM write-data pins than the
 # flow's estimate, on which the flow repaired hold. This stage reads the routed database with
@@ -48,6 +48,10 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair setup on the extraction first: routing can leave the record splitter's paths short of the
+# slack that the route stage's estimate gave them (-0.26 ns extracted where the estimate met)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $margin -verbose
 puts "ECO: after repair"
 report_worst_slack -min
