@@ -1,11 +1,12 @@
 # ECO on the routed partition
 
 # Sign-off's extraction reads hold a few picoseconds shorter at SRAM write-data pins than the
-# flow's estimate, on which the flow repaired hold. This stage reads the routed database with
-# extracted parasitics of both corners (scripts/extract_spef.tcl, the corner scaling of the
-# project's own checks) and repairs hold again at a small margin, where a path also keeps its
-# setup slack at the slow corner. New cells are placed, only the nets whose pins changed or moved
-# lose their wires, and the router completes them; then fill cells and supply connections again.
+# flow's estimate, on which the flow repaired hold, and setup can come out short of the estimate.
+# This stage reads the routed database with extracted parasitics of both corners
+# (scripts/extract_spef.tcl, the corner scaling of the project's own checks), repairs setup, and
+# then hold at a small margin, where a path also keeps its setup slack at the slow corner. New
+# cells are placed, only the nets whose pins changed or moved lose their wires, and the router
+# completes them; then fill cells and supply connections again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -42,15 +43,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair, with global routing in step so that the new nets get guides
-remove_fillers
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-
 # Repair setup on the extraction first: routing can leave the record splitter's paths short of the
-# slack that the route stage's estimate gave them (-0.26 ns extracted where the estimate met)
+# slack that the route stage's estimate gave them (-0.26 ns extracted where the estimate met). Setup
+# repair inside incremental global routing stopped on a net whose route tree it could not build
+# (RSZ-0074), so both repairs run on the extraction alone, and global routing follows them.
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $margin -verbose
 puts "ECO: after repair"
@@ -87,7 +85,11 @@ foreach net $touched {
   }
 }
 puts "ECO: [llength $touched] nets to route again"
-global_route -end_incremental
+
+# Guides for every net, as in the route stage; the router keeps the wires that are left
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 if {[llength $touched] == 0} {
   puts "ECO: nothing changed"
 }
