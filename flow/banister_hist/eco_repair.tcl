@@ -55,6 +55,11 @@ if {"design" in $::env(ECO_STEPS)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
 if {"setup" in $::env(ECO_STEPS)} {
+  # Leave the scan outputs out of this session's setup repair. Their bound of one core period holds
+  # the partition's 3.9 ns from its clock pin and the output pad's 4.9 ns into the board's 10 pF,
+  # which no sizing on the top can shorten, and every round would resize cells on them again.
+  # Sign-off times them with the full constraints.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 if {"hold" in $::env(ECO_STEPS)} {
