@@ -60,7 +60,10 @@ if {"setup" in $::env(ECO_STEPS)} {
   # which no sizing on the top can shorten, and every round would resize cells on them again.
   # Sign-off times them with the full constraints.
   set_false_path -setup -to [get_ports {scan_out[*]}]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+  # A pin swap on a routed database crashes in the global router's net callback (signal 11 in
+  # SwapPinsMove, seen on the partition), so swap none
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
 }
 if {"hold" in $::env(ECO_STEPS)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

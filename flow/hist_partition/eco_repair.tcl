@@ -1,8 +1,9 @@
 # ECO repair on the routed partition
 
-# Runs in a plain session with both corners' extraction. Inside the flow's own session, setup
-# repair crashed in the global router's net callback (SwapPinsMove, signal 11), and inside
-# incremental global routing it stopped on a net whose route tree it could not build (RSZ-0074).
+# Runs in a plain session with both corners' extraction. Inside incremental global routing, setup
+# repair stopped on a net whose route tree it could not build (RSZ-0074). Without it, a pin swap
+# crashes in the global router's net callback (signal 11 in SwapPinsMove), so setup repair swaps
+# no pins.
 foreach name {ECO_INPUT ECO_OUTPUT ECO_SDC ECO_SPEF_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
@@ -55,7 +56,7 @@ foreach net [$block getNets] {
 # the slack that the route stage's estimate gave them (-0.26 ns extracted where the estimate met).
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 puts "ECO: after repair"
 report_worst_slack -min
