@@ -1,8 +1,9 @@
-# Pad net loads at global routing
+# Pad net loads
 
-# Run on a placed chip top: PAD_REPORT_ODB, PAD_REPORT_SDC, PARTITION_VIEWS, and
-# PAD_REPORT_NO_REPEATERS=1 to take the east pads' repeaters out first, so that both floorplans
-# are judged on one placement. Prints one PADNET line for each input pad.
+# Run on a placed chip top (PAD_REPORT_ODB, PAD_REPORT_SDC, PARTITION_VIEWS), which it routes
+# globally, or on a routed one with its slow corner's extraction (PAD_REPORT_SPEF). With
+# PAD_REPORT_NO_REPEATERS=1 on a placed top, the east pads' repeaters are taken out first, so that
+# both floorplans are judged on one placement. Prints one PADNET line for each input pad.
 foreach name {PAD_REPORT_ODB PAD_REPORT_SDC PARTITION_VIEWS FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "pad report: $name is not set"
@@ -53,11 +54,17 @@ if {[info exists ::env(PAD_REPORT_NO_REPEATERS)] && $::env(PAD_REPORT_NO_REPEATE
   puts "pad report: $removed repeaters taken out"
 }
 
-# Route globally as the route stage does
-source [file dirname [info script]]/../flow/common/fastroute.tcl
-source [file dirname [info script]]/../flow/common/route_layers.tcl
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# Read the extraction of a routed top, or route a placed one globally as the route stage does
+if {[info exists ::env(PAD_REPORT_SPEF)] && $::env(PAD_REPORT_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PAD_REPORT_SPEF)
+} else {
+  source [file dirname [info script]]/../flow/common/fastroute.tcl
+  source [file dirname [info script]]/../flow/common/route_layers.tcl
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # Total capacitance of a net in pF, from the timer's net report
 proc net_load {name} {

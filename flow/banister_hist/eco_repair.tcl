@@ -37,6 +37,10 @@ read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+
+# Estimate every net from placement first, so that the nets that repair makes are estimated and
+# not taken as wire loads; the extraction then replaces the estimate on every routed net
+estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
 
 puts "ECO: [file tail $::env(ECO_SDC)] at the $corner corner, steps $::env(ECO_STEPS)"

@@ -10,10 +10,11 @@ set ::row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] get
 
 # Keep a lane between the partitions and the core edge for the port routes, and plain channels between
 # them as wide as the specification allows, since P2 and P3 bring some 140 pins into the one between them.
-# The east lane is one TopMetal1 strap pitch (75.6 um) wider, so that it keeps rows for the east pads'
-# repeaters beyond the channels' half-width halo, with a strap over them, and the partitions keep their
-# place against the straps.
+# The north and east lanes are one TopMetal1 strap pitch (75.6 um) wider, so that they keep rows for the
+# pads' repeaters beyond the partitions' half-channel halo, and the partitions keep their place against
+# the straps.
 set edge_margin 15.0
+set north_lane 90.6
 set east_lane 90.6
 set channel 50.0
 
@@ -69,7 +70,7 @@ set height [ord::dbu_to_microns [$partition_master getHeight]]
 
 # P1 in the northeast corner, P0 west of it along the north edge
 set p1_x [snap_x [expr {$core_right - $east_lane - $width}]]
-set p1_y [snap_y [expr {$core_top - $edge_margin - $height}]]
+set p1_y [snap_y [expr {$core_top - $north_lane - $height}]]
 set p0_x [snap_x [expr {$p1_x - $channel - $width}]]
 
 # P2 and P3 stacked below P1 along the east edge

@@ -21,6 +21,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
+
+# Estimate every net from placement first, so that the nets that repair makes are estimated the
+# same way; the extraction then replaces the estimate on every routed net. With the extraction
+# alone, buffering asked the global router for the new nets' pins and crashed (signal 11 in
+# getPinGridPositions).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
