@@ -33,9 +33,11 @@ proc in_row {x y} {
   return 0
 }
 
-# Walk from a pin along the channel it faces to the first row. The rx pins face the pad ring across
-# a lane without rows, where their nets are short, and get no diode.
-proc nearest_row {x y} {
+# Walk from a pin in each direction to the first row, and take the row that adds the least detour
+# on the way to the net's driver. Taking the nearest row put diodes of P2's rx pins, whose channel
+# has no rows, some 800 um to the west of the pins while their repeaters stand 800 um to the east,
+# and the routes through them ran 1.6 mm longer.
+proc nearest_row {x y driver_x driver_y} {
   set best {}
   foreach direction {{1 0} {-1 0} {0 1} {0 -1}} {
     foreach side {0 20 -20 40 -40} {
@@ -44,8 +46,9 @@ proc nearest_row {x y} {
         set py [expr {$y + [lindex $direction 1] * $reach + [lindex $direction 0] * $side}]
         if {[in_row $px $py]} {
           set length [expr {$reach + abs($side)}]
-          if {$best eq "" || $length < [lindex $best 0]} {
-            set best [list $length $px $py]
+          set detour [expr {$length + abs($px - $driver_x) + abs($py - $driver_y) - abs($x - $driver_x) - abs($y - $driver_y)}]
+          if {$best eq "" || $detour < [lindex $best 0] || ($detour == [lindex $best 0] && $length < [lindex $best 1])} {
+            set best [list $detour $length $px $py]
           }
           break
         }
@@ -55,7 +58,18 @@ proc nearest_row {x y} {
   if {$best eq ""} {
     return {}
   }
-  return [lrange $best 1 2]
+  return [lrange $best 2 3]
+}
+
+# Centre of a net's driver, or the given point when the net has none
+proc driver_place {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    }
+  }
+  return [list $x $y]
 }
 
 proc add_diode {net x y} {
@@ -83,8 +97,9 @@ foreach inst [$block getInsts] {
     }
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
-      set place [nearest_row [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set place [nearest_row $pin_x $pin_y {*}[driver_place $net $pin_x $pin_y]]
       if {$place eq ""} {
         incr unreached
         continue

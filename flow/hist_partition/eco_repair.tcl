@@ -1,9 +1,9 @@
 # ECO repair on the routed partition
 
-# Runs in a plain session with both corners' extraction. Inside incremental global routing, setup
-# repair stopped on a net whose route tree it could not build (RSZ-0074). Without it, a pin swap
-# crashes in the global router's net callback (signal 11 in SwapPinsMove), so setup repair swaps
-# no pins.
+# Runs in a plain session with both corners' extraction. Setup repair on the routed partition
+# only sizes cells: inside incremental global routing it stopped on a net whose route tree it
+# could not build (RSZ-0074), and without it a pin swap and a new buffer each crashed in the
+# global router (signal 11 in SwapPinsMove and in getPinGridPositions).
 foreach name {ECO_INPUT ECO_OUTPUT ECO_SDC ECO_SPEF_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
@@ -22,10 +22,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 
-# Estimate every net from placement first, so that the nets that repair makes are estimated the
-# same way; the extraction then replaces the estimate on every routed net. With the extraction
-# alone, buffering asked the global router for the new nets' pins and crashed (signal 11 in
-# getPinGridPositions).
+# Estimate every net from placement first, so that the nets that hold repair makes are estimated
+# the same way; the extraction then replaces the estimate on every routed net
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -63,7 +61,8 @@ foreach net [$block getNets] {
 # the slack that the route stage's estimate gave them (-0.26 ns extracted where the estimate met).
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffering \
+  -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 puts "ECO: after repair"
 report_worst_slack -min
