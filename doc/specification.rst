@@ -497,25 +497,26 @@ of the netlist therefore shows as utilization and never moves the
 partition under the top. With the counter banks' one-entry stage (see
 Counter banks) the same outline holds the cells at a lower utilization.
 
-The partitions keep a 15 um lane from the core's north edge and a 90.6 um
-lane from its east edge for port routes, and the plain channels between
-them are 50 um wide, the most that the requirements allow. The east lane is
-one TopMetal1 strap pitch (75.6 um) wider than the north one, so that it
-keeps rows for the east pads' repeaters (see Pad repeaters) beyond the
-25 um halo that clears the channels, with a strap over them, and so that
-the partitions keep their place against the straps. Two partitions and a
-channel across the north edge need 2 x 1581.6 + 50 = 3213 um of the core's
-3605 um, and three partitions and two channels down the east edge need
-3 x 1115.1 + 100 = 3445 um. The partitions sit as follows (lower left
-corner in die coordinates, from the floorplan log):
+The partitions keep a 90.6 um lane from the core's north edge and from its
+east edge for port routes, and the plain channels between them are 50 um
+wide, the most that the requirements allow. Each lane is one TopMetal1 strap
+pitch (75.6 um) wider than the 15 um that the routes alone need, so that it
+keeps rows for the pads' repeaters and for the diodes of the partitions'
+rx pins (see Pad repeaters) beyond the 25 um halo that clears the channels,
+with a strap over them, and so that the partitions keep their place against
+the straps. Two partitions and a channel across the north edge need
+2 x 1581.6 + 50 = 3213 um of the core's 3605 um, and three partitions and
+two channels down the east edge need 3 x 1115.1 + 100 = 3445 um, which
+leaves a 62 um strip below P3 for its rx routes. The partitions sit as
+follows (lower left corner in die coordinates, from the floorplan log):
 
 =========  ================  ===========  ========================================
 Partition  Lower left (um)   Orientation  Placement
 =========  ================  ===========  ========================================
-P0         680.64, 2853.90   R0           along the north edge, 50 um west of P1
-P1         2312.64, 2853.90  R0           northeast corner
-P2         2312.64, 1685.88  R0           below P1, along the east edge
-P3         2312.64, 517.86   MX           below P2, near the core's south edge
+P0         680.64, 2778.30   R0           along the north edge, 50 um west of P1
+P1         2312.64, 2778.30  R0           northeast corner
+P2         2312.64, 1610.28  R0           below P1, along the east edge
+P3         2312.64, 442.26   MX           below P2, near the core's south edge
 =========  ================  ===========  ========================================
 
 P2 and P3 face each other and share the channel between them for their

@@ -2,8 +2,8 @@
 
 # Runs in a plain session with both corners' extraction. Setup repair on the routed partition
 # only sizes cells: inside incremental global routing it stopped on a net whose route tree it
-# could not build (RSZ-0074), and without it a pin swap and a new buffer each crashed in the
-# global router (signal 11 in SwapPinsMove and in getPinGridPositions).
+# could not build (RSZ-0074), and without it a pin swap, a new buffer and a removed one each
+# crashed in the global router (signal 11 in SwapPinsMove and in getPinGridPositions).
 foreach name {ECO_INPUT ECO_OUTPUT ECO_SDC ECO_SPEF_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN DONT_USE_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
@@ -61,7 +61,7 @@ foreach net [$block getNets] {
 # the slack that the route stage's estimate gave them (-0.26 ns extracted where the estimate met).
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffering \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 puts "ECO: after repair"
