@@ -62,9 +62,7 @@ partition_hash_cts := $(call hash,flow/common/post_cts.tcl,$(partition_hash_plac
 partition_hash_route := $(call hash,flow/common/route_layers.tcl,$(partition_hash_cts))
 PARTITION_ECO_HOLD_MARGIN ?= 0.03
 PARTITION_ECO_SETUP_MARGIN ?= 0.1
-# The platform's cells that repair must not use
-PARTITION_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-partition_hash_eco := $(call hash,flow/hist_partition/eco_repair.tcl flow/hist_partition/eco.tcl scripts/extract_spef.tcl,$(partition_hash_route) \
+partition_hash_eco := $(call hash,flow/hist_partition/eco.tcl scripts/extract_spef.tcl,$(partition_hash_route) \
 	margins $(PARTITION_ECO_HOLD_MARGIN) $(PARTITION_ECO_SETUP_MARGIN))
 partition_hash_final := $(call hash,scripts/fill_config.py,$(partition_hash_eco))
 partition_hash_abstract := $(call hash,flow/hist_partition/abstract.tcl scripts/extract_spef.tcl,$(partition_hash_final))
@@ -107,7 +105,7 @@ $(eval $(call partition_stage,final,$(call PARTITION_STAMP,eco),do-finish do-gds
 # hold with setup kept, and route what changed (flow/hist_partition/eco.tcl). It reads the route stage's
 # 5_3_fillcell.odb and writes 5_route.odb, which the final stage reads.
 $(call PARTITION_STAMP,eco): | $(call PARTITION_STAMP,route)
-	rm -f $(PARTITION)/stamps/eco-* $(PARTITION)/logs/5_4_eco.log $(PARTITION)/logs/5_4_eco_repair.log
+	rm -f $(PARTITION)/stamps/eco-* $(PARTITION)/logs/5_4_eco.log
 	mkdir -p $(PARTITION)/eco
 	for corner in slow fast; do \
 	  EXTRACT_ODB=$(PARTITION)/results/5_3_fillcell.odb EXTRACT_SPEF=$(PARTITION)/eco/$$corner.spef \
@@ -116,16 +114,10 @@ $(call PARTITION_STAMP,eco): | $(call PARTITION_STAMP,route)
 	    > $(PARTITION)/logs/5_4_extract_$$corner.log 2>&1 || exit 1; \
 	  grep '^EXTRACT DONE' $(PARTITION)/logs/5_4_extract_$$corner.log || exit 1; \
 	done
-	ECO_INPUT=$(PARTITION)/results/5_3_fillcell.odb ECO_OUTPUT=$(PARTITION)/results/5_4_eco_edit.odb \
-	  ECO_SDC=$(PARTITION)/results/5_route.sdc ECO_SPEF_DIR=$(PARTITION)/eco \
-	  ECO_HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(PARTITION_ECO_SETUP_MARGIN) \
-	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(PARTITION)/logs/5_4_eco_repair.log \
-	  flow/hist_partition/eco_repair.tcl
-	grep -q '^ECO REPAIR DONE' $(PARTITION)/logs/5_4_eco_repair.log
-	$(PARTITION_ORFS) RUN_SCRIPT=$(abspath flow/hist_partition/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	$(PARTITION_ORFS) ECO_SPEF_DIR=$(abspath $(PARTITION))/eco ECO_HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(PARTITION_ECO_SETUP_MARGIN) RUN_SCRIPT=$(abspath flow/hist_partition/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q '^ECO DONE' $(PARTITION)/logs/5_4_eco.log
-	! grep -E "$(UNMATCHED)" $(PARTITION)/logs/5_4_eco_repair.log $(PARTITION)/logs/5_4_eco.log
+	! grep -E "$(UNMATCHED)" $(PARTITION)/logs/5_4_eco.log
 	mkdir -p $(PARTITION)/stamps
 	touch $@
 .PHONY: eco-hist_partition

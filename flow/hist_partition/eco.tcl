@@ -1,14 +1,100 @@
-# ECO routing on the routed partition
+# ECO on the routed partition
 
-# Routes what flow/hist_partition/eco_repair.tcl changed: the nets whose wires it took off. Then
-# fill cells and supply connections again.
+# Sign-off's extraction reads hold a few picoseconds shorter at SRAM write-data pins than the
+# flow's estimate, on which the flow repaired hold. This stage reads the routed database with
+# extracted parasitics of both corners (scripts/extract_spef.tcl, the corner scaling of the
+# project's own checks) and repairs hold again at a small margin, where a path also keeps its
+# setup slack at the slow corner. New cells are placed, only the nets whose pins changed or moved
+# lose their wires, and the router completes them; then fill cells and supply connections again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_edit.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
 
-# Guides for every net, as in the route stage; the router keeps the wires that are left
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+set_propagated_clock [all_clocks]
+puts "ECO: before repair"
+report_worst_slack -min
+report_worst_slack -max
+report_check_types -violators
+
+# Record every cell's place, and each net's pins, before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair, with global routing in step so that the new nets get guides
+remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair setup on the extraction first: routing can leave the record splitter's paths short of the
+# slack that the route stage's estimate gave them (-0.26 ns extracted where the estimate met). It
+# only sizes cells: a new or removed buffer there stopped on a net whose route tree could not be
+# built (RSZ-0074), and outside incremental global routing every move crashed in the global
+# router's net callback (signal 11).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $margin -verbose
+puts "ECO: after repair"
+report_worst_slack -min
+report_worst_slack -max
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed, or whose cells moved
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $touched] nets to route again"
+global_route -end_incremental
+if {[llength $touched] == 0} {
+  puts "ECO: nothing changed"
+}
 
 # Complete the routing as the flow's detailed route stage does
 set_propagated_clock [all_clocks]
