@@ -551,12 +551,16 @@ Pad repeaters
 ~~~~~~~~~~~~~
 
 An input pad's core output (``p2c``) drives at most 512 fF with a slew of
-at most 1.2 ns at the slow corner. The routes from the east pads to the rx
-pins of P2 and P3 are long: P2's rx pins face the channel between P1 and P2,
-about 880 um west of the east lane, and rx2's pads reach up to 980 um north
-of that channel, while rx3's pads reach up to 1500 um north of P3's pins,
-which face the strip below it. Routed without repeaters, five rx2 pads
-missed both limits (rx2_data0 with 1.674 ns and 604 fF).
+at most 1.2 ns at the slow corner, and the requirements ask for 10% of
+margin on both. The routes from the pads to the partitions' rx pins are
+long. P2's rx pins face the channel between P1 and P2, about 880 um west of
+the east lane, and rx2's pads reach up to 980 um north of that channel.
+Rx3's pads reach up to 1500 um north of P3's pins, which face the strip
+below it. Along the north edge, each partition's rx pins sit in the middle
+of its north edge, up to 800 um from the pads at the ends of its group.
+Routed without repeaters, five rx2 pads missed both limits (rx2_data0 with
+1.674 ns and 604 fF), and with repeaters on the east pads alone the rx1
+pads came to within 7% of the slew limit (rx1_data3 at 1.117 ns).
 
 Three floorplans were compared:
 
@@ -569,30 +573,41 @@ Three floorplans were compared:
   The east edge is full (52 pads of 81 um pitch), so the group can move only
   by the two slots of its supply pair, which shortens the longest route by
   about 160 um. Rejected.
-- A repeater beside each east input pad. Every east input pad drives one
-  sg13g2_buf_8 in the east lane, in the row nearest its pad's centre line,
-  and the repeater drives the route. Data, frame and clock of a port get the
-  same cell at the same distance from their pads, so the link's timing at
-  the partition pins keeps the skew of the routes alone. The repeaters are
-  placed in the floorplan (``flow/banister_hist/pad_repeaters.tcl``, after
-  the macro step), fixed and marked do-not-touch, so that repair neither
-  moves nor resizes them.
+- A repeater beside each rx pad. Every rx input pad drives one
+  sg13g2_buf_8 in the lane beside it, and the repeater drives the route.
+  An east pad's repeater stands at the east end of the lane row nearest its
+  pad's centre line, and a north pad's in the north lane's top row, centred
+  under its pad. Data, frame and clock of every port get the same cell at
+  the same distance from their pads, so the link's timing at the partition
+  pins keeps the skew of the routes alone. The repeaters are placed in the
+  floorplan (``flow/banister_hist/pad_repeaters.tcl``, after the macro
+  step), fixed and marked do-not-touch, and each pad's short net to its
+  repeater is marked do-not-touch too, so that repair neither moves nor
+  resizes them and hold repair buffers after the repeater.
 
-Global routing on the placed chip, slow corner (estimates, before the clock
-tree):
+The repeaters were chosen. Each partition input also gets an antenna diode
+(``flow/banister_hist/partition_antennas.tcl``), in the row that adds the
+least detour on the way to the net's driver. The nearest row put the
+diodes of P2's rx pins, whose channel has no rows, about 800 um west of the
+pins while their repeaters stand 800 um east, and the north lane had no
+rows at 15 um, so P1's diodes went to the east lane. Both detours added
+up to 1.6 mm to a route.
+
+Global routing on one placement of the chip, slow corner, with the
+repeaters in place and taken out by ``scripts/pad_load_report.tcl``
+(estimates, before the clock tree, with the partition's views from its tree
+stage):
 
 ==============================================  =========  ==============
-East pad nets (36)                              Without    With repeaters
+Rx pad nets (72)                                Without    With repeaters
 ==============================================  =========  ==============
-Largest load on a pad's ``p2c``                 401.8 fF   23.1 fF
-Largest slew at a pad's ``p2c``                 1.057 ns   0.202 ns
-Largest load on a repeater output (limit 2.4    -          406.6 fF
+Largest load on a pad's ``p2c``                 444.7 fF   22.8 fF
+Largest slew at a pad's ``p2c``                 1.138 ns   0.202 ns
+Largest load on a repeater output (limit 2.4    -          434.9 fF
 pF)
-Largest slew at a partition rx pin              2.033 ns   1.696 ns
+Largest slew at a partition rx pin (limit 2.5   2.510 ns   1.876 ns
+ns)
 ==============================================  =========  ==============
-
-The repeaters were chosen. The north pads' nets are short (at most 174 fF
-and 0.50 ns at global routing) and keep no repeater.
 
 Closure after routing
 ---------------------
