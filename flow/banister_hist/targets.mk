@@ -87,7 +87,7 @@ $(eval $(call top_stage,final,$(call TOP_STAMP,eco),do-finish do-gds,6))
 # that the first round repaired and its rerouted neighbours moved a little makes no edit again
 TOP_ECO_MARGINS = ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_TRIGGER=0.30
 TOP_ECO_MARGINS_LATER = ECO_SLEW_MARGIN=12 ECO_CAP_MARGIN=12 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.025 ECO_CLOCK_TRIGGER=0.35
-TOP_ECO_ROUNDS = 4
+TOP_ECO_ROUNDS = 6
 TOP_ECO = $(abspath $(TOP))/eco
 TOP_ECO_LOG = $(abspath $(TOP))/logs/5_4_r$${round}
 TOP_ECO_SESSION = FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='sg13g2_IOPad*' PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) \
