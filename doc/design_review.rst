@@ -199,27 +199,29 @@ their records are in ``runs/``, no routed run shows those three fixes.
      - ``tests/run_status_counters.sh``, which fails on a copy of the
        counters with that mutant. The chip's sign-off mutant check does not
        run it, so the mutant still survives there.
-   * - DR-19 rx2's pads drive their nets past the pad's load and slew
+   * - DR-19 rx pads drive their nets past the pad's load and slew
        limits.
      - rx2's pads reach up to 980 um north of the channel between P1 and
        P2, beside P1, while P2's rx pins face that channel about 880 um west
-       of the east lane. Each pad drove about 2 mm of route along a channel
-       without rows. At the slow corner ``rx2_data0`` reached 1.674 ns
-       against the pad's 1.2 ns slew limit and 604 fF against its 512 fF
-       load limit. Routing these nets at twice the spacing stopped global
-       routing in the 15 um lane beside the east pads (GRT-0229).
+       of the east lane. The partition inputs' antenna diodes took the
+       nearest row, which for P2's channel lay 800 um west of the pins and
+       for P1's north pins in the east lane, and the routes ran through
+       them. At the slow corner ``rx2_data0`` reached 1.674 ns against the
+       pad's 1.2 ns slew limit and 604 fF against its 512 fF load limit, and
+       with repeaters on the east pads alone ``rx1_data3`` came to 1.117 ns.
      - medium
-     - Every east input pad drives one sg13g2_buf_8 in the east lane, in the
-       row nearest its pad, and the repeater drives the route. The lane is
-       widened to 90.6 um to hold the repeaters. They are placed in the
-       floorplan, fixed and marked do-not-touch
-       (``flow/banister_hist/pad_repeaters.tcl``), and data, frame and clock
-       of a port get the same cell at the same distance from their pads
-       (Banister-HIST specification, "Pad repeaters").
-     - ``runs/pad-repeaters.rst``, sign-off's electrical check on the
-       routed chip. At global routing, before the clock tree, the east pads'
-       largest load fell from 401.8 to 23.1 fF and their largest slew from
-       1.057 to 0.202 ns (estimates).
+     - Every rx input pad drives one sg13g2_buf_8 in the lane beside it, and
+       the repeater drives the route. The north and east lanes are widened
+       to 90.6 um to hold them. They are placed in the floorplan, fixed and
+       marked do-not-touch (``flow/banister_hist/pad_repeaters.tcl``), and
+       data, frame and clock of a port get the same cell at the same
+       distance from their pads. Each partition input's diode goes to the
+       row with the least detour toward the net's driver (Banister-HIST
+       specification, "Pad repeaters").
+     - `Pad repeaters <../runs/pad-repeaters.rst>`_, sign-off's electrical
+       check on the routed chip. On one placement at global routing, the
+       rx pads' largest load fell from 444.7 to 22.8 fF and their largest
+       slew from 1.138 to 0.202 ns (estimates).
    * - DR-20 The chip's ECO routing undoes its own sizing.
      - The ECO sized cells on the parasitics of the routed database and then
        routed the whole top again, so every net that it had sized got
