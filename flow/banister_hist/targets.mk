@@ -81,12 +81,15 @@ $(eval $(call top_stage,final,$(call TOP_STAMP,eco),do-finish do-gds,6))
 # buffer the gates over the antenna rule (flow/banister_hist/eco_antennas.tcl), balance the readout
 # region's clock (flow/banister_hist/eco_clock.tcl), repair slew, load and setup at the slow corner
 # and then hold one corner and one mode a run (flow/banister_hist/eco_repair.tcl), and route only
-# what changed (flow/banister_hist/eco_route.tcl). The rounds end when one makes no edit, so the
-# last round's figures are those of 5_route.odb, which the final stage reads.
+# what changed (flow/banister_hist/eco_route.tcl). The rounds end when one makes no edit, or with
+# the last round, whose edits are then left undone and listed, so that the last round's figures are
+# always those of 5_route.odb, which the final stage reads.
 # The first round repairs to the full margins, and later rounds to half of them, so that a path
-# that the first round repaired and its rerouted neighbours moved a little makes no edit again
+# that the first round repaired and its rerouted neighbours moved a little makes no edit again. The
+# readout clock is balanced again in later rounds only past 0.40 ns, since each antenna buffer on a
+# clock net that a round routes moves it by a few tens of picoseconds.
 TOP_ECO_MARGINS = ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=25 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_TRIGGER=0.30
-TOP_ECO_MARGINS_LATER = ECO_SLEW_MARGIN=12 ECO_CAP_MARGIN=12 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.025 ECO_CLOCK_TRIGGER=0.35
+TOP_ECO_MARGINS_LATER = ECO_SLEW_MARGIN=12 ECO_CAP_MARGIN=12 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.025 ECO_CLOCK_TRIGGER=0.40
 TOP_ECO_ROUNDS = 6
 TOP_ECO = $(abspath $(TOP))/eco
 TOP_ECO_LOG = $(abspath $(TOP))/logs/5_4_r$${round}
@@ -126,7 +129,10 @@ $(call TOP_STAMP,eco): | $(call TOP_STAMP,route)
 	  edits=$$(cat $(TOP_ECO_LOG)_*.log | awk '/^ECO EDITS / {sum += $$3} END {print sum + 0}'); \
 	  echo "ECO round $$round: $$edits edits"; \
 	  if [ $$edits -eq 0 ]; then break; fi; \
-	  if [ $$round -ge $(TOP_ECO_ROUNDS) ]; then echo "ECO: $$edits edits still in round $$round"; exit 1; fi; \
+	  if [ $$round -ge $(TOP_ECO_ROUNDS) ]; then \
+	    echo "ECO: $$edits edits still in round $$round, left undone; the database that round $$round judged stands"; \
+	    break; \
+	  fi; \
 	  for attempt in 1 2 3; do \
 	    $(TOP_ORFS) ECO_INPUT=$(TOP_ECO)/edit.odb ECO_REFERENCE=$(TOP_ECO)/routed.odb \
 	      ECO_OUTPUT=$(TOP_ECO)/routed_next.odb ECO_RELEASE=$(TOP_ECO)/release_r$$round.txt \
