@@ -6,7 +6,9 @@ fixed in ``flow/hist_partition/config.mk`` (die 1581.60 x 1115.10 um, core
 1571.04 x 1099.98 um, derived in the specification, section "Floorplan"),
 and each counter bank's four-entry queue is one entry register (design
 review DR-17). The top's floorplan is built around the outline, which no
-longer follows the synthesized area. Run on 8 threads.
+longer follows the synthesized area. Run on 8 threads; the stages up to the
+route were built at commit ``b3ed301`` and the ECO and final stages at
+``7d4c3ea``, whose changes touch only the ECO.
 
 Figures
 -------
@@ -80,7 +82,24 @@ tool fault:
    * - Trial after a full global routing, with buffering
      - ran; -0.256 to -0.18 ns after 96 iterations, stopped there
 
-The stage keeps the sizing-only repair before its hold repair. The miss
-stands in ``signoff/pending`` with its cause. Closing it needs the tree's
+The stage keeps the sizing-only repair before its hold repair.
+
+Sign-off
+--------
+
+A whole ``signoff`` run on the filled GDS (``make signoff-hist_partition``)
+gave ``SIGNOFF FAIL``: 28 checks passed, and slack and record failed::
+
+    FAIL  slack        41 of 42 items passed, 137 s
+            fail setup/func/slow_1p08V_125C: -0.26155 ns (at least 0), u_rx_port/u_even.read_binary[0]$_DFFE_PN0P_/Q to u_record_splitter/buffer[75]$_DFFE_PN0P_/D; 36 of 4604 endpoints miss, by 2.693 ns in all
+    FAIL  record       14 of 20 items passed, 0 s
+    figures: ... synth_cells=19991 die_area_um2=1.7636e+06 core_area_um2=1.7281e+06 cell_area_um2=3.782e+05 ... power_mw=10.961 period_ns=8.695 setup_slack_ns=-0.26155 hold_slack_ns=0.010733 ...
+    SIGNOFF FAIL hist_partition (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
+
+The record check failed because the rebuild moved the figures of
+``runs/signoff.csv`` (cell area 378,200 um² for 395,200, 19,991 synthesized
+cells for 20,635). They were recorded again with ``--record``. The die area
+of 1,763,600 um² meets the locked goal of at most 1,764,000 um². The setup
+miss stands in ``signoff/pending`` with its cause. Closing it needs the tree's
 balance of the free branch against the splitter's clock gate, or more
 setup margin before routing, and a new route of the partition.
