@@ -87,3 +87,57 @@ Global routing underestimates these nets: ``rx2_data0`` read 280.0 fF here
 without its repeater and 603.5 fF routed and extracted in the earlier
 sign-off, since the diode detours appear only once the diodes are placed in
 the route stage.
+
+Routed chip
+-----------
+
+The chip of the `chip ECO <top-eco.rst>`_ build, routed and extracted at the
+slow corner (``scripts/pad_load_report.tcl`` with ``PAD_REPORT_SPEF`` on the
+ECO's last database and its extraction). The limits are 512 fF and 1.2 ns
+at a pad's ``p2c``, and 2.5 ns at a partition's rx pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad load (fF)
+     - Pad slew (ns)
+     - Repeater's load (fF)
+     - Slew at the rx pin (ns)
+   * - ``rx2_data0`` (before, `top sign-off <top-signoff.rst>`_)
+     - 603.5
+     - 1.674
+     - 
+     - 
+   * - ``rx2_data0``
+     - 13.7
+     - 0.189
+     - 373.5
+     - 0.606
+   * - ``rx3_data5``, the largest repeater load
+     - 13.9
+     - 0.189
+     - 526.5
+     - 0.798
+   * - ``rx3_data3``, the slowest rx pin
+     - 13.8
+     - 0.189
+     - 518.3
+     - 0.849
+   * - ``rx1_data3`` (1.117 ns with east repeaters only)
+     - 13.9
+     - 0.189
+     - 155.7
+     - 0.159
+   * - ``test_mode``, the largest load of any input pad
+     - 107.9
+     - 0.356
+     - 
+     - 0.272
+
+Every rx pad now drives 13.7 to 14.0 fF with a slew of 0.189 to 0.190 ns,
+and no input pad drives more than 107.9 fF or 0.356 ns, 79% and 70% under
+its limits. The earlier sign-off's report listed only its worst pin by
+name, so the three other pad nets that missed then have no routed figure
+here. Sign-off's electrical check on this chip is in the `chip sign-off
+<chip-signoff.rst>`_ record.
