@@ -614,9 +614,12 @@ Closure after routing
 
 Both levels end their routing with an ECO stage on the routed database, which
 reads parasitics that ``scripts/extract_spef.tcl`` extracts at each corner.
-The partition's (``flow/hist_partition/eco.tcl``) repairs hold at a margin of
-0.03 ns with both corners loaded, so that a hold buffer keeps setup at the
-slow corner, and routes only the nets that changed. The top's
+The partition's (``flow/hist_partition/eco.tcl``) first repairs setup at a
+margin of 0.1 ns by sizing cells alone, and then hold at a margin of 0.03 ns,
+with both corners loaded so that a hold buffer keeps setup at the slow
+corner. It works inside incremental global routing, where new or removed
+buffers in setup repair stopped on nets without a route tree, and routes only
+the nets that changed. The top's
 (``flow/banister_hist/eco_repair.tcl``) loads one corner a run, since with two
 corners loaded the divided clocks and the partitions' trees take the slow
 corner's latency at the fast one: slew, load and setup at the slow corner with
@@ -643,7 +646,9 @@ clock nets included. When violations are left that only a held wire could
 clear, the held nets that they name are released and routed with the changed
 nets, and the stage lists them. The rounds end with the first round that
 makes no edit, so that the figures of that round belong to the database that
-the stage writes. The stage stops with an error after three rounds with edits.
+the stage writes. Later rounds repair to half the first round's margins. The
+sixth round ends the stage in any case: its edits are then left undone and
+listed, and the database that it judged stands.
 
 A diode protects a gate at a metal layer only when that layer or a lower one
 joins them. The router reaches a diode beside the gate from its own track and
@@ -659,7 +664,9 @@ The readout region is balanced again because the tree stage judged it on
 placement estimates. The ECO's balance delays the early subtrees until every
 sink lies within 0.30 ns below the region's latest sink on the slow corner's
 extraction. That leaves 0.2 ns under the region's 0.5 ns skew limit, half of it
-for the nets that the round routes again after the balance.
+for the nets that the round routes again after the balance. Later rounds
+balance again only past 0.40 ns, since an antenna buffer on a clock net that
+a round routes moves the region by a few tens of picoseconds.
 
 The partition's timing views are written one corner a run from its routed
 database, with that corner's extraction and without the driving cells of its
@@ -672,13 +679,13 @@ partitions, 11.2 um clear of each pad opening (``scripts/gds_fill.py``,
 Sizes as built
 --------------
 
-The figures below come from the latest committed run records, with
-DECODERS at 2. Both levels in them were built from the RTL as frozen, which
-still has the four-entry bank queues that DR-17 removed. No committed record
-gives sizes after that change. The requirements (section Function) and the
-plan give the same estimates, which the Estimate column repeats. A cell here
-is a standard cell. Fill cells, the pad ring and the SRAMs are not counted
-as cells.
+The figures below come from the rebuilt partition and the chip built on it,
+with DECODERS at 2 and the one-entry bank stage of DR-17
+(`partition rebuild <../runs/partition-rebuild.rst>`_,
+`chip ECO <../runs/top-eco.rst>`_). The requirements (section Function) and
+the plan give the same estimates, which the Estimate column repeats. A cell
+here is a standard cell. Fill cells, the pad ring and the SRAMs are not
+counted as cells.
 
 .. list-table::
    :header-rows: 1
@@ -688,39 +695,35 @@ as cells.
      - Built
      - Estimate
      - Record
-   * - Partition, logic cells (synthesized, without buffers and ties)
+   * - Partition, logic cells (synthesized, without buffers and ties, frozen
+       RTL with the four-entry queues)
      - 19,088
      - 16,000
      - ``runs/first-synthesis.rst``
    * - Partition, synthesized cells
-     - 20,638 at the first synthesis, 20,635 at sign-off
+     - 19,991 (20,635 with the four-entry queues)
      - 
-     - ``runs/first-synthesis.rst``, ``runs/signoff.csv``
+     - ``runs/signoff.csv``, ``runs/partition-rebuild.rst``
    * - Partition, placed cells
-     - 27,245
+     - 26,392
      - 16,000
-     - ``runs/partition-eco.rst``
+     - ``runs/partition-rebuild.rst``
    * - Partition, standard-cell area
-     - 0.395 mm²
+     - 0.378 mm²
      - 0.320 mm²
      - ``runs/signoff.csv``
-   * - Top, synthesized cells of its own
-     - 3,358 at the first synthesis, 3,467 at sign-off
+   * - Top, synthesized cells of its own, with the pad cells
+     - 3,509
      - 11,000
-     - ``runs/first-synthesis.rst``, ``runs/signoff.csv``
+     - ``runs/top-eco.rst``
    * - Top, placed cells of its own
-     - not recorded
+     - 6,660
      - 11,000
-     - 
-   * - Top, standard-cell area of its own
-     - 0.122 mm²
-     - 
-     - ``runs/signoff.csv``
+     - ``runs/top-eco.rst``
    * - Chip, placed cells
-     - 108,980 in the four partitions, plus the top's own, which no record
-       gives
+     - 112,228 (4 x 26,392 + 6,660)
      - 75,000
-     - ``runs/partition-eco.rst``
+     - ``runs/top-eco.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
      - 18 (4 in each partition, 2 in the top), 2.712 mm²
      - 18
@@ -730,31 +733,22 @@ The partition's logic lies 19% above its estimate. The estimate was a
 planning figure, and the splitter alone takes 6,770 cells, about half of
 them in the tree sizer that finds a record's length in one cycle
 (``runs/first-synthesis.rst``). Three decoders would have given 23,284 logic
-cells, further from 16,000 (DR-10). The 1,550 buffers and ties of the
-synthesized netlist are removed again at the floorplan. At the floorplan the
-scan flops replace the plain ones, which raises the area and not the count
-(0.294 mm² for the logic cells). The roughly 8,150 cells that layout adds up
-to 27,245 are the clock tree below the regional gate and its ungated branch,
-the buffers of slew, load, setup and hold repair at placement, clock tree
-and routing, the two hold buffers of the ECO, and the antenna diodes. The
-kit has no tap or end-cap cells, so none are placed, and the records give no
-split of the added cells by kind. The area estimate counted 20 um² a cell (see
-Floorplan), and the placed cells average 14.5 um².
+cells, further from 16,000 (DR-10). The one-entry bank stage took 644
+synthesized cells out. The buffers and ties of the synthesized netlist are
+removed again at the floorplan, and there the scan flops replace the plain
+ones, which raises the area and not the count. The roughly 6,400 cells that
+layout adds up to 26,392 are the clock tree below the regional gate and its
+ungated branch, the buffers of slew, load, setup and hold repair at
+placement, clock tree and routing, and the antenna diodes. The kit has no
+tap or end-cap cells, so none are placed.
 
 The top's own logic lies far below its estimate, because its readout engine,
 FIFO control, SPI port, registers and counters need no more, and no logic is
-added to reach a size. Its two synthesized counts differ by 109 cells, from
-the RTL of the first synthesis to the frozen RTL. Its placed area of 0.122 mm² against about 0.07 mm² at
-synthesis comes from the cells that layout adds: the 29 sg13g2_buf_16 of the
-clock trunk, the readout region's subtree and balancing cells, the diodes
-beside the partition pins and the gates that partitions drive, the lockup
-latches of the four chains, and the ECO's 28 buffers, 29 resized cells, 38
-hold buffers and 17 diodes (``runs/top-route.rst``,
-``runs/top-signoff.rst``). The 36 repeaters of the east pads (see Pad
-repeaters) were not in that build. No record gives the top's placed cell
-count, so the chip's placed total is not given either. Its partitions alone
-hold 4 x 27,245 = 108,980 placed cells, against the 64,000 that the estimate
-gave them, for the reasons above.
+added to reach a size. Of its 6,660 placed cells, 4,993 are logic and repair
+buffers, 688 hold buffers, 413 clock trunk, tree and balancing
+cells, 494 antenna diodes and 72 pad repeaters. The partitions hold
+4 x 26,392 = 105,568 of the chip's 112,228 placed cells, against the 64,000
+that the estimate gave them, for the reasons above.
 
 The 18 SRAMs are those of the plan, each 685.49 x 219.77 um, 0.603 mm² in
 a partition and 0.301 mm² in the top.
