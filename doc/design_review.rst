@@ -11,8 +11,7 @@ DR-17 and DR-18 come from survivors of the sign-off mutant check. DR-19 to
 DR-22 come from closing the routed chip: its sign-off run (DR-19, DR-20), its
 flat timing (DR-21) and the netlist change of DR-17, which the partition's
 outline would have followed (DR-22). The runs named for DR-19, DR-20 and
-DR-22 are those of the partition and chip built again with the fixes. Until
-their records are in ``runs/``, no routed run shows those three fixes.
+DR-22 are those of the partition and chip built again with the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +233,12 @@ their records are in ``runs/``, no routed run shows those three fixes.
        wire. It then extracts and repairs again, in rounds until a round
        makes no edit, so that the final figures come from the database that
        the last round routed.
-     - ``runs/top-eco.rst``, sign-off's electrical and antenna checks and
-       the clock report on the routed chip.
+     - `Chip ECO <../runs/top-eco.rst>`_: the rounds settled in the fourth,
+       and every kept wire matched its earlier route. In the
+       `chip sign-off <../runs/chip-signoff.rst>`_ the electrical and
+       antenna checks pass, and the clock report gives the readout region
+       0.362 ns at the slow corner. One clock pin over the slew limit at the
+       typical corner and the domain skew are open (``signoff/pending``).
    * - DR-21 Flat timing reads a later standard-cell Liberty than sign-off.
      - ``scripts/flat_timing.tcl`` read the kit's standard-cell Liberty
        (revision 0.1.4), while both flows and sign-off read the copy in the
@@ -249,8 +252,10 @@ their records are in ``runs/``, no routed run shows those three fixes.
        as the flows and sign-off do. The SRAM and I/O views still come from
        the kit.
      - ``runs/flat-timing-gap.rst``: each mode and corner run alone ends
-       ``FLAT PASS``, with +0.070 ns of setup and +0.033 ns of hold.
-       ``scripts/flat_timing.sh`` as a whole was not run after the fix.
+       ``FLAT PASS``, with +0.070 ns of setup and +0.033 ns of hold. On the
+       rebuilt chip, ``scripts/flat_timing.sh`` as a whole gives hold
+       +0.010 ns and setup -0.263 ns, the rebuilt partition's own miss
+       (``runs/chip-signoff.rst``).
    * - DR-22 The partition's outline follows its netlist.
      - The partition's floorplan script computed the outline from the
        synthesized cell area at 52% utilization, and the chip's floorplan
@@ -264,5 +269,6 @@ their records are in ``runs/``, no routed run shows those three fixes.
        (1581.60 x 1115.10 um), the frozen RTL's cells and four SRAMs at 52%
        of the core, and derived in the Banister-HIST specification,
        "Floorplan". A netlist change now shows as utilization.
-     - ``runs/partition-rebuild.rst``, and sign-off's goal of at most
-       1,764,000 um² of partition die area.
+     - `Partition rebuild <../runs/partition-rebuild.rst>`_: the netlist
+       lost 644 cells and the outline stayed, 1,763,600 um² against sign-off's
+       goal of at most 1,764,000 um².
