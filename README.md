@@ -16,40 +16,53 @@ SRAMs.
 
 ## Status
 
-The partition is signed off: a whole `signoff` run on its routed, filled GDS gives `SIGNOFF PASS`
-([partition ECO and sign-off](runs/partition-eco.rst)). The chip top is not signed off. Both
-levels are routed to GDS by the flow in this repository, the chip's GDS with the kit's seal ring
-and fill. A whole `signoff` run of the chip ([the top's sign-off record](runs/top-signoff.rst))
-gives `SIGNOFF OPEN`: 27 checks pass, drc and lvs among them, setup and hold are met in both modes
-at every corner, and routing, antenna and electrical fail only on rows of `signoff/pending`. Its
-misses, and those of the project's own checks, stand in `signoff/pending` with their figures: the slew and load of five rx2 pad nets that
-run 2 mm along a channel without rows, one antenna ratio, flat timing inside two partitions
-(-0.099 ns setup, -0.008 ns hold) and the readout region's clock skew at the slow corner
-(0.532 ns against 0.5 ns).
+Neither level is signed off. Both are rebuilt from their RTL with the closure fixes of the design
+review (DR-17 to DR-22) and routed to GDS, the chip's with its seal ring and fill.
+
+- The partition's whole `signoff` run gives `SIGNOFF OPEN`: 28 checks pass, and slack is open on
+  one pending row, a setup miss of -0.262 ns at the slow corner on 36 record splitter registers
+  after routing ([partition rebuild](runs/partition-rebuild.rst)).
+- The chip's whole `signoff` run on the sealed, filled GDS ([chip sign-off](runs/chip-signoff.rst))
+  passes setup and hold in both modes at every corner (+0.344 ns, +0.053 ns), the electrical check
+  on every pad net and the antenna check. Routing stays open on the 'tool:' row for the bond pads
+  on TopMetal2, and clocks on one clock pin at 168 ps against 150 ps at the typical corner. The
+  record names each check's result, and which of them were run again after the pending list and
+  the IR feed points were brought to this layout.
+- The project's own checks: scan shift, four-state reset and the top-layer check pass. Flat timing
+  fails on the partition's setup miss (-0.263 ns), and the clock report on the core clock's domain
+  skew of 1.042 ns against 0.8 ns at the slow corner, since the rebuilt partition's tree is about
+  0.3 ns shorter than the latency to which the top is balanced.
+
+No release is made. A release needs one `make signoff` from a clean checkout with an empty build
+folder that gives these verdicts, and the run recorded here was built stage by stage across
+commits. Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit `6b2455e`. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test; the one since is the counter bank's one-entry stage (DR-17).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload` |
+| Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload`, [runs/signoff.csv](runs/signoff.csv) |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
-| Partition setup and hold slack after routing, sign-off, slow and fast corners | 0 ns | setup +0.111 ns, hold +0.023 ns | [partition ECO and sign-off](runs/partition-eco.rst) |
-| Partition static IR drop | at most 1.0% | 0.054% | [partition ECO and sign-off](runs/partition-eco.rst) |
-| Partition cells | 16,000 planned | 19,082 logic cells, 27,245 placed | [partition ECO and sign-off](runs/partition-eco.rst) |
-| Top cells of its own | 11,000 planned | 3,358 at first synthesis | [first synthesis](runs/first-synthesis.rst) |
-| Coverage of the RTL by the testbench | 90% lines and branches | 100% and 99.6% | `make ci` |
-| Chip setup and hold slack, sign-off, both modes, slow and fast corners | 0 ns | setup +0.063 ns (functional, slow), hold +0.030 ns (fast) | [top sign-off](runs/top-signoff.rst) |
-| core_clk insertion delay | at most 5.9 ns | 5.157 ns slow, 2.266 ns fast | [top sign-off](runs/top-signoff.rst) |
-| Trunk latency across the five regional gates | within 0.3 ns | 0.128 ns slow, 0.092 ns fast | [top sign-off](runs/top-signoff.rst) |
-| core_clk skew, within a region and across the domain | 0.5 ns and 0.8 ns | partitions 0.274 ns, readout region 0.532 ns slow (missed) and 0.247 ns fast; domain 0.532 ns slow, 0.247 ns fast | [top sign-off](runs/top-signoff.rst) |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.460 ns and 0.046 ns | [top sign-off](runs/top-signoff.rst) |
-| core_clk registers behind a regional gate | at least 90% | 95.0% | [top sign-off](runs/top-signoff.rst) |
-| Static IR drop, top | at most 2.0% | 0.22% (VSS), 0.18% (VDD) | [top sign-off](runs/top-signoff.rst) |
-| Sign-off | SIGNOFF PASS | partition PASS; top OPEN (27 checks pass; routing, antenna and electrical open on pending rows) | [partition](runs/partition-eco.rst), [top](runs/top-signoff.rst) |
+| Partition setup and hold slack after routing, sign-off, slow and fast corners | 0 ns | setup -0.262 ns (missed), hold +0.011 ns | [partition rebuild](runs/partition-rebuild.rst) |
+| Partition static IR drop | at most 1.0% | 0.04% | [partition rebuild](runs/partition-rebuild.rst) |
+| Partition die area | at most 1,764,000 um² | 1,763,600 um² | [partition rebuild](runs/partition-rebuild.rst) |
+| Partition cells | 16,000 planned | 19,991 synthesized, 26,392 placed | [partition rebuild](runs/partition-rebuild.rst) |
+| Top cells of its own | 11,000 planned | 3,509 synthesized, 6,660 placed | [chip ECO](runs/top-eco.rst) |
+| Chip placed cells | about 75,000 planned | 112,228 | [chip ECO](runs/top-eco.rst) |
+| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | [chip sign-off](runs/chip-signoff.rst) |
+| Chip setup and hold slack, sign-off, both modes, slow and fast corners | 0 ns | setup +0.344 ns (functional, slow), hold +0.053 ns (shift, fast) | [chip sign-off](runs/chip-signoff.rst) |
+| Input pad load and slew, slow corner | 512 fF and 1.2 ns, with 10% margin | at most 107.9 fF and 0.356 ns; rx pads 14.0 fF and 0.190 ns | [pad repeaters](runs/pad-repeaters.rst) |
+| core_clk insertion delay | at most 5.9 ns | 5.342 ns slow, 2.298 ns fast | [chip sign-off](runs/chip-signoff.rst) |
+| Trunk latency across the five regional gates | within 0.3 ns | 0.118 ns slow, 0.068 ns fast | [chip sign-off](runs/chip-signoff.rst) |
+| core_clk skew within a region | 0.5 ns | partitions 0.420 ns, readout region 0.362 ns slow; 0.172 and 0.124 ns fast | [chip sign-off](runs/chip-signoff.rst) |
+| core_clk skew across the domain | 0.8 ns | 1.042 ns slow (missed), 0.399 ns fast | [chip sign-off](runs/chip-signoff.rst) |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.416 ns and 0.060 ns | [chip sign-off](runs/chip-signoff.rst) |
+| core_clk registers behind a regional gate | at least 90% | 94.6% | [chip sign-off](runs/chip-signoff.rst) |
+| Sign-off | SIGNOFF PASS | partition OPEN (slack); chip: see its record | [partition](runs/partition-rebuild.rst), [chip](runs/chip-signoff.rst) |
 
-What is open stands in `signoff/pending`, one row for each miss, with its figure. The clock figures
-come from the project's own clock report on the flat chip with extracted parasitics.
+The clock figures come from the project's own clock report on the flat chip with extracted
+parasitics. The commit of each build is named in its record.
 
 ## Tools
 
@@ -75,11 +88,12 @@ runs `signoff --early` on the placed partition and on the top's synthesized netl
 installs what it needs and calls it.
 
 `make signoff` rebuilds both levels from a clean checkout to their filled GDS, the chip's with its
-seal ring (about three and a half hours on four threads), runs `signoff` on each level and then
+seal ring (about two and a half hours on eight threads), runs `signoff` on each level (about
+forty minutes for the partition and two hours for the chip, most of it the chip's drc) and then
 the project's own checks, which `signoff` does not make. Each level's routing ends in an ECO stage
 on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`) that routes only the nets it
 changed. The chip's works in rounds, each with its antenna repair and a new balance of the readout
-region's clock, until a round makes no edit. `fill-hist_partition` and `seal-banister_hist` add
+region's clock, until a round makes no edit or six rounds have run. `fill-hist_partition` and `seal-banister_hist` add
 the fill and the seal ring after the final stage. The project's own checks:
 
 | Check | Script |
