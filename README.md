@@ -30,8 +30,8 @@ review (DR-17 to DR-22) and routed to GDS, the chip's with its seal ring and fil
   the IR feed points were brought to this layout.
 - The project's own checks: scan shift, four-state reset and the top-layer check pass. Flat timing
   fails on the partition's setup miss (-0.263 ns), and the clock report on the core clock's domain
-  skew of 1.042 ns against 0.8 ns at the slow corner, since the rebuilt partition's tree is about
-  0.3 ns shorter than the latency to which the top is balanced.
+  skew of 1.042 ns against 0.8 ns at the slow corner: the top's readout region is balanced to its
+  own latest sink, 0.5 ns after the partitions' leaves.
 
 No release is made. A release needs one `make signoff` from a clean checkout with an empty build
 folder that gives these verdicts, and the run recorded here was built stage by stage across
