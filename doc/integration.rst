@@ -343,11 +343,10 @@ patterns are made for the chip.
 Known limitations
 -----------------
 
-The partition is signed off (``SIGNOFF PASS``, ``runs/partition-eco.rst``).
-The chip is not signed off. Its sign-off gives ``SIGNOFF OPEN``
-(``runs/top-signoff.rst``), and every item that it left open stands in
-``signoff/pending`` (see "Open sign-off items"). These limitations apply
-besides:
+Neither level is signed off. The partition's sign-off gives ``SIGNOFF OPEN``
+on a setup miss (``runs/partition-rebuild.rst``), and the chip's leaves the
+items of "Open sign-off items" open (``runs/chip-signoff.rst``). These
+limitations apply besides:
 
 .. list-table::
    :header-rows: 1
@@ -356,21 +355,18 @@ besides:
    * - Limitation
      - Figure
      - Source
+   * - Core clock frequency at the slow corner
+     - The record splitter in every partition misses setup by 0.262 ns at
+       the slow corner (1.08 V, 125 C), so the partition is timed to
+       about 111.6 MHz there instead of 115 MHz. At the typical and fast
+       corners it meets 115 MHz.
+     - ``runs/partition-rebuild.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
-       platform folder (revision 0.1.3). With the kit's revision 0.1.4, a
-       record splitter path in every partition misses setup by 0.099 ns at
-       the slow corner, which would limit ``core_clk`` to about 113.7 MHz
-       there, and an SRAM write-data pin misses hold by 0.008 ns at the fast
-       corner.
+       platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
+       record splitter path was 0.21 ns worse and an SRAM write-data pin
+       0.04 ns worse at hold than with 0.1.3 on the earlier build.
      - ``runs/flat-timing-gap.rst``
-   * - East pad repeaters not yet on a routed chip
-     - The chip of the top's sign-off record was built without the
-       repeaters on the east input pads. With them, global routing estimates a
-       largest load of 23.1 fF and a largest slew of 0.202 ns at a pad's
-       core output, against 401.8 fF and 1.057 ns without. These are
-       estimates before the clock tree.
-     - the Banister-HIST specification, section "Pad repeaters"
    * - SPI read data at 12 MHz
      - ``spi_miso`` settles less than 2 ns before the next rising edge of
        ``spi_sclk``.
@@ -385,9 +381,9 @@ besides:
 Open sign-off items
 -------------------
 
-Each row of ``signoff/pending`` is an item that the chip's last sign-off or
-one of the project's own checks left open. Its key names the level and check,
-or the project's script.
+Each row of ``signoff/pending`` is an item that the last sign-off of a level
+or one of the project's own checks left open. Its key names the level and
+check, or the project's script.
 
 .. list-table::
    :header-rows: 1
@@ -397,54 +393,37 @@ or the project's script.
      - Figure
      - Record
      - What it means for you
-   * - ``banister_hist:electrical:slew/*``,
-       ``banister_hist:electrical:capacitance/*`` (rx2 pads)
-     - worst ``rx2_data0`` at 1.674 ns against 1.2 ns and 603.5 fF against
-       511.9 fF, slow corner
-     - ``runs/top-signoff.rst``
-     - rx2's pads drive their nets about 2 mm to P2, beyond the load and
-       slew for which the I/O library gives their timing. Port 2's input
-       timing, which sign-off met, then rests on tables extrapolated past
-       their range, and how far that moves port 2's window was not
-       measured. The east pad repeaters are the fix (see "Known
-       limitations").
-   * - ``banister_hist:electrical:capacitance/*`` (``wire2437/X``)
-     - 331 fF against 300 fF in shift mode (332 fF in the row)
-     - ``runs/top-signoff.rst``
-     - A buffer that the ECO put on a channel net drives more than its
-       limit, because the net was routed again longer than the route it was
-       sized on. Setup and hold are met with that load in both modes, and
-       nothing is needed on the board.
-   * - ``banister_hist:antenna:nets``
-     - ``net2459`` at the input of ``wire934``, Metal2 cumulative ratio
-       244.5 against 200
-     - ``runs/top-signoff.rst``
-     - One gate input can be damaged by charge on its wire during
-       manufacture. This is a risk to yield, which the function and timing
-       of a working part do not show.
+   * - ``hist_partition:slack:setup/func/slow_1p08V_125C``
+     - -0.262 ns on 36 record splitter registers, slow corner
+     - ``runs/partition-rebuild.rst``
+     - At the slow corner the partitions are timed to about 111.6 MHz. At
+       115 MHz the part is timed at the typical and fast corners only. If
+       your test stand runs the chip hot or at low supply, run the core
+       clock at 111 MHz or below.
+   * - ``flat_timing``
+     - setup -0.263 ns inside the partitions (functional, slow corner), hold
+       +0.010 ns at the fast corner
+     - ``runs/chip-signoff.rst``
+     - The same miss as the row above, seen in the flat chip. Hold is met.
+   * - ``clock_report``
+     - ``core_clk`` domain skew 1.042 ns against 0.8 ns at the slow corner
+       (0.399 ns fast); every other clock target met
+     - ``runs/chip-signoff.rst``
+     - A clock target of the specification is missed between the
+       partitions and the top's readout region. Setup and hold across that
+       skew are met at sign-off. Nothing is needed on the board.
+   * - ``banister_hist:clocks:slew/*``
+     - 168 ps against 150 ps at one of 805 clock pins, typical corner
+     - ``runs/chip-signoff.rst``
+     - One register of the clock controller sees a slow clock edge. Its
+       paths meet setup and hold with that slew. Nothing is needed on the
+       board.
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
-     - ``runs/top-signoff.rst``
+     - ``runs/chip-signoff.rst``
      - Nothing. No signal or clock wire runs above TopMetal1
        (``scripts/check_top_layer.tcl``), and the check counts the bond pads
        as routing.
-   * - ``flat_timing``
-     - setup -0.099 ns (functional, slow corner) and hold -0.008 ns (fast
-       corner), both inside partitions
-     - ``runs/top-signoff.rst``, ``runs/flat-timing-gap.rst``
-     - Both misses came from the kit's later Liberty revision. With the
-       revision that the flows and sign-off read, each mode and corner,
-       run alone, passed with +0.070 ns of setup and +0.033 ns of hold. The
-       row stays until ``scripts/flat_timing.sh`` has run whole on the final
-       chip. It matters to you only if you time the chip with the later
-       revision (see "Known limitations").
-   * - ``clock_report``
-     - ``core_clk`` skew within the readout region 0.532 ns against 0.5 ns
-       at the slow corner, 0.519 ns with the flow's Liberty
-     - ``runs/top-signoff.rst``, ``runs/flat-timing-gap.rst``
-     - A clock target of the specification is missed by 32 ps, while setup
-       and hold are met with that skew at sign-off. Nothing is needed on
-       the board.
 
 Hand-off views
 --------------
