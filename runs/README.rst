@@ -149,3 +149,47 @@ stage did not produce the figure.
      - 
      - 
      - 19.05 mm² die
+   * - `Partition rebuild <partition-rebuild.rst>`_
+     - partition
+     - ``b3ed301``, ``7d4c3ea``
+     - fixed outline and one-entry banks, ECO with setup sizing, filled GDS,
+       whole sign-off (FAIL, then OPEN with the miss pending and the figures
+       recorded)
+     - -0.262 (sign-off)
+     - -2.693
+     - +0.011 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.728 mm² core, 1.764 mm² die
+   * - `Pad repeaters <pad-repeaters.rst>`_
+     - top
+     - ``c94e9f2``
+     - placement with the preview partition views, global routing with and
+       without the repeaters
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19.05 mm² die
+   * - `Chip ECO, first build <top-eco.rst>`_
+     - top
+     - ``1b1d2c2``
+     - ECO rounds on the rebuilt partition; stopped in round 6, not settled
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 19.05 mm² die
+   * - `Chip ECO and sign-off <chip-signoff.rst>`_
+     - top
+     - ``c977165``
+     - ECO settled in round 4, sealed and filled GDS, whole sign-off, own
+       checks
+     - +0.344 (sign-off); -0.263 (flat)
+     - 
+     - +0.053 (sign-off); +0.010 (flat)
+     - 0
+     - 0 (router)
+     - 19.05 mm² die
