@@ -86,7 +86,17 @@ supply straps. The widened north lane moved P1's south edge, and the west
 pad group, which is centred on the top's logic region, moved one slot
 south with it. The feed points at the two west supply pairs were moved
 onto the straps beside the pads, as at every other pair, and ir was run
-again (``--only ir``).
+again (``--only ir``)::
+
+    PASS  ir           2 of 2 items passed, 314 s
+
+with a static drop of 0.18% and 0.16% on the two rails against the 2.0%
+share of the top.
+
+The figures of ``runs/signoff.csv`` were recorded again from this layout
+(``--only bench,size,placement,slack,power,constrained,exceptions,sdc,design
+--record``): setup +0.344 ns, hold +0.053 ns, cell area 122,617 um², power
+69.25 mW.
 
 Project's own checks
 --------------------
@@ -137,6 +147,8 @@ Not done
 --------
 
 Sign-off's lvs and drc on the chip had not ended when this record was
-written, and their lines are not given here. ``make views`` and the release
-run were not made on this build. The record check compares the figures with
-``runs/signoff.csv``, which holds the earlier chip's figures.
+written, and their lines are not given here. The whole run's record check
+compares with the figures of the earlier chip, since the new ones were
+recorded after it started. ``make views`` collected every view of both
+levels from these builds (35 files with the manifest); its clock report
+ends ``CLOCK FAIL`` on the domain skew above. No release run was made.
