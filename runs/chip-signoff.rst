@@ -51,6 +51,8 @@ written::
     PASS  macros       11 of 11 items passed, 350 s
     OPEN  routing      5 of 6 items passed, 459 s
             fail top_layer: 106 nets above TopMetal1: core_clk on TopMetal2 at 360.000 105.000 um, ... [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 1589 s
+    PASS  lvs          24 of 24 items passed, 2427 s
 
 Slack at sign-off (worst of each mode and corner, from its timing reports):
 
@@ -146,8 +148,8 @@ The readout region itself meets the 0.4 ns aimed at in the ECO.
 Not done
 --------
 
-Sign-off's lvs and drc on the chip had not ended when this record was
-written, and their lines are not given here. The whole run's record check
+Sign-off's drc on the chip had not ended when this record was written, and
+its line and the run's verdict are not given here. The whole run's record check
 compares with the figures of the earlier chip, since the new ones were
 recorded after it started. ``make views`` collected every view of both
 levels from these builds (35 files with the manifest); its clock report
