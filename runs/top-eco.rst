@@ -104,3 +104,38 @@ Later rounds now balance the clock only past 0.40 ns, and the stage ends
 with its sixth round in any case: edits still found then are left undone
 and listed, so that the database that the stage writes is the one that its
 last extraction and checks describe.
+
+Second full build
+-----------------
+
+Commit ``c977165``, the same route stage. The rounds settled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Where
+     - Nets kept, rerouted
+   * - 1
+     - 17
+     - fast hold 5, slow slew, load and setup 9, readout clock 3
+     - 6234, 64 (3 released after the first attempt)
+   * - 2
+     - 12
+     - antenna buffers 12, on partition output nets at new hold buffers
+     - 6287, 23
+   * - 3
+     - 1
+     - antenna buffer 1 (readout clock at 0.352 ns, under the 0.40 ns trigger)
+     - 6309, 2
+   * - 4
+     - 0
+     - 
+     - 
+
+Every routing attempt ended with every kept wire as it was before
+(``ECO: all ... kept wires match the reference``). The readout region read
+0.351 ns on the top's own extraction in the last round, and 0.362 ns in the
+flat clock report (`chip sign-off <chip-signoff.rst>`_), whose electrical
+and antenna checks pass on this database.
