@@ -134,7 +134,7 @@ Commit ``c977165``, the same route stage. The rounds settled:
      - 
      - 
 
-Every routing attempt ended with every kept wire as it was before
+Every routing that completed left every kept wire as it was before
 (``ECO: all ... kept wires match the reference``). The readout region read
 0.351 ns on the top's own extraction in the last round, and 0.362 ns in the
 flat clock report (`chip sign-off <chip-signoff.rst>`_), whose electrical
