@@ -17,10 +17,6 @@ set passes 12
 # routed top, with Metal3 and Metal4 0.57 to 0.92 ns.
 set_wire_rc -clock -layers {Metal3 Metal4}
 
-# Latest leaf of a partition after its clock pin at the slow corner, 2.51 to 2.57 ns in the flat clock
-# report of the routed chip (pins at 2.43 to 2.52 ns, leaves at 4.66 to 5.07 ns)
-set partition_insertion 2.57
-
 source [file join [file dirname [info script]] clock_delay.tcl]
 
 # Find the readout gate's two cells, the roots of the region's tree

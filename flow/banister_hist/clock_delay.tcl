@@ -3,6 +3,10 @@
 # Delay cells, shortest first, each with its least delay in the tree at the slow corner
 set ::delay_cells {sg13g2_buf_8 0.10 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd3_1 0.60}
 
+# Latest leaf of a partition after its clock pin at the slow corner, 2.51 to 2.57 ns in the flat clock
+# report of the routed chip (pins at 2.43 to 2.52 ns, leaves at 4.66 to 5.07 ns)
+set partition_insertion 2.57
+
 proc is_clock_node {master} {
   return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master] || \
                 [string match sg13g2_slgcp* $master]}]

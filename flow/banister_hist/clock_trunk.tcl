@@ -12,8 +12,10 @@ set spacing 360.0
 set step 10.0
 
 # The partition's own tree puts two buffers between its clock pin and its regional gate, with
-# their wires; a third buffer next to the readout gate matches their delay within 0.1 ns
-set partition_buffers 3
+# their wires, and the readout branch ends in two buffers next to its gate to match them. The
+# readout region's tree is deeper below its gate than a partition's, so a third buffer there put the
+# region's sinks after every partition leaf (gate latency 2.668 ns against 2.565 to 2.683 ns).
+set partition_buffers 2
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]

@@ -68,11 +68,62 @@ set sinks 0
 dict for {inst record} $balance_tree {
   incr sinks [llength [lindex $record 1]]
 }
-set target $last
+
+# Latest sink without the delay cells of earlier balancing, and the partitions' latest leaves
+proc natural_last {inst offset} {
+  set last -1e9
+  lassign [dict get $::balance_tree $inst] children sinks
+  foreach child $children {
+    lassign $child load iterm range
+    set delay 0.0
+    if {[string match clock_balance_cell* [$load getName]]} {
+      set delay [expr {[latency [$load findITerm X]] - [latency [$load findITerm A]]}]
+    }
+    set last [expr {max($last, [natural_last $load [expr {$offset + $delay}]])}]
+  }
+  foreach sink $sinks {
+    set last [expr {max($last, [lindex $sink 1] - $offset)}]
+  }
+  return $last
+}
+set natural -1e9
+foreach root $roots {
+  set natural [expr {max($natural, [natural_last $root 0.0])}]
+}
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hist_partition"} {
+    lappend pins [latency [$inst findITerm core_clk]]
+  }
+}
+set partition_last [expr {[tcl::mathfunc::max {*}$pins] + $partition_insertion}]
+
+# Aim at the later of the two. Delay cells put in on placement estimates came out up to 0.3 ns
+# later than the wires of the undelayed subtrees once routed and extracted, and the region's sinks
+# then lay after the partitions' leaves, 1.04 ns of domain skew, so every delay cell whose subtree
+# now ends more than a step past the target is taken out, and the passes below offer its loads a
+# shorter one.
+set target [expr {max($natural, $partition_last)}]
 puts [format "ECO clock: %d readout region sinks from %.3f to %.3f ns, spread %.3f ns" $sinks $first $last \
   [expr {$last - $first}]]
+puts [format "ECO clock: latest sink without delay cells %.3f ns, partitions' latest leaves %.3f ns" \
+  $natural $partition_last]
 puts [format "ECO clock: target %.3f ns, window %.2f ns, trigger %.2f ns" $target $window $trigger]
-if {$last - $first <= $trigger} {
+set balance_limits [dict create]
+set shrunk 0
+foreach inst [$block getInsts] {
+  if {[string match clock_balance_cell* [$inst getName]] && [dict exists $balance_ranges [$inst getName]]} {
+    if {[lindex [dict get $balance_ranges [$inst getName]] 1] > $target + 0.08} {
+      remove_delay $inst
+      incr shrunk
+    }
+  }
+}
+if {$shrunk} {
+  lassign [measure] first last
+  puts [format "ECO clock: took out %d delay cells past the target, sinks from %.3f to %.3f ns" $shrunk $first $last]
+}
+if {$last - $first <= $trigger && $last <= $target + 0.08} {
   set passes 0
 }
 
@@ -81,7 +132,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-set balance_limits [dict create]
 for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$first >= $target - $window} {
     break
@@ -132,8 +182,8 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 lassign [measure] first last
-puts "ECO: $added cells added, 0 resized, 0 removed"
-puts "ECO EDITS $added"
+puts "ECO: $added cells added, 0 resized, $shrunk removed"
+puts "ECO EDITS [expr {$added + $shrunk}]"
 puts [format "ECO clock: after placement, sinks from %.3f to %.3f ns, spread %.3f ns" $first $last [expr {$last - $first}]]
 write_db $::env(ECO_OUTPUT)
 puts "ECO CLOCK DONE"
