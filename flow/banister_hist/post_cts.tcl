@@ -9,10 +9,9 @@ estimate_parasitics -placement
 # Give far clock sinks a buffer of their own. The tree builder joins a leaf's sinks wherever they
 # stand, and a register 700 um from its leaf buffer read 168 ps of clock slew against 150 ps at the
 # typical corner. Each group of sinks more than 300 um from its driver gets a buffer at its centre.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set far_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set far_buffers 0
-foreach net [$block getNets] {
+foreach net [[ord::get_db_block] getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [$net isDoNotTouch]} {
     continue
@@ -22,7 +21,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
       lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $dbu} {
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $far_dbu} {
         lappend far [list $iterm $x $y]
       }
     }
@@ -33,7 +32,7 @@ foreach net [$block getNets] {
     set rest {}
     foreach sink $far {
       lassign $sink iterm x y
-      if {abs($x - $first_x) + abs($y - $first_y) <= 100 * $dbu} {
+      if {abs($x - $first_x) + abs($y - $first_y) <= 100 * $far_dbu} {
         lappend group $sink
       } else {
         lappend rest $sink
@@ -46,7 +45,7 @@ foreach net [$block getNets] {
       set sum_x [expr {$sum_x + [lindex $sink 1]}]
       set sum_y [expr {$sum_y + [lindex $sink 2]}]
     }
-    set location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+    set location [list [expr {$sum_x / [llength $group] / double($far_dbu)}] [expr {$sum_y / [llength $group] / double($far_dbu)}]]
     set pins [lmap sink $group {get_pins "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"}]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
       -buffer_name clock_far_cell -net_name clock_far_net
