@@ -8,7 +8,9 @@ estimate_parasitics -placement
 
 # Give far clock sinks a buffer of their own. The tree builder joins a leaf's sinks wherever they
 # stand, and a register 700 um from its leaf buffer read 168 ps of clock slew against 150 ps at the
-# typical corner. Each group of sinks more than 300 um from its driver gets a buffer at its centre.
+# typical corner, while every sink up to 389 um away met the limit. Each group of sinks more than
+# 500 um from its driver gets a buffer at its centre. A lower threshold buffered 46 groups and put
+# the region's latest sinks 0.17 ns later.
 set far_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set far_buffers 0
 foreach net [[ord::get_db_block] getNets] {
@@ -21,7 +23,7 @@ foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
       lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $far_dbu} {
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 500 * $far_dbu} {
         lappend far [list $iterm $x $y]
       }
     }
