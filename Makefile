@@ -226,11 +226,21 @@ SIGNOFF_OUT = $(BUILD)/signoff
 OWN_CHECKS = $(BUILD)/own-checks
 
 .PHONY: signoff signoff-hist_partition signoff-banister_hist own-checks
-signoff: fill-hist_partition abstract-hist_partition seal-banister_hist
+# The partition's sign-off runs while the top is built, and the own checks while the chip's
+# sign-off runs, each with its log in the build folder
+signoff: fill-hist_partition abstract-hist_partition
 	status=0; \
-	$(MAKE) --no-print-directory signoff-hist_partition || status=1; \
-	$(MAKE) --no-print-directory signoff-banister_hist || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-hist_partition > $(BUILD)/signoff-hist_partition.log 2>&1 & partition=$$!; \
+	built=1; \
+	$(MAKE) --no-print-directory seal-banister_hist || { status=1; built=0; }; \
+	wait $$partition || status=1; \
+	tail -n 40 $(BUILD)/signoff-hist_partition.log; \
+	if [ $$built -eq 1 ]; then \
+	  $(MAKE) --no-print-directory own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory signoff-banister_hist || status=1; \
+	  wait $$checks || status=1; \
+	  cat $(BUILD)/own-checks.log; \
+	fi; \
 	exit $$status
 
 signoff-hist_partition:
