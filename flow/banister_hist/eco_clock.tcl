@@ -163,6 +163,29 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     $pass [expr {[llength $inserted] - $removed}] [llength $inserted] $first $last]
 }
 
+# Buffer every sink whose clock slew is over 0.16 ns at the slow corner, next to the sink. One
+# register 700 um from its leaf read 0.204 ns here and 168 ps against the 150 ps limit at the
+# typical corner, and 0.16 ns at the slow corner keeps 10% under that limit.
+set slew_limit 0.16
+set slew_cells 0
+lassign [measure] first last
+dict for {inst record} $balance_tree {
+  foreach sink [lindex $record 1] {
+    set iterm [lindex $sink 0]
+    set pin [sta_pin $iterm]
+    if {[get_property $pin slew_max] > $slew_limit} {
+      lassign [[$iterm getInst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0}]] \
+        -buffer_name clock_slew_cell -net_name clock_slew_net
+      [$iterm getNet] setSigType CLOCK
+      incr slew_cells
+    }
+  }
+}
+puts "ECO clock: $slew_cells buffers for sinks over $slew_limit ns of clock slew"
+
 # Legalize the new cells alone, with every other cell locked where it stands
 remove_fillers
 set added 0

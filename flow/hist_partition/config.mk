@@ -64,7 +64,10 @@ export SCAN_LOCKUP_TIE = sg13g2_tiehi
 export SCAN_AVOID_LAST = *stage1*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_FLOW)/pins.tcl
-export PLACE_DENSITY = 0.60
+# A density of 0.60 spread the record splitter over 900 x 400 um, and its worst path ran 1.8 mm
+# through 45 cells: setup stood at -0.125 ns after repair at global routing and -0.26 ns once
+# routed. At 0.70 the same repair ended at +0.263 ns with no overflow.
+export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
