@@ -243,11 +243,14 @@ signoff: fill-hist_partition abstract-hist_partition
 	fi; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that moves them
+SIGNOFF_FLAGS ?=
+
 signoff-hist_partition:
-	signoff run signoff/hist_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/hist_partition
+	signoff run signoff/hist_partition.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hist_partition
 
 signoff-banister_hist:
-	signoff run signoff/banister_hist.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/banister_hist
+	signoff run signoff/banister_hist.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/banister_hist
 
 # The project's own checks, each leaving its log in build/own-checks: flat timing across the
 # hierarchy and the per-region clock report on both routed levels, the scan shift simulation on
