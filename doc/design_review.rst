@@ -11,7 +11,9 @@ DR-17 and DR-18 come from survivors of the sign-off mutant check. DR-19 to
 DR-22 come from closing the routed chip: its sign-off run (DR-19, DR-20), its
 flat timing (DR-21) and the netlist change of DR-17, which the partition's
 outline would have followed (DR-22). The runs named for DR-19, DR-20 and
-DR-22 are those of the partition and chip built again with the fixes.
+DR-22 are those of the partition and chip built again with the fixes. DR-23
+to DR-25 come from the rebuilt partition's sign-off and the chip's clock
+report, and their fixes were judged in the clean run.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +274,44 @@ DR-22 are those of the partition and chip built again with the fixes.
      - `Partition rebuild <../runs/partition-rebuild.rst>`_: the netlist
        lost 644 cells and the outline stayed, 1,763,600 um² against sign-off's
        goal of at most 1,764,000 um².
+   * - DR-23 The record splitter is spread too thin to meet setup after
+       routing.
+     - At a placement density of 0.60 the splitter's 8,758 cells covered
+       907 x 393 um, and its worst path (an rx FIFO read pointer through
+       about 45 cells to a ``buffer`` register) ran 1.8 mm. The repair at
+       global routing stopped at -0.125 ns, and sign-off read -0.262 ns at
+       the slow corner on 36 registers. The flow's global-route estimate
+       was within 0.02 ns of the extraction, and a delay target for ABC left
+       the splitter's netlist unchanged.
+     - high
+     - The partition is placed at a density of 0.70. The same repair then
+       ended at +0.263 ns at global routing.
+     - `Partition density <../runs/partition-density.rst>`_ and the
+       partition's sign-off in the `clean run <../runs/clean-run.rst>`_.
+   * - DR-24 The readout region's delay cells put it after the partitions.
+     - The tree stage balances the readout region on placement estimates,
+       to its latest undelayed sink. Once routed and extracted, the subtrees
+       that it had delayed came out later than that sink, and the ECO's
+       balance only ever added delay, so the region ended at 5.342 ns while
+       the partitions' leaves lay at 4.300 to 4.838 ns, 1.042 ns of domain
+       skew against 0.8 ns at the slow corner.
+     - medium
+     - On each round's extraction the ECO aims at the later of the region's
+       latest undelayed sink and the partitions' latest leaves, and takes out
+       every delay cell whose subtree ends more than 0.08 ns past it. The
+       trunk's readout branch ends in two buffers instead of three, which
+       puts the readout gate at the earlier partitions' gate latency.
+     - `Clock domain skew <../runs/clock-domain.rst>`_ and the clock report
+       of the `clean run <../runs/clean-run.rst>`_.
+   * - DR-25 A register far from its leaf buffer breaks the clock slew
+       limit.
+     - ``u_clock_controller.running_stage[0]`` stands 700 um from the leaf
+       buffer that the tree builder gave it and six neighbours. Its clock
+       pin read 168 ps against the 150 ps limit at the typical corner.
+     - low
+     - The ECO's clock step buffers, next to the sink, every register whose
+       clock slew reads over 0.16 ns at the slow corner. Buffers at the tree
+       stage for every sink over 300 or 500 um from its driver were tried
+       first, and they moved the region's latest sinks later.
+     - `Clock domain skew <../runs/clock-domain.rst>`_ and sign-off's clocks
+       check in the `clean run <../runs/clean-run.rst>`_.

@@ -375,9 +375,11 @@ places ``sg13g2_buf_16`` buffers at most 360 um apart:
   at points chosen a branch length from the hub and a final segment from the
   gate. A branch that comes out short takes its missing length at a side step
   of one buffer. In the trial run the five branches were equal within 1 um.
-* The readout branch carries three more buffers next to its gate, which match
+* The readout branch carries two more buffers next to its gate, which match
   the delay that the partition's own tree puts between its clock pin and its
-  regional gate.
+  regional gate. A third buffer put the readout gate at 2.668 ns, with the
+  latest partitions' gates, while the region's tree below its gate is the
+  deeper one, and the region's sinks then came after every partition leaf.
 
 The readout gate sits at the centre of its sinks. Clock tree synthesis builds
 only the nets below the gates, in the top and in each partition. The tree
@@ -545,7 +547,9 @@ scan pins (71 in all) in the gap at the middle of the south edge. Data flows
 from the north gap through the FIFOs, splitter, decoders and crossbar to the
 four bank pipelines along the SRAM pin edges, and the readout path leaves at
 the south gap. No crossbar route has to cross an SRAM. The regional gate
-sits beside the clock pin.
+sits beside the clock pin. The cells are placed at a density of 0.70: at
+0.60 the record splitter spread over 907 x 393 um, and its longest paths lost
+setup on their wires after routing (design review DR-23).
 
 Pad repeaters
 ~~~~~~~~~~~~~
@@ -661,12 +665,22 @@ and sg13g2_buf_16 1.451 um2 in the kit's LEF), and the smallest buffer that
 brings the ratio under 80% of the limit is used.
 
 The readout region is balanced again because the tree stage judged it on
-placement estimates. The ECO's balance delays the early subtrees until every
-sink lies within 0.30 ns below the region's latest sink on the slow corner's
-extraction. That leaves 0.2 ns under the region's 0.5 ns skew limit, half of it
-for the nets that the round routes again after the balance. Later rounds
-balance again only past 0.40 ns, since an antenna buffer on a clock net that
-a round routes moves the region by a few tens of picoseconds.
+placement estimates, and the delay cells that it chose come out later than
+the undelayed subtrees once routed. The ECO's balance aims at the later of
+two figures on the slow corner's extraction: the region's latest sink without
+delay cells, and the partitions' latest leaves (their clock pins' latency and
+2.57 ns for the partition's own tree). It first takes out every delay cell
+whose subtree ends more than 0.08 ns past that target, and then delays the
+early subtrees until every sink lies within 0.30 ns below it. That leaves
+0.2 ns under the region's 0.5 ns skew limit, half of it for the nets that the
+round routes again after the balance, and keeps the region beside the
+partitions for the 0.8 ns skew limit across the domain. Later rounds balance
+again only past 0.40 ns, since an antenna buffer on a clock net that a round
+routes moves the region by a few tens of picoseconds. The same step puts a
+buffer next to every register whose clock slew reads over 0.16 ns at the slow
+corner, 10% under the 150 ps limit at the typical corner once scaled by the
+ratio of the two corners on the earlier routed chip (0.204 against 0.168 ns
+at the one pin over the limit).
 
 The partition's timing views are written one corner a run from its routed
 database, with that corner's extraction and without the driving cells of its

@@ -48,13 +48,23 @@ proc serpentine {a b} {
 }
 set flops [lsort -command serpentine $flops]
 
-# Keep a synchronizer's first stage off the end of the chain
-set last [lindex $flops end]
-if {[string match $::env(SCAN_AVOID_LAST) [[lindex $last 3] getName]]} {
-  for {set i [expr {[llength $flops] - 2}]} {$i >= 0} {incr i -1} {
+# Keep a synchronizer's first stage off the end of each tree's run, where the chain either ends
+# or changes tree through a lockup latch: sign-off's crossing check wants that stage to feed one
+# register of its own clock and nothing else
+foreach tree [lsort -unique [lmap entry $flops {lindex $entry 0}]] {
+  set end -1
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    if {[lindex $flops $i 0] == $tree} {
+      set end $i
+    }
+  }
+  if {![string match $::env(SCAN_AVOID_LAST) [[lindex $flops $end 3] getName]]} {
+    continue
+  }
+  for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
     set entry [lindex $flops $i]
-    if {[lindex $entry 0] == [lindex $last 0] && ![string match $::env(SCAN_AVOID_LAST) [[lindex $entry 3] getName]]} {
-      set flops [linsert [lreplace $flops $i $i] end $entry]
+    if {[lindex $entry 0] == $tree && ![string match $::env(SCAN_AVOID_LAST) [[lindex $entry 3] getName]]} {
+      set flops [linsert [lreplace $flops $i $i] $end $entry]
       break
     }
   }

@@ -57,6 +57,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffering \
   -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $margin -verbose
+
+# Mend with a delay cell at the data pin each endpoint that hold repair leaves (RSZ-0064), where
+# setup keeps 0.5 ns, twice the cell's delay at the slow corner. An input port's path to a
+# synchronizer's first stage was left at -0.023 ns this way, with no move tried.
+set mended 0
+set ends [lmap path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 20 -endpoint_path_count 1] {
+  get_property $path endpoint
+}]
+foreach pin $ends {
+  set name [get_full_name $pin]
+  if {![string match */* $name] || [get_property $pin slack_max] < 0.5} {
+    puts "ECO: hold at $name left, setup [get_property $pin slack_max] ns"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name hold_mend_cell -net_name hold_mend_net
+  incr mended
+}
+puts "ECO: $mended delay cells for hold"
 puts "ECO: after repair"
 report_worst_slack -min
 report_worst_slack -max
