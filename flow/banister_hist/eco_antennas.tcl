@@ -72,15 +72,21 @@ dict for {gate excess} $gates {
   set load [$block findInst [string range $pin 0 [expr {$split - 1}]]]
   set load_pin [string range $pin [expr {$split + 1}] end]
   set master [[$load getMaster] getName]
-  if {![dict exists $gate_areas $master $load_pin]} {
-    error "ECO: the kit's LEF gives no gate area for $master/$load_pin"
-  }
-  set area [dict get $gate_areas $master $load_pin]
-  foreach buffer $buffers {
-    set scaled [expr {$excess * $area / [dict get $gate_areas $buffer A]}]
-    if {$scaled <= 0.8} {
-      break
+
+  # The SRAM's LEF gives its pins no gate area, so an SRAM pin gets the largest buffer
+  if {[dict exists $gate_areas $master $load_pin]} {
+    set area [dict get $gate_areas $master $load_pin]
+    foreach buffer $buffers {
+      set scaled [expr {$excess * $area / [dict get $gate_areas $buffer A]}]
+      if {$scaled <= 0.8} {
+        break
+      }
     }
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    set buffer [lindex $buffers end]
+    set scaled 0.0
+  } else {
+    error "ECO: the kit's LEF gives no gate area for $master/$load_pin"
   }
   lassign [$load getLocation] x y
   insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
