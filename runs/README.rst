@@ -193,3 +193,36 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 19.05 mm² die
+   * - `Partition setup analysis <partition-density.rst>`_
+     - partition
+     - ``7d4c3ea``
+     - estimates against the extraction on the routed partition, layer RC
+       fitted to sign-off's extraction, synthesis with ABC delay targets
+     - -0.235 (global-route estimate), -0.252 (extraction)
+     - 
+     - 
+     - 
+     - 
+     - splitter 74,157 um² at every target
+   * - `Partition at density 0.70 <partition-density.rst>`_
+     - partition
+     - ``41b7a41`` with ``PLACE_DENSITY=0.70``
+     - global routing; stopped there
+     - +0.263 (flow, global routing)
+     - 0.0
+     - +0.039 (flow)
+     - 0
+     - 
+     - 1.728 mm² core
+   * - `Clock trials <clock-domain.rst>`_
+     - top
+     - ``6e50192``, ``fda7ad1``, ``9a9a43a``
+     - tree stage (stopped with a Tcl error), first ECO round (stopped), and
+       the second ECO round (stopped on an SRAM pin without gate area)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19.05 mm² die
+

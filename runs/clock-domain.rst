@@ -71,6 +71,17 @@ Trials
        0.1 ns off. Stopped; the buffers were replaced by the ECO's slew
        repair above.
 
+   * - The ECO's slew repair in place of those buffers, with the two-buffer
+       readout branch (commit ``9a9a43a``, 3 threads, the same partition
+       views)
+     - The tree stage estimated the latest undelayed sink at 5.825 ns. In
+       the first ECO round that sink read 4.997 ns on the extraction and the
+       partitions' latest leaves 4.937 ns; 16 delay cells came out, 13 went
+       in with one slew buffer, and the region came to 4.704 to 5.037 ns. The
+       second round stopped in the antenna step: a clock net that the
+       balance had joined again reached an SRAM's clock pin, whose LEF gives
+       no gate area. Such a pin now gets the largest buffer (``3f5607e``).
+
 Result
 ------
 

@@ -86,33 +86,41 @@ proc legal {point} {
   return 0
 }
 
-# Find the nearest legal point from each partition pin, along the channel that it faces
-proc channel_mouth {pin} {
-  set best {}
+# Find the nearest legal point from each partition pin, along the channel that it faces. Of two
+# ends within 60 um of the same length, take the one toward the pad, where the trunk comes from:
+# P1's pin 74 um further east in one build put the east lane 840 um away, as far as the channel's
+# west end past the halo, and the trunk then ran 2.7 mm branches from a hub at the north edge.
+proc channel_mouth {pin toward} {
+  set found {}
   foreach direction {{1 0} {-1 0} {0 1} {0 -1}} {
-    foreach side {0 25 -25 50 -50} {
+    foreach side {0 25 -25 30 -30 40 -40 50 -50} {
       for {set reach $::step} {$reach < 2000.0} {set reach [expr {$reach + $::step}]} {
         set point [list [expr {[lindex $pin 0] + [lindex $direction 0] * $reach + [lindex $direction 1] * $side}] \
                         [expr {[lindex $pin 1] + [lindex $direction 1] * $reach + [lindex $direction 0] * $side}]]
         if {[legal $point]} {
-          set length [expr {$reach + abs($side)}]
-          if {$best eq "" || $length < [lindex $best 0]} {
-            set best [list $length $point]
-          }
+          lappend found [list [expr {$reach + abs($side)}] $point]
           break
         }
       }
     }
   }
-  if {$best eq ""} {
+  if {$found eq ""} {
     error "Trunk: no legal site reaches the pin at $pin"
+  }
+  set shortest [lindex [lsort -real -index 0 $found] 0 0]
+  set best {}
+  foreach mouth $found {
+    lassign $mouth length point
+    if {$length <= $shortest + 60.0 && ($best eq "" || [distance $point $toward] < [distance [lindex $best 1] $toward])} {
+      set best $mouth
+    }
   }
   return $best
 }
 
 set final_length 0.0
 dict for {name target} $targets {
-  set mouth [channel_mouth [lindex $target 0]]
+  set mouth [channel_mouth [lindex $target 0] $pad_point]
   dict set mouths $name $mouth
   set final_length [expr {max($final_length, [lindex $mouth 0])}]
 }
