@@ -406,10 +406,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Trunk: [llength $clock_nets] clock nets below the gates go to the tree builder"
-# The tree builder's own latency balance puts delay buffers ahead of a clock gate, which for the
-# readout gates means on the trunk (ODB-0373 on trunk_readout_5_net in one build). The readout
-# region is balanced after the tree instead, so that balance is off.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
