@@ -258,6 +258,21 @@ proc path_points {from to count} {
   return $result
 }
 
+# The row site under a point, in database units, with the row's orientation
+proc site_at {x y} {
+  set x [expr {int(round($x * $::dbu))}]
+  set y [expr {int(round($y * $::dbu))}]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set width [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      return [list [expr {$origin + int(floor(($x - $origin) / double($width))) * $width}] [$box yMin] [$row getOrient]]
+    }
+  }
+  error "Trunk: no row under ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}])"
+}
+
 # Create one trunk buffer and its output net
 set buffer_count 0
 proc trunk_buffer {point input_net name} {
@@ -355,8 +370,14 @@ dict for {name end} $fixed {
     foreach gate $readout_gates {
       $gate connect $net
       set inst [$gate getInst]
-      $inst setLocation [expr {int(([lindex $gate_point 0] + $offset) * $dbu)}] [expr {int([lindex $gate_point 1] * $dbu)}]
-      $inst setPlacementStatus PLACED
+      lassign [site_at [expr {[lindex $gate_point 0] + $offset}] [lindex $gate_point 1]] x y orient
+      $inst setLocation $x $y
+      $inst setOrient $orient
+
+      # Fix the gate on its site: the tree builder clones a clock gate whose fanout's Steiner tree
+      # has long edges and joins the clones to the gate's input net, the trunk's do-not-touch net
+      # (ODB-0373 once the partition was placed at density 0.70), and it leaves a fixed gate alone
+      $inst setPlacementStatus FIRM
       set offset [expr {$offset + 10.0}]
     }
   } else {
