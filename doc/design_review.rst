@@ -13,7 +13,7 @@ flat timing (DR-21) and the netlist change of DR-17, which the partition's
 outline would have followed (DR-22). The runs named for DR-19, DR-20 and
 DR-22 are those of the partition and chip built again with the fixes. DR-23
 to DR-25 come from the rebuilt partition's sign-off and the chip's clock
-report, and their fixes were judged in the clean run.
+report.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +286,9 @@ report, and their fixes were judged in the clean run.
      - high
      - The partition is placed at a density of 0.70. The same repair then
        ended at +0.263 ns at global routing.
-     - `Partition density <../runs/partition-density.rst>`_ and the
-       partition's sign-off in the `clean run <../runs/clean-run.rst>`_.
+     - `Partition density <../runs/partition-density.rst>`_, and the
+       partition's sign-off in the `clean run <../runs/clean-run.rst>`_:
+       ``SIGNOFF PASS``, setup +0.311 ns at the slow corner.
    * - DR-24 The readout region's delay cells put it after the partitions.
      - The tree stage balances the readout region on placement estimates,
        to its latest undelayed sink. Once routed and extracted, the subtrees
@@ -301,8 +302,11 @@ report, and their fixes were judged in the clean run.
        every delay cell whose subtree ends more than 0.08 ns past it. The
        trunk's readout branch ends in two buffers instead of three, which
        puts the readout gate at the earlier partitions' gate latency.
-     - `Clock domain skew <../runs/clock-domain.rst>`_ and the clock report
-       of the `clean run <../runs/clean-run.rst>`_.
+     - `Clock domain skew <../runs/clock-domain.rst>`_: on a trial chip
+       built on the earlier partition the clock report passes, with
+       0.775 ns of domain skew at the slow corner. The chip of the
+       `clean run <../runs/clean-run.rst>`_ was not built, so no sign-off
+       of the chip covers it yet.
    * - DR-25 A register far from its leaf buffer breaks the clock slew
        limit.
      - ``u_clock_controller.running_stage[0]`` stands 700 um from the leaf
@@ -313,5 +317,6 @@ report, and their fixes were judged in the clean run.
        clock slew reads over 0.16 ns at the slow corner. Buffers at the tree
        stage for every sink over 300 or 500 um from its driver were tried
        first, and they moved the region's latest sinks later.
-     - `Clock domain skew <../runs/clock-domain.rst>`_ and sign-off's clocks
-       check in the `clean run <../runs/clean-run.rst>`_.
+     - `Clock domain skew <../runs/clock-domain.rst>`_: on the trial chip no
+       register read over 0.16 ns in the ECO's last rounds. Sign-off's
+       clocks check has not been run on a chip with the fix.

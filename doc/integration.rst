@@ -343,10 +343,11 @@ patterns are made for the chip.
 Known limitations
 -----------------
 
-Neither level is signed off. The partition's sign-off gives ``SIGNOFF OPEN``
-on a setup miss (``runs/partition-rebuild.rst``), and the chip's leaves the
-items of "Open sign-off items" open (``runs/chip-signoff.rst``). These
-limitations apply besides:
+The partition is signed off (``SIGNOFF PASS``, ``runs/clean-run.rst``). The
+chip is not: it has not yet been built and judged on that partition, and its
+last sign-off, of the chip built on the earlier partition, leaves the items of
+"Open sign-off items" open (``runs/chip-signoff.rst``). These limitations
+apply besides:
 
 .. list-table::
    :header-rows: 1
@@ -356,11 +357,13 @@ limitations apply besides:
      - Figure
      - Source
    * - Core clock frequency at the slow corner
-     - The record splitter in every partition misses setup by 0.262 ns at
-       the slow corner (1.08 V, 125 C), so the partition is timed to
-       about 111.6 MHz there instead of 115 MHz. At the typical and fast
-       corners it meets 115 MHz.
-     - ``runs/partition-rebuild.rst``
+     - The partition meets 115 MHz at every corner in its own sign-off
+       (setup +0.311 ns at 1.08 V, 125 C). The chip has been timed only
+       with the earlier partition, whose record splitter missed setup by
+       0.262 ns at the slow corner (about 111.6 MHz there). Until the chip
+       is signed off on the new partition, treat 111 MHz as the limit for a
+       hot or low-supply test stand.
+     - ``runs/clean-run.rst``, ``runs/partition-rebuild.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
@@ -393,18 +396,14 @@ check, or the project's script.
      - Figure
      - Record
      - What it means for you
-   * - ``hist_partition:slack:setup/func/slow_1p08V_125C``
-     - -0.262 ns on 36 record splitter registers, slow corner
-     - ``runs/partition-rebuild.rst``
-     - At the slow corner the partitions are timed to about 111.6 MHz. At
-       115 MHz the part is timed at the typical and fast corners only. If
-       your test stand runs the chip hot or at low supply, run the core
-       clock at 111 MHz or below.
    * - ``flat_timing``
      - setup -0.263 ns inside the partitions (functional, slow corner), hold
        +0.010 ns at the fast corner
      - ``runs/chip-signoff.rst``
-     - The same miss as the row above, seen in the flat chip. Hold is met.
+     - The earlier partition's record splitter miss, seen in the flat chip
+       built on it. The partition placed at density 0.70 meets setup in its
+       own sign-off; flat timing of a chip built on it has not been run.
+       Hold is met.
    * - ``clock_report``
      - ``core_clk`` domain skew 1.042 ns against 0.8 ns at the slow corner
        (0.399 ns fast); every other clock target met

@@ -696,7 +696,10 @@ Sizes as built
 The figures below come from the rebuilt partition and the chip built on it,
 with DECODERS at 2 and the one-entry bank stage of DR-17
 (`partition rebuild <../runs/partition-rebuild.rst>`_,
-`chip ECO <../runs/top-eco.rst>`_). The requirements (section Function) and
+`chip ECO <../runs/top-eco.rst>`_), with the partition placed at a density of
+0.60. The partition of the clean run, placed at 0.70, has 25,436 instances
+after routing, 4 of them the SRAMs, and 0.366 mm² of standard cells
+(`clean run <../runs/clean-run.rst>`_); no chip has been built on it yet. The requirements (section Function) and
 the plan give the same estimates, which the Estimate column repeats. A cell
 here is a standard cell. Fill cells, the pad ring and the SRAMs are not
 counted as cells.

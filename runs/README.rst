@@ -225,4 +225,25 @@ stage did not produce the figure.
      - 
      - 
      - 19.05 mm² die
+   * - `Clean run <clean-run.rst>`_
+     - partition
+     - ``3f5607e`` built, ``cd739c1`` judged
+     - make signoff from an empty folder: filled GDS, abstracts, whole
+       sign-off (PASS after the stale pending row was taken off)
+     - +0.311 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 56% used
+   * - `Clean run <clean-run.rst>`_
+     - top
+     - ``3f5607e`` to ``40a1d05``
+     - tree stage stopped (ODB-0373, clock gate cloning onto the trunk)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19.05 mm² die
 

@@ -85,5 +85,42 @@ Trials
 Result
 ------
 
-The clean run (`clean run <clean-run.rst>`_) gives the clock report and
-sign-off's clocks check with these fixes.
+The trial of ``3f5607e`` (the SRAM pin fix in the antenna step) on the same
+partition views settled in its sixth ECO round with no edit, and the last
+rounds buffered no sink for slew. The project's clock report on that routed
+top and the partition of ``7d4c3ea``::
+
+    CLOCK core_clk_insertion              5.075 ns limit  5.900 met    at slow_1p08V_125C
+    CLOCK core_clk_skew_u_partition0      0.420 ns limit  0.500 met    at slow_1p08V_125C
+    CLOCK core_clk_skew_top               0.287 ns limit  0.500 met    at slow_1p08V_125C
+    CLOCK core_clk_skew_domain            0.775 ns limit  0.800 met    at slow_1p08V_125C
+    CLOCK trunk_latency_spread            0.164 ns limit  0.300 met    at slow_1p08V_125C
+    CLOCK gated_register_share           94.575 %  least 90.000 met    at slow_1p08V_125C
+    CLOCK PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Chip sign-off build
+     - Trial
+   * - Readout region
+     - 4.980 to 5.342 ns
+     - 4.789 to 5.075 ns
+   * - Partitions
+     - 4.300 to 4.838 ns
+     - 4.300 to 4.884 ns
+   * - Domain skew (limit 0.8 ns)
+     - 1.042 ns
+     - 0.775 ns
+   * - Insertion (limit 5.9 ns)
+     - 5.342 ns
+     - 5.075 ns
+   * - Trunk spread (limit 0.3 ns)
+     - 0.118 ns
+     - 0.164 ns
+
+The domain skew meets its limit, but not with the 0.1 ns of margin that the
+closure aims for. That trial is not a sign-off: the chip of the clean run
+(`clean run <clean-run.rst>`_) on the partition placed at density 0.70 was
+not built, and sign-off's clocks check has not been run with these fixes.

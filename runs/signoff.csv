@@ -22,16 +22,16 @@ hist_partition,bench_dense_end_ns,43130
 hist_partition,bench_dense_start_ns,21940
 hist_partition,bench_hits_per_kcycle,2099
 hist_partition,bench_link_ceiling_hits_per_kcycle,2099
-hist_partition,cell_area_um2,378199
+hist_partition,cell_area_um2,366099
 hist_partition,core_area_um2,1.72811e+06
 hist_partition,die_area_um2,1.76364e+06
-hist_partition,excepted_endpoints,2878
+hist_partition,excepted_endpoints,2870
 hist_partition,exceptions,12
-hist_partition,hold_slack_ns,0.010733
+hist_partition,hold_slack_ns,0.015072
 hist_partition,max_delays_ns,8.695
 hist_partition,period_ns,8.695
-hist_partition,power_mw,10.9612
-hist_partition,setup_slack_ns,-0.261555
+hist_partition,power_mw,10.5064
+hist_partition,setup_slack_ns,0.311117
 hist_partition,synth_cells,19991
-hist_partition,timed_endpoints,11746
-hist_partition,wire_length_um,1.22211e+06
+hist_partition,timed_endpoints,11742
+hist_partition,wire_length_um,1.14677e+06

@@ -16,26 +16,26 @@ SRAMs.
 
 ## Status
 
-Neither level is signed off. Both are rebuilt from their RTL with the closure fixes of the design
-review (DR-17 to DR-22) and routed to GDS, the chip's with its seal ring and fill.
+The partition is signed off; the chip is not.
 
-- The partition's whole `signoff` run gives `SIGNOFF OPEN`: 28 checks pass, and slack is open on
-  one pending row, a setup miss of -0.262 ns at the slow corner on 36 record splitter registers
-  after routing ([partition rebuild](runs/partition-rebuild.rst)).
-- The chip's whole `signoff` run on the sealed, filled GDS ([chip sign-off](runs/chip-signoff.rst))
-  passes setup and hold in both modes at every corner (+0.344 ns, +0.053 ns), the electrical check
-  on every pad net and the antenna check. Routing stays open on the 'tool:' row for the bond pads
-  on TopMetal2, and clocks on one clock pin at 168 ps against 150 ps at the typical corner. The
-  record names each check's result, and which of them were run again after the pending list and
-  the IR feed points were brought to this layout.
-- The project's own checks: scan shift, four-state reset and the top-layer check pass. Flat timing
-  fails on the partition's setup miss (-0.263 ns), and the clock report on the core clock's domain
-  skew of 1.042 ns against 0.8 ns at the slow corner: the top's readout region is balanced to its
-  own latest sink, 0.5 ns after the partitions' leaves.
+- The partition `hist_partition`, built from an empty build folder by `make signoff` at commit
+  `3f5607e` and judged at `cd739c1` (the commits between them change the top's flow and the pending
+  list only), gives `SIGNOFF PASS`: 28 checks pass, setup +0.311 ns at the slow corner and hold
+  +0.015 ns at the fast corner ([clean run](runs/clean-run.rst)). It is placed at a density of 0.70,
+  which took the record splitter's setup miss of -0.262 ns away (DR-23,
+  [partition density](runs/partition-density.rst)).
+- The chip has not been built on that partition in a clean run: in it, the top's tree stage stopped
+  with ODB-0373 (the tree builder cloned the readout gates onto the trunk's do-not-touch net, fixed
+  in `40a1d05`). CHIP_TRIAL
+- The chip's last sign-off ([chip sign-off](runs/chip-signoff.rst), commit `c977165`) is of the chip
+  built on the earlier partition (density 0.60). It passed setup and hold in both modes at every
+  corner (+0.344 ns, +0.053 ns), the electrical and antenna checks, and stayed open on the
+  'tool:' routing row for the bond pads on TopMetal2 and on one clock pin at 168 ps against 150 ps
+  at the typical corner. Its own checks failed on flat timing (the partition's miss then) and on
+  the domain skew (1.042 ns against 0.8 ns), whose fixes (DR-24, DR-25) are in the flow since.
 
-No release is made. A release needs one `make signoff` from a clean checkout with an empty build
-folder that gives these verdicts, and the run recorded here was built stage by stage across
-commits. Every open item stands in `signoff/pending` with its figure and cause.
+No release is made: no `make signoff` from a clean checkout has yet built and judged both levels.
+Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit `6b2455e`. Later RTL changes need a reason from a report, a review or a
 failing test; the one since is the counter bank's one-entry stage (DR-17).
@@ -44,10 +44,10 @@ failing test; the one since is the counter bank's one-entry stage (DR-17).
 |---|---|---|---|
 | Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload`, [runs/signoff.csv](runs/signoff.csv) |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
-| Partition setup and hold slack after routing, sign-off, slow and fast corners | 0 ns | setup -0.262 ns (missed), hold +0.011 ns | [partition rebuild](runs/partition-rebuild.rst) |
-| Partition static IR drop | at most 1.0% | 0.04% | [partition rebuild](runs/partition-rebuild.rst) |
-| Partition die area | at most 1,764,000 um² | 1,763,600 um² | [partition rebuild](runs/partition-rebuild.rst) |
-| Partition cells | 16,000 planned | 19,991 synthesized, 26,392 placed | [partition rebuild](runs/partition-rebuild.rst) |
+| Partition setup and hold slack after routing, sign-off, slow and fast corners | 0 ns | setup +0.311 ns, hold +0.015 ns | [clean run](runs/clean-run.rst), `3f5607e` built, `cd739c1` judged |
+| Partition static IR drop | at most 1.0% | 0.04% (worst 0.437 mV, VDD) | [clean run](runs/clean-run.rst) |
+| Partition die area | at most 1,764,000 um² | 1,763,600 um² | [clean run](runs/clean-run.rst) |
+| Partition cells | 16,000 planned | 19,991 synthesized, 25,436 instances after routing (4 of them SRAMs) | [clean run](runs/clean-run.rst) |
 | Top cells of its own | 11,000 planned | 3,509 synthesized, 6,660 placed | [chip ECO](runs/top-eco.rst) |
 | Chip placed cells | about 75,000 planned | 112,228 | [chip ECO](runs/top-eco.rst) |
 | Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | [chip sign-off](runs/chip-signoff.rst) |
@@ -59,7 +59,7 @@ failing test; the one since is the counter bank's one-entry stage (DR-17).
 | core_clk skew across the domain | 0.8 ns | 1.042 ns slow (missed), 0.399 ns fast | [chip sign-off](runs/chip-signoff.rst) |
 | rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.416 ns and 0.060 ns | [chip sign-off](runs/chip-signoff.rst) |
 | core_clk registers behind a regional gate | at least 90% | 94.6% | [chip sign-off](runs/chip-signoff.rst) |
-| Sign-off | SIGNOFF PASS | partition OPEN (slack); chip: see its record | [partition](runs/partition-rebuild.rst), [chip](runs/chip-signoff.rst) |
+| Sign-off | SIGNOFF PASS | partition PASS; chip not judged on this partition (its last run, on the earlier partition, stayed open) | [clean run](runs/clean-run.rst), [chip](runs/chip-signoff.rst) |
 
 The clock figures come from the project's own clock report on the flat chip with extracted
 parasitics. The commit of each build is named in its record.
