@@ -172,13 +172,30 @@ The partition placed at 0.70 has its clock pin 74 um further east (x =
   repair after the tree read -5.31 ns at ``out_data[13]``. Neither figure
   was analysed.
 
+With the readout gates on their row sites and fixed (``40a1d05``), the tree
+stage completes. The top was continued from there in a copy of the run's
+folder (its stages up to placement from the clean run, the tree stage on 6
+threads and the rest on 10), as a trial. The tree builder cloned two clock
+gates of the readout region (``clonenet_1__1680_`` with 6 sinks,
+``clonenet_1__1681_`` with 5). The first ECO round read::
+
+    ECO clock: latest sink without delay cells 5.755 ns, partitions' latest leaves 5.095 ns
+    ECO clock: target 5.755 ns, window 0.30 ns, trigger 0.30 ns
+    ECO clock: took out 45 delay cells past the target, sinks from 3.787 to 5.827 ns
+
+On the earlier partition the same figure was 4.997 ns. With the region's
+sinks that late, the insertion delay comes near its 5.9 ns limit and the
+domain skew over 0.8 ns. The late subtree was not found: the analysis of the
+routed top crashed, and the candidates are the two cloned gates and the
+readout gates' new sites.
+
 Not done
 --------
 
 The chip was not rebuilt on this partition. Its sign-off, the project's own
 checks on it, ``make views`` and the release wait for a tree stage that
-builds on the new partition: the readout gates placed on the site grid and
-fixed, and the cause of the late estimate found. The chip's last sign-off
+builds on the new partition with its clock targets met: the cause of the
+late readout region found and fixed. The chip's last sign-off
 (`chip sign-off <chip-signoff.rst>`_) is of the chip built on the partition
 at density 0.60. The clock fixes of DR-24 and DR-25 were judged only in a
 trial on that earlier partition (`clock domain skew <clock-domain.rst>`_).

@@ -26,7 +26,9 @@ The partition is signed off; the chip is not.
   [partition density](runs/partition-density.rst)).
 - The chip has not been built on that partition in a clean run: in it, the top's tree stage stopped
   with ODB-0373 (the tree builder cloned the readout gates onto the trunk's do-not-touch net, fixed
-  in `40a1d05`). CHIP_TRIAL
+  in `40a1d05`). A trial continued from there read the readout region's latest undelayed sink
+  at 5.755 ns in the first ECO round, 0.76 ns later than on the earlier partition, which puts the
+  insertion delay and the domain skew near or over their limits; the cause is not found yet.
 - The chip's last sign-off ([chip sign-off](runs/chip-signoff.rst), commit `c977165`) is of the chip
   built on the earlier partition (density 0.60). It passed setup and hold in both modes at every
   corner (+0.344 ns, +0.053 ns), the electrical and antenna checks, and stayed open on the
