@@ -185,9 +185,17 @@ gates of the readout region (``clonenet_1__1680_`` with 6 sinks,
 
 On the earlier partition the same figure was 4.997 ns. With the region's
 sinks that late, the insertion delay comes near its 5.9 ns limit and the
-domain skew over 0.8 ns. The late subtree was not found: the analysis of the
-routed top crashed, and the candidates are the two cloned gates and the
-readout gates' new sites.
+domain skew over 0.8 ns. The ECO's clock step, run again alone on the routed
+top (``5_3_fillcell.odb``) with its own slow extraction and a print of the
+sink it found, names ``u_reg_file/window[38]``: its clock passes the
+gated readout gate, a delay cell at the root of the region's tree, six
+repeaters of one tree level (``clkbuf_1_0_0_readout_clk`` to
+``clkbuf_1_0_5_readout_clk``, 4.07 to 4.63 ns), a buffer of the tree
+builder's wire repair (``max_length1623``, 4.77 ns), the leaf buffer and
+the register file's clock gate. The trunk itself came out about 0.15 ns
+later than before (the partitions' clock pins at 2.52 against 2.37 ns).
+Why that tree level needs six repeaters on this placement was not found,
+and the trial was stopped in its second ECO round.
 
 Not done
 --------
