@@ -194,8 +194,14 @@ repeaters of one tree level (``clkbuf_1_0_0_readout_clk`` to
 builder's wire repair (``max_length1623``, 4.77 ns), the leaf buffer and
 the register file's clock gate. The trunk itself came out about 0.15 ns
 later than before (the partitions' clock pins at 2.52 against 2.37 ns).
-Why that tree level needs six repeaters on this placement was not found,
-and the trial was stopped in its second ECO round.
+The same print on the trial chip of the earlier partition names
+``u_readout_engine.hold_address[22]`` at 4.997 ns, whose path reaches
+``clkbuf_0_readout_clk`` at 3.14 ns against 3.96 ns here and has three
+repeaters at that level, not six. On the new partition the gated readout
+gate's output reads 3.49 ns, and the tree stage had put a delay cell between
+it and ``clkbuf_0_readout_clk``. Why the gate's output and that tree level
+come out so much later on this placement was not found, and the trial was
+stopped in its second ECO round.
 
 Not done
 --------
