@@ -90,9 +90,13 @@ runs `signoff --early` on the placed partition and on the top's synthesized netl
 installs what it needs and calls it.
 
 `make signoff` rebuilds both levels from a clean checkout to their filled GDS, the chip's with its
-seal ring (about two and a half hours on eight threads), runs `signoff` on each level (about
-forty minutes for the partition and two hours for the chip, most of it the chip's drc) and then
-the project's own checks, which `signoff` does not make. Each level's routing ends in an ECO stage
+seal ring, and runs `signoff` on each level and the project's own checks, which `signoff` does not
+make. The partition's sign-off runs while the top is built, and the own checks beside the chip's
+sign-off, each with its log in the build folder. On 12 threads the partition took 46 minutes from
+an empty folder to its abstracts and its sign-off about 30 minutes
+([clean run](runs/clean-run.rst)); the chip's sign-off took about two hours in its last run, most of
+it drc. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures.
+Each level's routing ends in an ECO stage
 on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`) that routes only the nets it
 changed. The chip's works in rounds, each with its antenna repair and a new balance of the readout
 region's clock, until a round makes no edit or six rounds have run. `fill-hist_partition` and `seal-banister_hist` add
