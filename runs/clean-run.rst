@@ -199,9 +199,13 @@ The same print on the trial chip of the earlier partition names
 ``clkbuf_0_readout_clk`` at 3.14 ns against 3.96 ns here and has three
 repeaters at that level, not six. On the new partition the gated readout
 gate's output reads 3.49 ns, and the tree stage had put a delay cell between
-it and ``clkbuf_0_readout_clk``. Why the gate's output and that tree level
-come out so much later on this placement was not found, and the trial was
-stopped in its second ECO round.
+it and ``clkbuf_0_readout_clk``. The placement of the routed top shows where the time goes: the
+root buffer of the region's tree, ``clkbuf_0_readout_clk``, stands at
+(2237, 1520) um, 1.2 mm east of the readout gate at (1059, 1637) um, and the
+tree's first level runs back west through its repeaters; on the earlier
+partition that buffer stood beside the gate, at (1212, 1425) um against
+(1231, 1440) um. Why the tree builder put its root there, with the gates now
+fixed, was not found, and the trial was stopped in its second ECO round.
 
 Not done
 --------
