@@ -204,8 +204,14 @@ root buffer of the region's tree, ``clkbuf_0_readout_clk``, stands at
 (2237, 1520) um, 1.2 mm east of the readout gate at (1059, 1637) um, and the
 tree's first level runs back west through its repeaters; on the earlier
 partition that buffer stood beside the gate, at (1212, 1425) um against
-(1231, 1440) um. Why the tree builder put its root there, with the gates now
-fixed, was not found, and the trial was stopped in its second ECO round.
+(1231, 1440) um. Fixing the gates does not move that buffer:
+the tree stage of the current flow on the earlier partition, gates fixed,
+puts it at the same (1212, 1425) um as before. The tree builder places the
+root by the tree's sinks, not by the gate. On the new partition it cloned
+two clock gates below the readout gate, and their clones, placed at the
+centres of far clusters, are sinks of the region's tree; that they drew the
+root east is likely but was not checked. The trial was stopped in its second
+ECO round.
 
 Not done
 --------
