@@ -99,6 +99,11 @@ clone had no copy of the locked limits beside it, so the lock check was not
 applicable there (its line is left out above); ``signoff lock`` in the
 project's checkout, where they are, gave ``LOCK PASS``.
 
+``signoff run signoff/hist_partition.toml --release`` on the same build,
+with the renewed ``runs/signoff.csv``, applies the release bars and ends::
+
+    SIGNOFF PASS hist_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

@@ -23,7 +23,8 @@ The partition is signed off; the chip is not.
   list only), gives `SIGNOFF PASS`: 28 checks pass, setup +0.311 ns at the slow corner and hold
   +0.015 ns at the fast corner ([clean run](runs/clean-run.rst)). It is placed at a density of 0.70,
   which took the record splitter's setup miss of -0.262 ns away (DR-23,
-  [partition density](runs/partition-density.rst)).
+  [partition density](runs/partition-density.rst)). `signoff run ... --release` on the same build
+  also gives `SIGNOFF PASS` (29 passed, with the record check against the renewed figures).
 - The chip has not been built on that partition in a clean run: in it, the top's tree stage stopped
   with ODB-0373 (the tree builder cloned the readout gates onto the trunk's do-not-touch net, fixed
   in `40a1d05`). A trial continued from there read the readout region's latest undelayed sink
