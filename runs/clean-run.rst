@@ -213,10 +213,14 @@ partition that buffer stood beside the gate, at (1212, 1425) um against
 the tree stage of the current flow on the earlier partition, gates fixed,
 puts it at the same (1212, 1425) um as before. The tree builder places the
 root by the tree's sinks, not by the gate. On the new partition it cloned
-two clock gates below the readout gate, and their clones, placed at the
-centres of far clusters, are sinks of the region's tree; that they drew the
-root east is likely but was not checked. The trial was stopped in its second
-ECO round.
+two clock gates below the readout gate, ``_3429_`` and ``_3430_`` of the
+readout engine's hold registers, and placed the clones at the centres of
+their far clusters, (3933, 2759) and (3936, 1603) um: in the east lane
+beside P1 and P2, 2.9 mm from the readout gate. Placement had put some of the
+readout engine's hold registers there, near the partitions' new readout
+pins, and the clones are sinks of the region's tree that draw its root east.
+Keeping the top's registers out of the lanes, or near the readout gate, is
+the next step. The trial was stopped in its second ECO round.
 
 Not done
 --------
