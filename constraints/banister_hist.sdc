@@ -54,14 +54,20 @@ foreach port {0 1 2 3} {
 
 # Scan ports
 # In functional use the scan ports carry no data. The inputs get a short share of the core period.
-# No one reads scan_out in step with core_clk then, and with the tree's 4 to 5 ns of insertion and
-# the pad's 10 pF no output budget can hold, so it is bounded to one core period like spi_miso.
+# No one reads scan_out then, and with the tree's 4 to 5 ns of insertion and the pad's 10 pF no
+# output budget against core_clk can hold, so the outputs are bounded to one scan shift period
+# (25 MHz, 40 ns), the rate at which they do carry data; banister_hist.shift.sdc times them in shift
+# mode against the tester's budget. One core period, the bound before, measures something else on
+# the partitions' abstracts: their clock-to-output arc holds the partition's own clock insertion,
+# which -ignore_clock_latency cannot take out, so scan_out[1] read 8.782 ns against 8.695 ns with
+# the abstract and 6.628 ns from its launching register in flat timing (specification, scan
+# section).
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock core_clk -max 2.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set_output_delay 0.0 -clock core_clk $scan_outputs
-set_max_delay 8.695 -ignore_clock_latency -to $scan_outputs
+set_max_delay 40.0 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 
 # Asynchronous and static pins

@@ -400,6 +400,65 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $scan_repeaters repeaters on the scan outputs"
 
+# Buffers on the routed nets that come near their driver's load limit, in this run, which reads the
+# extraction and can insert buffers on it. The setup run's repair_design reads the same extraction,
+# yet it left ro_req_word[25]'s register at 0.31 pF against its 0.30 pF in three rounds on the chip
+# of the second clean run: it found the violation (RSZ-0036) and made no edit, and sign-off read
+# 305.6 fF. Every output of a standard cell whose load on this extraction reaches 90% of its limit
+# gets a sg13g2_buf_4 (limit 1.2 pF) beside it, which takes all of the net's loads but the antenna
+# diodes; 10% is the share by which a net's load moved between rounds of routing.
+set load_share 0.90
+set_cmd_units -capacitance fF
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_count 400 -no_line_splits
+set report [sta::redirect_string_end]
+set_cmd_units -capacitance pF
+set parsed 0
+set load_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)/(\w+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> \
+          name port limit load slack state]} {
+    continue
+  }
+  incr parsed
+  if {$load < $load_share * $limit} {
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "ECO: the capacitance report names $name, which the database lacks"
+  }
+  set master [$inst getMaster]
+  if {[$master isPad] || [$master isBlock]} {
+    continue
+  }
+  set driver [$inst findITerm $port]
+  set net [$driver getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  if {[llength [$net getBTerms]] || [llength $loads] == 0} {
+    error "ECO: $name/$port drives [llength [$net getBTerms]] ports and [llength $loads] cell inputs"
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name load_buffer -net_name load_buffer_net
+  puts [format "ECO: load buffer on %s/%s, %.1f fF against %.1f fF" $name $port $load $limit]
+  incr load_buffers
+}
+if {$parsed == 0} {
+  error "ECO: no line of the capacitance report was read"
+}
+puts "ECO: $load_buffers load buffers, $parsed driver pins read"
+
 # Legalize the new cells alone, with every other cell locked where it stands
 remove_fillers
 set added 0
