@@ -407,17 +407,6 @@ check, or the project's script.
      - ``runs/second-clean-run.rst``
      - Nothing is needed on the board. The trunk spread stands 0.043 ns
        under its limit.
-   * - ``banister_hist:slack:output_setup/*``
-     - ``scan_out[1]`` 0.087 ns over its bound of one core period in
-       functional mode at the slow corner
-     - ``runs/second-clean-run.rst``
-     - In functional use no one reads ``scan_out``. In shift mode (40 ns)
-       the port has over 2 ns of slack. Nothing is needed on the board.
-   * - ``banister_hist:electrical:capacitance/*``
-     - ``ro_req_word[25]`` drives 305.6 fF against 300 fF at the slow corner
-     - ``runs/second-clean-run.rst``
-     - The register's paths meet setup and hold in flat timing with that
-       load. Nothing is needed on the board.
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
      - ``runs/chip-signoff.rst``

@@ -713,12 +713,29 @@ buffer of a branch, which drives its long segment, is left as it is, so that
 no resize routes that segment again.
 
 The scan outputs are left out of the setup repair, since the output pad's
-4.9 ns into the board's 10 pF dominates their bound of one core period. Their
-wires are not: P2's scan_out reached its west pad through one buffer and
-2,042 um of wire, and missed the bound by 0.021 ns on that chip (DR-28). The
-ECO's first run of each round puts a buffer at the middle of every net on a
-scan output's path that spans more than 1,200 um between its driver and its
-one load.
+4.9 ns into the board's 10 pF dominates their bound. Their wires are long:
+P2's scan_out reached its west pad through one buffer and 2,042 um of wire
+(DR-28). The ECO's first run of each round puts a buffer at the middle of
+every net on a scan output's path that spans more than 1,200 um between its
+driver and its one load.
+
+In functional mode the scan outputs carry no data and no one reads them; they
+are bounded to one scan shift period (40 ns), the rate at which they do carry
+data, and shift mode times them against the tester's budget (20 ns of output
+delay in the 40 ns period). The bound was one core period. Against a
+partition's abstract that measured more than one core period from the
+launching register: the abstract's clock-to-output arc holds the partition's
+own clock insertion, which ``-ignore_clock_latency`` cannot take out.
+``scan_out[1]`` read 8.782 ns against 8.695 ns with the abstract and 6.628 ns
+from its launching register in flat timing, on the second clean run's chip
+after the ECO of 9fd073a.
+
+The same first run buffers every standard cell output whose load on the
+extraction reaches 90% of its limit, with a ``sg13g2_buf_4`` beside the
+driver that takes all of its loads but the antenna diodes. The setup run's
+``repair_design`` reads the same extraction, yet it left
+``ro_req_word[25]``'s register at 0.31 pF against 0.30 pF through three
+rounds on that chip: it found the violation (RSZ-0036) and made no edit.
 
 The partition's timing views are written one corner a run from its routed
 database, with that corner's extraction and without the driving cells of its
