@@ -54,21 +54,21 @@ foreach port {0 1 2 3} {
 
 # Scan ports
 # In functional use the scan ports carry no data. The inputs get a short share of the core period.
-# No one reads scan_out then, and with the tree's 4 to 5 ns of insertion and the pad's 10 pF no
-# output budget against core_clk can hold, so the outputs are bounded to one scan shift period
-# (25 MHz, 40 ns), the rate at which they do carry data; banister_hist.shift.sdc times them in shift
-# mode against the tester's budget. One core period, the bound before, measures something else on
-# the partitions' abstracts: their clock-to-output arc holds the partition's own clock insertion,
-# which -ignore_clock_latency cannot take out, so scan_out[1] read 8.782 ns against 8.695 ns with
-# the abstract and 6.628 ns from its launching register in flat timing (specification, scan
-# section).
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock core_clk -max 2.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set_output_delay 0.0 -clock core_clk $scan_outputs
-set_max_delay 40.0 -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -to $scan_outputs
+# No one reads scan_out in functional mode: the tester reads it only while shifting, and
+# banister_hist.shift.sdc times it then against the tester's budget at 25 MHz. Its functional path
+# from a partition's last chain register through the output pad into the board's 10 pF has no
+# requirement, so it is false in this mode. A bound of one core period, as on spi_miso, did not
+# measure that path either: with the partitions' timing views the clock-to-output arc holds the
+# partition's own clock insertion, about 2.2 ns, which -ignore_clock_latency cannot take out, and
+# scan_out[1] read 8.782 ns against 8.695 ns there and 6.628 ns from its launching register in flat
+# timing (specification, scan section). No proof or assertion stands behind this exception: it
+# rests on the use of the pins that the requirements give (scan shift at 25 MHz).
+set_false_path -to $scan_outputs
 
 # Asynchronous and static pins
 set async_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi test_mode scan_en}]

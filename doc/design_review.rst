@@ -365,12 +365,14 @@ report, and DR-26 to DR-28 from the first chip built on that partition.
        path that spans more than 1,200 um between its driver and its load.
      - In the `second clean run <../runs/second-clean-run.rst>`_'s chip the
        repeater at the middle of P1's own output net left 280 fF on the
-       partition's weak driver, and scan_out[1] missed by 0.087 ns with the
+       partition's output buffer (sg13g2_buf_8), and scan_out[1] missed by 0.087 ns with the
        partition's abstract, while flat timing gave the same path 2.067 ns of
        slack from its launching register. The abstract's clock-to-output arc
        holds the partition's own clock insertion (about 2.2 ns), which
        ``-ignore_clock_latency`` cannot take out, so the bound of one core
        period measured more than its written reason. The scan outputs carry
-       data only in shift mode; in functional mode they are now bounded to one
-       shift period (40 ns), and shift mode keeps its tester budget
-       (`scan outputs and loads <../runs/scan-bound.rst>`_). The repeaters stay.
+       data only in shift mode; their functional paths are false (a bound of
+       one shift period broke the specification's limit of one core period on
+       any ``set_max_delay``), and shift mode keeps its tester budget
+       (`scan outputs and loads <../runs/scan-bound.rst>`_). The repeaters
+       stay.

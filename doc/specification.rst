@@ -719,16 +719,18 @@ P2's scan_out reached its west pad through one buffer and 2,042 um of wire
 every net on a scan output's path that spans more than 1,200 um between its
 driver and its one load.
 
-In functional mode the scan outputs carry no data and no one reads them; they
-are bounded to one scan shift period (40 ns), the rate at which they do carry
-data, and shift mode times them against the tester's budget (20 ns of output
-delay in the 40 ns period). The bound was one core period. Against a
-partition's abstract that measured more than one core period from the
-launching register: the abstract's clock-to-output arc holds the partition's
-own clock insertion, which ``-ignore_clock_latency`` cannot take out.
-``scan_out[1]`` read 8.782 ns against 8.695 ns with the abstract and 6.628 ns
-from its launching register in flat timing, on the second clean run's chip
-after the ECO of 9fd073a.
+In functional mode the scan outputs carry no data and no one reads them: the
+tester reads them only while shifting, and shift mode times them against its
+budget (20 ns of output delay in the 40 ns period). Their functional paths are
+false, with that reason and no proof beside the constraint. The bound was one
+core period, as on ``spi_miso``; against a partition's timing view it measured
+more than one core period from the launching register, since the view's
+clock-to-output arc holds the partition's own clock insertion, which
+``-ignore_clock_latency`` cannot take out. ``scan_out[1]`` read 8.782 ns
+against 8.695 ns with the view and 6.628 ns from its launching register in flat
+timing, on the second clean run's chip after the ECO of 9fd073a. A bound of one
+scan shift period instead broke the specification's limit on the longest
+``set_max_delay`` (one core period), which sign-off's sdc check holds.
 
 The same first run buffers every standard cell output whose load on the
 extraction reaches 90% of its limit, with a ``sg13g2_buf_4`` beside the
