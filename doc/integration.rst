@@ -321,6 +321,11 @@ and holds every clock gate open. The ``scan_in`` figures come from the input
 delays of 0 and 20 ns and the ``scan_out`` figures from the output delays of
 0 and 20 ns in that file, all against ``core_clk``.
 
+In functional use, ``scan_out[k]`` follows the last register of chain k and
+carries nothing that the interface defines. The functional constraints
+declare its paths false, so no timing is given for it then: do not read it
+outside shift.
+
 There are four chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
 through a quarter of the top's registers and then through partition k. A
 lockup latch sits wherever a chain passes from one clock tree to another,

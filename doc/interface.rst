@@ -69,7 +69,8 @@ Chip pins
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - 
-     - scan chains
+     - scan chains; ``scan_out`` is defined only while shifting, and in
+       functional use follows the chain's last register
 
 Input ports
 -----------
