@@ -38,3 +38,15 @@ $(call TOP_STAMP,seal): | $(call TOP_STAMP,final)
 ifeq ($(abspath $(TOP_PARTITION_VIEWS)),$(abspath $(PARTITION)/results))
 $(call TOP_STAMP,final): $(call PARTITION_STAMP,fill)
 endif
+
+# Pictures of both levels' final GDS, Metal2 to TopMetal2, in build/pictures; the run records
+# commit copies of them
+.PHONY: layout-pictures
+layout-pictures:
+	@test -f $(call PARTITION_STAMP,fill) || { echo "layout-pictures: the partition's fill stage is not built for this checkout"; exit 1; }
+	@test -f $(call TOP_STAMP,seal) || { echo "layout-pictures: the chip's seal stage is not built for this checkout"; exit 1; }
+	mkdir -p $(BUILD)/pictures
+	klayout -n sg13g2 -zz -r scripts/layout_picture.py -rd gds=$(PARTITION)/results/hist_partition.gds \
+	  -rd picture=$(BUILD)/pictures/hist_partition-layout.png -rd size=1200
+	klayout -n sg13g2 -zz -r scripts/layout_picture.py -rd gds=$(TOP)/results/banister_hist.gds \
+	  -rd picture=$(BUILD)/pictures/banister_hist-layout.png -rd size=1200
