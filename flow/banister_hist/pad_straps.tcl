@@ -71,6 +71,27 @@ proc free_span {other x0 x1 y0 y1} {
   return $best
 }
 
+# TopVia2 arrays of a net that lie on a ring side: pdngen puts one where each TopMetal1 strap of
+# the core grid lands on the ring
+proc ring_vias {net ring} {
+  set vias {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box yMin] >= [$ring yMax] || [$box yMax] <= [$ring yMin]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend vias $box
+      }
+    }
+  }
+  return $vias
+}
+
 # Pad coordinates to the die: y counts inward from the pad's outer edge
 proc pad_y {box side local} {
   set offset [ord::microns_to_dbu $local]
@@ -134,12 +155,48 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Join each finger to the VSS ring with a TopVia2 array
+  # Join each finger to the VSS ring with a TopVia2 array. Where a core strap already lands on the
+  # ring under a finger, its own array would overlap the finger's, and the two cut grids would merge
+  # into cuts 1.5 um wide and 0.46 um apart (TV2.a, TV2.b; seen beside the north Vss pad at
+  # x = 2214 um on the third clean run's chip). The finger's array then replaces it, since the strap's
+  # metal lies inside the finger's. A finger whose array would overlap one that it does not cover by
+  # more than 0.2 um is left out. pdngen insets its cuts 0.57 um or more from an array's edge (0.73 um
+  # in the fingers' 20 um arrays), so two arrays that overlap by 0.2 um at most keep their cuts
+  # 1.1 um or more apart, against the 1.06 um of TV2.b; the ring's corner array overlaps the last
+  # finger to the northeast Vss pad by 0.04 um.
   set centre_y [expr {([$ring yMin] + [$ring yMax]) / 2}]
+  set overlap [ord::microns_to_dbu 0.2]
+  set placed 0
   foreach span [fingers $left $right $ring_via_width $finger_gap] {
     lassign $span finger_left finger_right
+    set covered {}
+    set clash 0
+    foreach via [ring_vias VSS $ring] {
+      if {[$via xMax] <= $finger_left + $overlap || [$via xMin] >= $finger_right - $overlap} {
+        continue
+      }
+      if {[$via xMin] >= $finger_left && [$via xMax] <= $finger_right} {
+        lappend covered $via
+      } else {
+        set clash [ord::dbu_to_microns [$via xMin]]
+      }
+    }
+    if {$clash ne 0} {
+      puts [format "Pad straps: finger at x = %.2f um to %s left out, over part of the ring via at x = %.2f um" \
+        [ord::dbu_to_microns $finger_left] [$inst getName] $clash]
+      continue
+    }
+    foreach via $covered {
+      puts [format "Pad straps: ring via at x = %.2f um under the finger to %s replaced by the finger's" \
+        [ord::dbu_to_microns [$via xMin]] [$inst getName]]
+      odb::dbSBox_destroy $via
+    }
     odb::dbSBox_create $vss_wire $topmetal1 $finger_left $low $finger_right $high STRIPE
     odb::dbSBox_create $vss_wire $ring_via [expr {($finger_left + $finger_right) / 2}] $centre_y STRIPE
+    incr placed
+  }
+  if {$placed == 0} {
+    error "Pad straps: no finger could join [$inst getName] to the VSS ring"
   }
   incr straps
 }
