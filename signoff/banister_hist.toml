@@ -118,4 +118,4 @@ reason = "scan controls, held for a whole test or for functional use"
 [power]
 # feed points where the supply pads join the core ring: the ring's straps into the pad row beside each Vdd and Vss pad
 sources.VDD = [["TopMetal2", 4083.000, 501.995], ["TopMetal2", 282.000, 2437.495], ["TopMetal2", 4083.000, 3903.995], ["TopMetal2", 2144.500, 4081.500], ["TopMetal2", 282.000, 906.995], ["TopMetal2", 4083.000, 2283.995], ["TopMetal2", 3926.500, 4081.500], ["TopMetal2", 362.500, 4081.500]]
-sources.VSS = [["TopMetal2", 4063.000, 2148.655], ["TopMetal2", 302.000, 2310.655], ["TopMetal1", 3980.000, 4063.000], ["TopMetal1", 452.960, 4063.000], ["TopMetal2", 4063.000, 431.000], ["TopMetal2", 302.000, 771.655], ["TopMetal2", 4063.000, 3930.655], ["TopMetal1", 2223.000, 4063.000]]
+sources.VSS = [["TopMetal2", 4063.000, 2148.655], ["TopMetal2", 302.000, 2310.655], ["TopMetal1", 3980.000, 4063.000], ["TopMetal1", 452.960, 4063.000], ["TopMetal2", 4063.000, 431.000], ["TopMetal2", 302.000, 771.655], ["TopMetal2", 4063.000, 3930.655], ["TopMetal1", 2198.000, 4063.000]]
