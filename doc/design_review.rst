@@ -13,7 +13,8 @@ flat timing (DR-21) and the netlist change of DR-17, which the partition's
 outline would have followed (DR-22). The runs named for DR-19, DR-20 and
 DR-22 are those of the partition and chip built again with the fixes. DR-23
 to DR-25 come from the rebuilt partition's sign-off and the chip's clock
-report, and DR-26 to DR-28 from the first chip built on that partition.
+report, DR-26 to DR-28 from the first chip built on that partition, and
+DR-29 from the third clean run's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +377,17 @@ report, and DR-26 to DR-28 from the first chip built on that partition.
        any ``set_max_delay``), and shift mode keeps its tester budget
        (`scan outputs and loads <../runs/scan-bound.rst>`_). The repeaters
        stay.
+   * - DR-29 Two TopVia2 arrays overlap on the VSS ring.
+     - Beside the north Vss pad ``u_pad_north_vss1``, the finger that
+       ``flow/banister_hist/pad_straps.tcl`` draws from the pad to the VSS
+       ring (x = 2213 to 2233 um) covered the end of a TopMetal1 core strap
+       (x = 2212.56 to 2216.56 um), and each put its own TopVia2 array on the
+       ring. The two cut grids, 0.44 um apart, merged into cuts 1.5 um wide
+       and 0.46 um apart: 20 TV2.a and 10 TV2.b markers in sign-off's drc.
+     - high
+     - A finger's array replaces a ring array that it covers whole, and a
+       finger that would overlap part of one by more than 0.2 um is left out
+       (two arrays that overlap by 0.2 um keep their cuts 1.1 um apart).
+     - `Third clean run <../runs/third-clean-run.rst>`_ (the fault),
+       `fourth clean run <../runs/fourth-clean-run.rst>`_ (drc of the chip
+       with the fix).

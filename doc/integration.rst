@@ -133,10 +133,10 @@ jitter term of their own. The setup uncertainty, 3% of each period, is the
 whole allowance for the period jitter of your clock sources. No period of
 ``core_clk`` may therefore be shorter than 8.695 - 0.261 = 8.434 ns, and no
 period of an rx clock shorter than 9.700 ns. If your source jitters more,
-lower its frequency by the excess. Sign-off found +0.063 ns of setup slack
-beyond the uncertainty (functional mode, slow corner, ``runs/top-signoff.rst``).
-Do not count on it for jitter, because it is the slack of one routed database
-at one corner.
+lower its frequency by the excess. Flat timing found +0.126 ns of setup slack
+beyond the uncertainty (functional mode, slow corner,
+``runs/fourth-clean-run.rst``). Do not count on it for jitter, because it is
+the slack of one routed database at one corner.
 
 The constraints take ``core_clk`` with a 50% duty cycle. The output registers
 are clocked from its falling edge, so a duty-cycle error moves ``out_data``
@@ -179,8 +179,8 @@ launches on the falling edge (5.0 ns) does not. Each partition pads its own
 rx inputs for the 1.0 ns of hold (the Banister-HIST design review, DR-9), so
 the board needs no delay of its own. Sign-off holds the constraints to these
 figures (sdc check) and met setup and hold with them at both corners (slack
-check, 39 of 39 items, ``runs/top-signoff.rst``). Port 2 is timed with pad
-nets over their limits (see "Open sign-off items").
+check, 39 of 39 items, ``runs/fourth-clean-run.rst``), with every pad net
+inside its load and slew limits (electrical check).
 
 SPI timing
 ----------
@@ -275,8 +275,9 @@ Because ``out_clk`` leaves through the same pad type into the same load as the
 data, these budgets include the pad delays. Route the 18 traces with matched
 lengths. A load above 10 pF slows the pads beyond what sign-off timed.
 Sign-off met setup and hold with these budgets at the slow and the fast
-corner (slack check, 39 of 39 items, ``runs/top-signoff.rst``). The record
-does not give the output paths' own slack.
+corner (slack check, 39 of 39 items, ``runs/fourth-clean-run.rst``): setup
++4.281 ns on ``out_data[0]`` at the typical corner, and at least +2.628 ns on
+every output at the slow corner; hold +2.635 ns or more on ``out_valid``.
 
 A record is four beats, most significant first, each with ``out_valid``
 high. The first valid beat after ``READOUT.START`` begins a record, and you
@@ -340,7 +341,7 @@ cycles, inverted where the list says so.
 
 The scan shift simulation shifted alternating and random patterns through
 every chain of both levels on the final netlists and passed (7 of 7 runs,
-``runs/top-signoff.rst``). The constraints time two modes, ``func`` and
+``runs/fourth-clean-run.rst``). The constraints time two modes, ``func`` and
 ``shift``. A capture cycle with ``test_mode`` high and ``scan_en`` low is
 neither a mode of the constraints nor simulated on the netlists, and no test
 patterns are made for the chip.
@@ -348,12 +349,13 @@ patterns are made for the chip.
 Known limitations
 -----------------
 
-The partition is signed off (``SIGNOFF PASS``, ``runs/second-clean-run.rst``).
-The chip is not: its build on that partition in a clean run stopped in the
-ECO stage, trial chips on it have been judged by parts of the sign-off and by
-the project's own checks only, and its last full sign-off, of the chip built
-on the earlier partition, left the items of "Open sign-off items" open
-(``runs/chip-signoff.rst``). These limitations apply besides:
+The partition is signed off by ``make signoff`` from a clean checkout
+(``SIGNOFF PASS``). In the same run the chip passed every sign-off check but
+two: the routing check's ``top_layer``, whose reason starts with 'tool:' (see
+"Open sign-off items"), and ir, whose VSS feed point beside one north Vss pad
+lay on no wire; with the point moved, ir passed on that chip by itself. Every
+own check of the project passes on that chip (``runs/fourth-clean-run.rst``).
+These limitations apply:
 
 .. list-table::
    :header-rows: 1
@@ -363,21 +365,29 @@ on the earlier partition, left the items of "Open sign-off items" open
      - Figure
      - Source
    * - Core clock frequency at the slow corner
-     - The partition meets 115 MHz at every corner in its own sign-off
-       (setup +0.311 ns at 1.08 V, 125 C). Flat timing of a trial chip on
-       that partition met setup by 0.137 ns at the slow corner; no chip
-       built by a clean run on it has been timed yet.
-     - ``runs/second-clean-run.rst``, ``runs/trunk-level.rst``
+     - 115 MHz is met at every corner. The thinnest margins: setup +0.126 ns
+       in flat timing across the hierarchy (functional mode, 1.08 V, 125 C),
+       hold +0.011 ns at the fast corner.
+     - ``runs/fourth-clean-run.rst``
+   * - Clock tree margins
+     - The domain skew is 0.763 ns against 0.8 ns and the trunk spread at the
+       regional gates 0.237 ns against 0.3 ns, at the slow corner. Nothing is
+       needed on the board; a later ECO of the clock has little room.
+     - ``runs/fourth-clean-run.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
        record splitter path was 0.21 ns worse and an SRAM write-data pin
-       0.04 ns worse at hold than with 0.1.3 on the earlier build.
+       0.04 ns worse at hold than with 0.1.3 on an earlier build.
      - ``runs/flat-timing-gap.rst``
    * - SPI read data at 12 MHz
      - ``spi_miso`` settles less than 2 ns before the next rising edge of
        ``spi_sclk``.
      - the Banister-HIST interface, section "SPI register port"
+   * - ``scan_out`` in functional use
+     - Not timed: its paths are false in the functional constraints. Read it
+       only while shifting.
+     - ``constraints/banister_hist.sdc``
    * - Scan capture
      - Not timed, not simulated, no patterns (see "Scan test").
      - ``constraints/banister_hist.shift.sdc``
@@ -390,7 +400,7 @@ Open sign-off items
 
 Each row of ``signoff/pending`` is an item that the last sign-off of a level
 or one of the project's own checks left open. Its key names the level and
-check, or the project's script.
+check, or the project's script. One row is open.
 
 .. list-table::
    :header-rows: 1
@@ -400,24 +410,12 @@ check, or the project's script.
      - Figure
      - Record
      - What it means for you
-   * - ``flat_timing``
-     - passes on the second clean run's routed top with a later ECO (setup
-       +0.129 ns slow, hold +0.011 ns fast); no chip of a clean run yet
-     - ``runs/second-clean-run.rst``
-     - Until a clean run's chip is timed flat, take 115 MHz across the
-       hierarchy as shown on that chip only.
-   * - ``clock_report``
-     - passes on the same chip (trunk spread 0.257 ns against 0.3 ns,
-       domain skew 0.703 ns against 0.8 ns, slow corner)
-     - ``runs/second-clean-run.rst``
-     - Nothing is needed on the board. The trunk spread stands 0.043 ns
-       under its limit.
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
-     - ``runs/chip-signoff.rst``
+     - ``runs/fourth-clean-run.rst``
      - Nothing. No signal or clock wire runs above TopMetal1
-       (``scripts/check_top_layer.tcl``), and the check counts the bond pads
-       as routing.
+       (``scripts/check_top_layer.tcl``: 0 of 6,512 routed nets), and the
+       check counts the bond pads as routing.
 
 Hand-off views
 --------------

@@ -750,16 +750,12 @@ partitions, 11.2 um clear of each pad opening (``scripts/gds_fill.py``,
 Sizes as built
 --------------
 
-The figures below come from the rebuilt partition and the chip built on it,
-with DECODERS at 2 and the one-entry bank stage of DR-17
-(`partition rebuild <../runs/partition-rebuild.rst>`_,
-`chip ECO <../runs/top-eco.rst>`_), with the partition placed at a density of
-0.60. The partition of the clean run, placed at 0.70, has 25,436 instances
-after routing, 4 of them the SRAMs, and 0.366 mm² of standard cells
-(`clean run <../runs/clean-run.rst>`_); no chip has been built on it yet. The requirements (section Function) and
-the plan give the same estimates, which the Estimate column repeats. A cell
-here is a standard cell. Fill cells, the pad ring and the SRAMs are not
-counted as cells.
+The figures below come from the fourth clean run (commit ``ca87808``,
+`fourth clean run <../runs/fourth-clean-run.rst>`_), with DECODERS at 2, the
+one-entry bank stage of DR-17 and the partition placed at a density of 0.70.
+The requirements (section Function) and the plan give the same estimates,
+which the Estimate column repeats. A cell here is a standard cell. Fill
+cells, the pad ring and the SRAMs are not counted as cells.
 
 .. list-table::
    :header-rows: 1
@@ -778,26 +774,26 @@ counted as cells.
      - 19,991 (20,635 with the four-entry queues)
      - 
      - ``runs/signoff.csv``, ``runs/partition-rebuild.rst``
-   * - Partition, placed cells
-     - 26,392
+   * - Partition, placed cells after routing
+     - 25,432
      - 16,000
-     - ``runs/partition-rebuild.rst``
+     - ``runs/fourth-clean-run.rst``
    * - Partition, standard-cell area
-     - 0.378 mm²
+     - 0.366 mm²
      - 0.320 mm²
      - ``runs/signoff.csv``
    * - Top, synthesized cells of its own, with the pad cells
-     - 3,509
+     - 3,467
      - 11,000
-     - ``runs/top-eco.rst``
-   * - Top, placed cells of its own
-     - 6,660
+     - ``runs/signoff.csv``
+   * - Top, placed cells of its own after routing
+     - 6,740
      - 11,000
-     - ``runs/top-eco.rst``
+     - ``runs/fourth-clean-run.rst``
    * - Chip, placed cells
-     - 112,228 (4 x 26,392 + 6,660)
+     - 108,468 (4 x 25,432 + 6,740)
      - 75,000
-     - ``runs/top-eco.rst``
+     - ``runs/fourth-clean-run.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
      - 18 (4 in each partition, 2 in the top), 2.712 mm²
      - 18
@@ -810,19 +806,20 @@ them in the tree sizer that finds a record's length in one cycle
 cells, further from 16,000 (DR-10). The one-entry bank stage took 644
 synthesized cells out. The buffers and ties of the synthesized netlist are
 removed again at the floorplan, and there the scan flops replace the plain
-ones, which raises the area and not the count. The roughly 6,400 cells that
-layout adds up to 26,392 are the clock tree below the regional gate and its
-ungated branch, the buffers of slew, load, setup and hold repair at
+ones, which raises the area and not the count. The roughly 5,400 cells that
+layout adds up to 25,432 (6,400 up to 26,392 at the earlier density of 0.60)
+are the clock tree below the regional gate and its ungated branch, the buffers of slew, load, setup and hold repair at
 placement, clock tree and routing, and the antenna diodes. The kit has no
 tap or end-cap cells, so none are placed.
 
 The top's own logic lies far below its estimate, because its readout engine,
 FIFO control, SPI port, registers and counters need no more, and no logic is
-added to reach a size. Of its 6,660 placed cells, 4,993 are logic and repair
-buffers, 688 hold buffers, 413 clock trunk, tree and balancing
-cells, 494 antenna diodes and 72 pad repeaters. The partitions hold
-4 x 26,392 = 105,568 of the chip's 112,228 placed cells, against the 64,000
-that the estimate gave them, for the reasons above.
+added to reach a size. Of the 6,660 placed cells of an earlier build of the
+top (``runs/top-eco.rst``), 4,993 were logic and repair buffers, 688 hold
+buffers, 413 clock trunk, tree and balancing cells, 494 antenna diodes and 72
+pad repeaters; the fourth clean run's 6,740 were not broken down. The
+partitions hold 4 x 25,432 = 101,728 of the chip's 108,468 placed cells,
+against the 64,000 that the estimate gave them, for the reasons above.
 
 The 18 SRAMs are those of the plan, each 685.49 x 219.77 um, 0.603 mm² in
 a partition and 0.301 mm² in the top.

@@ -302,3 +302,37 @@ stage did not produce the figure.
      - 0
      - 
      - 19.05 mm² die
+   * - `Scan outputs and loads <scan-bound.rst>`_
+     - top
+     - ``93bab53``, ``1efe117``
+     - ECO trial on the second clean run's routed top (4 rounds); early
+       sign-off of the SDC (sdc FAIL on the 40 ns bound, PASS with the false
+       path)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 19.05 mm² die
+   * - `Third clean run <third-clean-run.rst>`_
+     - partition
+     - ``1efe117``
+     - make signoff from an empty folder: filled GDS, views, whole sign-off
+       (PASS)
+     - +0.311 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 56% used
+   * - `Third clean run <third-clean-run.rst>`_
+     - top
+     - ``1efe117``
+     - ECO (5 rounds), seal, own checks (all pass), whole sign-off (FAIL:
+       drc, 30 TopVia2 markers; OPEN: the 'tool:' routing row)
+     - +0.128 (sign-off); +0.126 (flat)
+     - 0
+     - +0.108 (sign-off); +0.011 (flat)
+     - 0
+     - 30 (sign-off deck, TV2.a and TV2.b)
+     - 19.05 mm² die

@@ -12,70 +12,67 @@ once and placed four times, and the top `banister_hist` with the pad ring, the r
 FIFO, the SPI register port and the clock controller. Together they hold 18 two-port 512x32
 SRAMs.
 
-![Routed chip: pad ring, four partitions along the north and east edges, readout FIFO SRAMs at the south](runs/img/banister_hist-route.png)
+![Routed and filled chip, Metal2 to TopMetal2: pad ring, four partitions along the north and east edges, the top's logic and readout FIFO SRAMs to the west and south](runs/img/banister_hist-layout-small.png)
 
 ## Status
 
-The partition is signed off; the chip is not. No release is made.
+No release is made yet. The partition is signed off; the chip passes every sign-off check but
+the 'tool:' routing row on its latest build, with one check (ir) judged there by itself.
 
-- The partition `hist_partition`, built from an empty build folder by `make signoff` in a clean
-  clone of commit `364422d` ([second clean run](runs/second-clean-run.rst)), gives
-  `SIGNOFF PASS`: 28 checks pass, setup +0.311 ns at the slow corner and hold +0.015 ns at the fast
-  corner, the figures of the [first clean run](runs/clean-run.rst) at `3f5607e`, since the
-  partition's inputs have not changed. `signoff run ... --release` on the same build gives
-  `SIGNOFF PASS` (29 passed). It is placed at a density of 0.70 (DR-23,
-  [partition density](runs/partition-density.rst)).
-- The chip of that run stopped in its ECO stage: two Metal2 violations against VDD at the P2/P3
-  channel's mouth stayed after the routing's last iteration. With three fixes to the ECO (release
-  the held nets beside such violations, `84024e7`; no buffer removal, `2cccaf5`; repair inside
-  incremental global routing, `9fd073a`, after two signal 11 crashes of the resizer) the ECO of
-  that run's routed top settled in four rounds. On that chip, which no clean run has made, every
-  own check passes (flat timing: setup +0.129 ns slow, hold +0.011 ns fast; clock report: trunk
-  spread 0.257 ns, domain skew 0.703 ns, insertion 5.128 ns; scan shift; four-state reset; top
-  layer), and sign-off's timing, antenna, routing and placement checks give `SIGNOFF FAIL` on two
-  items: `scan_out[1]` 0.087 ns over its bound (the ECO's scan-output repeater left a long wire on
-  the partition's output, DR-28) and one register output at 305.6 fF against 300 fF; the routing
-  item is the 'tool:' row. Drc, lvs, power and ir were not run on it.
-- Trial chips on that partition ([top logic region](runs/top-region.rst),
-  [trunk and scan outputs](runs/trunk-level.rst)) found and fixed three causes: the top's readout
-  registers legalized into the east lane (DR-26), a trunk spread of 0.360 ns against 0.3 ns with
-  a domain skew of 0.805 ns against 0.8 ns (DR-27; the trial with the fix read 0.270 ns and
-  0.691 ns, `CLOCK PASS`), and a scan output 0.021 ns over its bound (DR-28). That trial's flat
-  timing read hold -0.016 ns at an SRAM address pin at the fast corner, with the ECO's last-round
-  edits left undone; its sign-off timing run passed every clock slew item.
-- Next: buffer the partitions' scan outputs beside their pins, repair the one load, and run
-  `make signoff` from a clean checkout.
-- The chip's last full sign-off ([chip sign-off](runs/chip-signoff.rst), commit `c977165`) is of
-  the chip built on the earlier partition (density 0.60).
+- `hist_partition`, built by `make signoff` in a clean clone of `ca87808` with an empty build
+  folder ([fourth clean run](runs/fourth-clean-run.rst)): `SIGNOFF PASS` (28 passed), and
+  `SIGNOFF PASS` (29 passed) with `--release`.
+- `banister_hist`, in the same run: `SIGNOFF FAIL` on its ir check alone (open: routing, the
+  'tool:' row; 27 passed, drc among them). The ir check's VSS feed point beside one north Vss pad
+  lay on the pad-strap finger that this commit's fix of DR-29 leaves out. With the point moved to
+  the pad's other finger (`c99b6b0`), `signoff run ... --only ir` on that run's chip passed (VSS
+  0.17%, VDD 0.23%). A clean run of `c99b6b0` has been started and had not ended when this was
+  written.
+- The project's own checks on that chip, all passing: flat timing across the hierarchy
+  (`FLAT PASS`), the per-region clock report (`CLOCK PASS`), the scan shift simulation through
+  every chain (7 passed, 0 failed), the four-state reset simulation (211 passed, 0 failed) and
+  the top-layer check (`TOPLAYER PASS`), which stands in for the open routing item.
 
-Every open item stands in `signoff/pending` with its figure and cause.
+The routing check's `top_layer` row in `signoff/pending` has a reason that starts with 'tool:':
+sign-off counts the kit's bond pads, drawn on TopMetal2, as routing of the 106 chip ports, while
+no signal or clock wire of the chip runs above TopMetal1. The locked limits of both levels match
+the project's copies (`signoff run ... --only lock` in the repository's checkout: 2 of 2 items
+each).
 
-The RTL was frozen at commit `6b2455e`. Later RTL changes need a reason from a report, a review or a
-failing test; the one since is the counter bank's one-entry stage (DR-17).
+The RTL was frozen at commit `6b2455e`; the one RTL change since is the counter bank's one-entry
+stage (DR-17).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Core, rx and output clocks | 115, 100 and 57.5 MHz | met at every corner in both levels' sign-off | fourth clean run |
 | Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload`, [runs/signoff.csv](runs/signoff.csv) |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
-| Partition setup and hold slack after routing, sign-off, slow and fast corners | 0 ns | setup +0.311 ns, hold +0.015 ns | [second clean run](runs/second-clean-run.rst), `364422d` |
-| Partition static IR drop | at most 1.0% | 0.04% (worst 0.437 mV, VDD) | [clean run](runs/clean-run.rst) |
-| Partition die area | at most 1,764,000 um² | 1,763,600 um² | [clean run](runs/clean-run.rst) |
-| Partition cells | 16,000 planned | 19,991 synthesized, 25,436 instances after routing (4 of them SRAMs) | [clean run](runs/clean-run.rst) |
-| Top cells of its own | 11,000 planned | 3,509 synthesized, 6,660 placed | [chip ECO](runs/top-eco.rst) |
-| Chip placed cells | about 75,000 planned | 112,228 | [chip ECO](runs/top-eco.rst) |
-| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | [chip sign-off](runs/chip-signoff.rst) |
-| Chip setup and hold slack, sign-off, both modes, slow and fast corners | 0 ns | setup +0.344 ns (functional, slow), hold +0.053 ns (shift, fast) | [chip sign-off](runs/chip-signoff.rst) |
-| Input pad load and slew, slow corner | 512 fF and 1.2 ns, with 10% margin | at most 107.9 fF and 0.356 ns; rx pads 14.0 fF and 0.190 ns | [pad repeaters](runs/pad-repeaters.rst) |
-| core_clk insertion delay | at most 5.9 ns | 5.342 ns slow, 2.298 ns fast | [chip sign-off](runs/chip-signoff.rst) |
-| Trunk latency across the five regional gates | within 0.3 ns | chip of `c977165`: 0.118 ns slow, 0.068 ns fast; second clean run's top after the ECO of `9fd073a`: 0.257 ns slow | [chip sign-off](runs/chip-signoff.rst), [second clean run](runs/second-clean-run.rst) |
-| core_clk skew within a region | 0.5 ns | partitions 0.420 ns, readout region 0.362 ns slow; 0.172 and 0.124 ns fast | [chip sign-off](runs/chip-signoff.rst) |
-| core_clk skew across the domain | 0.8 ns | chip of `c977165`: 1.042 ns slow (missed), 0.399 ns fast; second clean run's top after the ECO of `9fd073a`: 0.703 ns slow | [chip sign-off](runs/chip-signoff.rst), [second clean run](runs/second-clean-run.rst) |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.416 ns and 0.060 ns | [chip sign-off](runs/chip-signoff.rst) |
-| core_clk registers behind a regional gate | at least 90% | 94.6% | [chip sign-off](runs/chip-signoff.rst) |
-| Sign-off | SIGNOFF PASS | partition PASS (and PASS with `--release`); chip not judged on this partition (its last run, on the earlier partition, stayed open) | [second clean run](runs/second-clean-run.rst), [chip](runs/chip-signoff.rst) |
+| Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.311 ns, hold +0.015 ns | fourth clean run, `ca87808` |
+| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.128 ns (functional, slow), hold +0.108 ns (fast) | fourth clean run, `ca87808` |
+| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.126 ns slow, hold +0.011 ns fast; shift: setup +2.628 ns slow, hold +0.011 ns fast | fourth clean run, `ca87808` |
+| Setup uncertainty; hold uncertainty | 3% of each period; 50 ps | in the constraints of both modes; held by sign-off's sdc check | `constraints/` |
+| core_clk insertion delay | at most 5.9 ns | 5.238 ns slow, 2.245 ns fast | fourth clean run, `ca87808` |
+| Trunk latency across the five regional gates | within 0.3 ns | spread 0.237 ns slow, 0.143 ns fast | fourth clean run, `ca87808` |
+| core_clk skew within a region | 0.5 ns | partitions 0.377 ns, readout region 0.316 ns slow; 0.175 and 0.150 ns fast | fourth clean run, `ca87808` |
+| core_clk skew across the domain | 0.8 ns | 0.763 ns slow, 0.282 ns fast | fourth clean run, `ca87808` |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.342 ns and 0.074 ns slow | fourth clean run, `ca87808` |
+| core_clk registers behind a regional gate | at least 90% | 94.6% (7,653 of 8,092) | fourth clean run, `ca87808` |
+| Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | partition 0.04% (VDD); top 0.23% (VDD, 2.82 mV), VSS 0.17% | [clean run](runs/clean-run.rst); fourth clean run |
+| Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | fourth clean run |
+| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup at least +2.628 ns on every output at the slow corner, hold at least +2.635 ns | fourth clean run |
+| Input pad load and slew, slow corner | 512 fF and 1.2 ns, with 10% margin | at most 160.7 fF and 0.455 ns (test_mode); rx pads at most 14.6 fF and 0.191 ns | fourth clean run |
+| Partition die area, at 52% from the frozen RTL | at most 1,764,000 um² | 1,763,642 um² (1581.60 x 1115.10 um) | [runs/signoff.csv](runs/signoff.csv) |
+| Chip die area, pad-limited square | at most 19,054,000 um² | 19,053,225 um² (4365 um square) | [runs/signoff.csv](runs/signoff.csv) |
+| Partition cells | about 16,000 | 19,991 synthesized, 25,432 placed after routing | fourth clean run |
+| Top cells of its own | about 11,000 | 3,467 synthesized, 6,740 placed after routing | fourth clean run |
+| Chip placed cells, and SRAMs | about 75,000, and 18 | 108,468 (4 x 25,432 + 6,740), and 18 | fourth clean run |
+| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | fourth clean run |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; chip FAIL on ir's feed point alone (ir passes with it moved) and OPEN on the 'tool:' routing row | fourth clean run |
 
-The clock figures come from the project's own clock report on the flat chip with extracted
-parasitics. The commit of each build is named in its record.
+"fourth clean run" is [runs/fourth-clean-run.rst](runs/fourth-clean-run.rst). The clock figures
+come from the project's own clock report on the flat chip with extracted parasitics, at the slow
+corner unless the cell says otherwise. The size estimates and the reasons for the differences
+are in the specification's section "Sizes as built".
 
 ## Tools
 
@@ -103,10 +100,10 @@ installs what it needs and calls it.
 `make signoff` rebuilds both levels from a clean checkout to their filled GDS, the chip's with its
 seal ring, and runs `signoff` on each level and the project's own checks, which `signoff` does not
 make. The partition's sign-off runs while the top is built, and the own checks beside the chip's
-sign-off, each with its log in the build folder. On 12 threads the partition took 46 to 49 minutes from
-an empty folder to its abstracts and its sign-off about 30 minutes
-([clean run](runs/clean-run.rst)); the chip's sign-off took about two hours in its last run, most of
-it drc. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures.
+sign-off, each with its log in the build folder. In the fourth clean run, on 12 threads, the
+partition took 23 minutes from an empty folder to its views, the chip 41 more to its sealed GDS,
+and the whole run 118 minutes, most of the chip's sign-off in drc
+([fourth clean run](runs/fourth-clean-run.rst)). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures.
 Each level's routing ends in an ECO stage
 on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`) that routes only the nets it
 changed. The chip's works in rounds, each with its antenna repair, the leveling of the clock trunk at the
@@ -130,7 +127,8 @@ TopMetal2, as signal routing of the 106 chip ports, while no wire of the chip ru
 TopMetal1. Other targets:
 `make gds-hist_partition`, `make abstract-hist_partition`, `make fill-hist_partition`,
 `make gds-banister_hist`, `make seal-banister_hist`, `make bench`, `make unit`,
-`make early`, `make check-floorplan`, `make own-checks`. `NUM_CORES` (8) sets the threads of every
+`make early`, `make check-floorplan`, `make own-checks`, and `make layout-pictures`, which draws
+both levels' final GDS into `build/pictures` for the run records. `NUM_CORES` (8) sets the threads of every
 run, and a stage is redone only when the content of its inputs changes.
 
 `make views` collects the hand-off views of both levels (GDS, LEF, Liberty, netlists with their
