@@ -336,3 +336,26 @@ stage did not produce the figure.
      - 0
      - 30 (sign-off deck, TV2.a and TV2.b)
      - 19.05 mm² die
+   * - `Fourth clean run <fourth-clean-run.rst>`_
+     - partition
+     - ``ca87808``
+     - make signoff from an empty folder: filled GDS, views, whole sign-off
+       (PASS), and ``--release`` (PASS)
+     - +0.311 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 56% used
+   * - `Fourth clean run <fourth-clean-run.rst>`_
+     - top
+     - ``ca87808``
+     - ECO (5 rounds), seal, own checks (all pass), views, whole sign-off
+       (FAIL: ir's VSS feed point on no wire; drc PASS; OPEN: the 'tool:'
+       routing row); ir alone with ``c99b6b0``'s point: PASS
+     - +0.128 (sign-off); +0.126 (flat)
+     - 0
+     - +0.108 (sign-off); +0.011 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die

@@ -4,19 +4,19 @@ banister_hist,bench_dense_end_ns,43130
 banister_hist,bench_dense_start_ns,21940
 banister_hist,bench_hits_per_kcycle,2099
 banister_hist,bench_link_ceiling_hits_per_kcycle,2099
-banister_hist,cell_area_um2,122617
+banister_hist,cell_area_um2,125845
 banister_hist,core_area_um2,1.29857e+07
 banister_hist,die_area_um2,1.90532e+07
-banister_hist,excepted_endpoints,1267
-banister_hist,exceptions,20
-banister_hist,hold_slack_ns,0.053147
+banister_hist,excepted_endpoints,1261
+banister_hist,exceptions,19
+banister_hist,hold_slack_ns,0.107628
 banister_hist,max_delays_ns,8.695
 banister_hist,period_ns,8.695
-banister_hist,power_mw,69.2483
-banister_hist,setup_slack_ns,0.344058
+banister_hist,power_mw,67.3039
+banister_hist,setup_slack_ns,0.127638
 banister_hist,synth_cells,3467
-banister_hist,timed_endpoints,4821
-banister_hist,wire_length_um,1.14149e+06
+banister_hist,timed_endpoints,4816
+banister_hist,wire_length_um,1.29767e+06
 hist_partition,bench_cycles,36761
 hist_partition,bench_dense_end_ns,43130
 hist_partition,bench_dense_start_ns,21940
