@@ -135,7 +135,7 @@ whole allowance for the period jitter of your clock sources. No period of
 period of an rx clock shorter than 9.700 ns. If your source jitters more,
 lower its frequency by the excess. Flat timing found +0.126 ns of setup slack
 beyond the uncertainty (functional mode, slow corner,
-``runs/fourth-clean-run.rst``). Do not count on it for jitter, because it is
+``runs/fifth-clean-run.rst``). Do not count on it for jitter, because it is
 the slack of one routed database at one corner.
 
 The constraints take ``core_clk`` with a 50% duty cycle. The output registers
@@ -179,7 +179,7 @@ launches on the falling edge (5.0 ns) does not. Each partition pads its own
 rx inputs for the 1.0 ns of hold (the Banister-HIST design review, DR-9), so
 the board needs no delay of its own. Sign-off holds the constraints to these
 figures (sdc check) and met setup and hold with them at both corners (slack
-check, 39 of 39 items, ``runs/fourth-clean-run.rst``), with every pad net
+check, 39 of 39 items, ``runs/fifth-clean-run.rst``), with every pad net
 inside its load and slew limits (electrical check).
 
 SPI timing
@@ -275,7 +275,7 @@ Because ``out_clk`` leaves through the same pad type into the same load as the
 data, these budgets include the pad delays. Route the 18 traces with matched
 lengths. A load above 10 pF slows the pads beyond what sign-off timed.
 Sign-off met setup and hold with these budgets at the slow and the fast
-corner (slack check, 39 of 39 items, ``runs/fourth-clean-run.rst``): setup
+corner (slack check, 39 of 39 items, ``runs/fifth-clean-run.rst``): setup
 +4.281 ns on ``out_data[0]`` at the typical corner, and at least +2.628 ns on
 every output at the slow corner; hold +2.635 ns or more on ``out_valid``.
 
@@ -341,7 +341,7 @@ cycles, inverted where the list says so.
 
 The scan shift simulation shifted alternating and random patterns through
 every chain of both levels on the final netlists and passed (7 of 7 runs,
-``runs/fourth-clean-run.rst``). The constraints time two modes, ``func`` and
+``runs/fifth-clean-run.rst``). The constraints time two modes, ``func`` and
 ``shift``. A capture cycle with ``test_mode`` high and ``scan_en`` low is
 neither a mode of the constraints nor simulated on the netlists, and no test
 patterns are made for the chip.
@@ -349,13 +349,11 @@ patterns are made for the chip.
 Known limitations
 -----------------
 
-The partition is signed off by ``make signoff`` from a clean checkout
-(``SIGNOFF PASS``). In the same run the chip passed every sign-off check but
-two: the routing check's ``top_layer``, whose reason starts with 'tool:' (see
-"Open sign-off items"), and ir, whose VSS feed point beside one north Vss pad
-lay on no wire; with the point moved, ir passed on that chip by itself. Every
-own check of the project passes on that chip (``runs/fourth-clean-run.rst``).
-These limitations apply:
+Both levels are signed off by ``make signoff`` from a clean checkout of
+release 1.0: the partition with ``SIGNOFF PASS``, and the chip with
+``SIGNOFF OPEN`` on one item only, the routing check's ``top_layer``, whose
+reason starts with 'tool:' (see "Open sign-off items"). Every own check of
+the project passes on that chip (``runs/fifth-clean-run.rst``). These limitations apply:
 
 .. list-table::
    :header-rows: 1
@@ -368,12 +366,12 @@ These limitations apply:
      - 115 MHz is met at every corner. The thinnest margins: setup +0.126 ns
        in flat timing across the hierarchy (functional mode, 1.08 V, 125 C),
        hold +0.011 ns at the fast corner.
-     - ``runs/fourth-clean-run.rst``
+     - ``runs/fifth-clean-run.rst``
    * - Clock tree margins
      - The domain skew is 0.763 ns against 0.8 ns and the trunk spread at the
        regional gates 0.237 ns against 0.3 ns, at the slow corner. Nothing is
        needed on the board; a later ECO of the clock has little room.
-     - ``runs/fourth-clean-run.rst``
+     - ``runs/fifth-clean-run.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
@@ -412,7 +410,7 @@ check, or the project's script. One row is open.
      - What it means for you
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
-     - ``runs/fourth-clean-run.rst``
+     - ``runs/fifth-clean-run.rst``
      - Nothing. No signal or clock wire runs above TopMetal1
        (``scripts/check_top_layer.tcl``: 0 of 6,512 routed nets), and the
        check counts the bond pads as routing.

@@ -750,8 +750,8 @@ partitions, 11.2 um clear of each pad opening (``scripts/gds_fill.py``,
 Sizes as built
 --------------
 
-The figures below come from the fourth clean run (commit ``ca87808``,
-`fourth clean run <../runs/fourth-clean-run.rst>`_), with DECODERS at 2, the
+The figures below come from the fifth clean run (commit ``c99b6b0``,
+`fifth clean run <../runs/fifth-clean-run.rst>`_), with DECODERS at 2, the
 one-entry bank stage of DR-17 and the partition placed at a density of 0.70.
 The requirements (section Function) and the plan give the same estimates,
 which the Estimate column repeats. A cell here is a standard cell. Fill
@@ -777,7 +777,7 @@ cells, the pad ring and the SRAMs are not counted as cells.
    * - Partition, placed cells after routing
      - 25,432
      - 16,000
-     - ``runs/fourth-clean-run.rst``
+     - ``runs/fifth-clean-run.rst``
    * - Partition, standard-cell area
      - 0.366 mm²
      - 0.320 mm²
@@ -789,11 +789,11 @@ cells, the pad ring and the SRAMs are not counted as cells.
    * - Top, placed cells of its own after routing
      - 6,740
      - 11,000
-     - ``runs/fourth-clean-run.rst``
+     - ``runs/fifth-clean-run.rst``
    * - Chip, placed cells
      - 108,468 (4 x 25,432 + 6,740)
      - 75,000
-     - ``runs/fourth-clean-run.rst``
+     - ``runs/fifth-clean-run.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
      - 18 (4 in each partition, 2 in the top), 2.712 mm²
      - 18
@@ -817,7 +817,7 @@ FIFO control, SPI port, registers and counters need no more, and no logic is
 added to reach a size. Of the 6,660 placed cells of an earlier build of the
 top (``runs/top-eco.rst``), 4,993 were logic and repair buffers, 688 hold
 buffers, 413 clock trunk, tree and balancing cells, 494 antenna diodes and 72
-pad repeaters; the fourth clean run's 6,740 were not broken down. The
+pad repeaters; the fifth clean run's 6,740 were not broken down. The
 partitions hold 4 x 25,432 = 101,728 of the chip's 108,468 placed cells,
 against the 64,000 that the estimate gave them, for the reasons above.
 

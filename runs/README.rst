@@ -359,3 +359,25 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 19.05 mm² die
+   * - `Fifth clean run <fifth-clean-run.rst>`_
+     - partition
+     - ``c99b6b0``
+     - make signoff from an empty folder: filled GDS, views, whole sign-off
+       (PASS), and ``--release`` (PASS)
+     - +0.311 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 56% used
+   * - `Fifth clean run <fifth-clean-run.rst>`_
+     - top
+     - ``c99b6b0``
+     - ECO (5 rounds), seal, own checks (all pass), views, whole sign-off
+       (OPEN: the 'tool:' routing row alone)
+     - +0.128 (sign-off); +0.126 (flat)
+     - 0
+     - +0.108 (sign-off); +0.011 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die
