@@ -65,10 +65,14 @@ Release runs, each with its own ``--out``, on the same build::
     signoff run signoff/hist_partition.toml -j 3 --release   (15 minutes, beside the chip's sign-off)
     SIGNOFF PASS hist_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-``signoff run signoff/banister_hist.toml -j 4 --release`` was started at
-19:32 beside the chip's sign-off. It had not ended when this record was
-written; its routing item had failed on the same 106 port shapes, since a
-release counts no pending row, and lvs had passed.
+    signoff run signoff/banister_hist.toml -j 4 --release    (73 minutes, from 19:32, beside the chip's sign-off)
+    FAIL  routing      5 of 6 items passed, 239 s
+    PASS  lvs          24 of 24 items passed, 1266 s
+    PASS  drc          3 of 3 items passed, 4375 s
+    SIGNOFF FAIL banister_hist (not signed off): 29 passed; failed: routing; not applicable: lock, frozen, rebuilt, faults
+
+A release counts no pending row, so the 'tool:' routing item fails there on
+the same 106 bond-pad shapes; every other check passed.
 
 The clone has no locked limits beside it, so the runs there report the lock
 check as not applicable; ``signoff run ... --only lock`` in the repository's

@@ -22,7 +22,8 @@ empty build folder ([fifth clean run](runs/fifth-clean-run.rst)), gives:
 - `hist_partition`: `SIGNOFF PASS` (28 passed), and `SIGNOFF PASS` (29 passed) with `--release`.
 - `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing), where the one open item is the
   `top_layer` row of `signoff/pending`, whose reason starts with 'tool:'. With `--release`, which
-  counts no pending row, the run had not ended when this was written.
+  counts no pending row: `SIGNOFF FAIL` (29 passed; failed: routing, on the same 106
+  bond-pad shapes).
 - The project's own checks on that chip, all passing: flat timing across the hierarchy
   (`FLAT PASS`), the per-region clock report (`CLOCK PASS`), the scan shift simulation through
   every chain (7 passed, 0 failed), the four-state reset simulation (211 passed, 0 failed) and
