@@ -99,12 +99,34 @@ to the fourth clean run's::
     TOPLAYER: 6512 routed signal and clock nets of 6618, 0 with wires above TopMetal1
     TOPLAYER PASS
 
-The per-region clock report is line for line the fourth clean run's (its
-excerpt is in `that record <fourth-clean-run.rst>`_): every partition
-0.377 ns of skew and the readout region 0.316 ns at the slow corner, 0.175
-and 0.150 ns at the fast corner; domain 0.763 and 0.282 ns; trunk spread
-0.237 and 0.143 ns; rx trees 0.074 and 0.031 ns, at most 2.342 ns of
-insertion; 94.6% of the registers behind a regional gate. The pad-net report
+The per-region clock report (``clock_report.txt`` of ``scripts/clock_report.sh``,
+both corners, functional mode, 5% derate) is line for line the fourth clean
+run's but for the paths in its header. Excerpt::
+
+    slow_1p08V_125C
+      region          min (ns)  max (ns)      skew   gated ungated   sram     gated
+      u_partition0       4.475     4.851     0.377    1796      38      8     97.9%
+      u_partition1       4.480     4.857     0.377    1796      38      8     97.9%
+      u_partition2       4.490     4.867     0.377    1796      38      8     97.9%
+      u_partition3       4.479     4.856     0.377    1796      38      8     97.9%
+      top                4.921     5.238     0.316     505     287      4     63.6%
+      chip               4.475     5.238     0.763
+      trunk at the gates: P0 2.856, P1 2.861, P2 2.872, P3 2.860, readout 2.635 ns; spread 0.237 ns
+      rx trees: rx0 1.927-2.001, rx1 1.911-1.985, rx2 2.204-2.278, rx3 2.268-2.342 ns (0.074 ns each)
+
+    fast_1p32V_m40C
+      u_partition0       1.963     2.139     0.175
+      u_partition1       1.966     2.141     0.175
+      u_partition2       1.988     2.163     0.175
+      u_partition3       1.983     2.159     0.175
+      top                2.096     2.245     0.150
+      chip               1.963     2.245     0.282
+      trunk at the gates: P0 1.261, P1 1.264, P2 1.285, P3 1.281, readout 1.143 ns; spread 0.143 ns
+      rx trees: 0.806 to 1.036 ns, 0.031 ns each
+
+    Registers behind a regional gate: 7653 of 8092 (94.6%)
+
+The pad-net report
 (``scripts/pad_load_report.tcl``) was not run on this build; on the fourth
 clean run's, whose databases are the same, the largest pad load was 160.7 fF
 (``test_mode``, 0.455 ns) and every rx pad at most 14.6 fF.
