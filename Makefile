@@ -219,13 +219,16 @@ ci-early-banister_hist:
 # Hand-off views and the pinout
 -include flow/common/views.mk
 
+# Release 1.1, an ECO on release 1.0's routed chip
+-include eco/eco.mk
+
 # ---------------------------------------------------------------------------
 # Full sign-off: both levels to GDS from this checkout, the sign-off command at each level, and the
 # project's own checks. Every step runs even when an earlier one fails; the target fails at the end.
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_CHECKS = $(BUILD)/own-checks
 
-.PHONY: signoff signoff-hist_partition signoff-banister_hist own-checks
+.PHONY: signoff signoff-hist_partition signoff-banister_hist signoff-banister_hist_eco own-checks own-checks-eco
 # The partition's sign-off runs while the top is built, and the own checks while the chip's
 # sign-off runs, each with its log in the build folder
 signoff: fill-hist_partition abstract-hist_partition
@@ -237,9 +240,20 @@ signoff: fill-hist_partition abstract-hist_partition
 	tail -n 40 $(BUILD)/signoff-hist_partition.log; \
 	if [ $$built -eq 1 ]; then \
 	  $(MAKE) --no-print-directory own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory eco-seal > $(BUILD)/eco-build.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory signoff-banister_hist || status=1; \
 	  wait $$checks || status=1; \
 	  cat $(BUILD)/own-checks.log; \
+	  eco_built=1; \
+	  wait $$eco || { status=1; eco_built=0; }; \
+	  grep '^ECO' $(BUILD)/eco-build.log; \
+	  tail -n 5 $(BUILD)/eco-build.log; \
+	  if [ $$eco_built -eq 1 ]; then \
+	    $(MAKE) --no-print-directory own-checks-eco > $(BUILD)/own-checks-eco.log 2>&1 & checks=$$!; \
+	    $(MAKE) --no-print-directory signoff-banister_hist_eco || status=1; \
+	    wait $$checks || status=1; \
+	    cat $(BUILD)/own-checks-eco.log; \
+	  fi; \
 	fi; \
 	exit $$status
 
@@ -252,29 +266,47 @@ signoff-hist_partition:
 signoff-banister_hist:
 	signoff run signoff/banister_hist.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/banister_hist
 
+signoff-banister_hist_eco:
+	signoff run signoff/banister_hist_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/banister_hist_eco
+
 # The project's own checks, each leaving its log in build/own-checks: flat timing across the
 # hierarchy and the per-region clock report on both routed levels, the scan shift simulation on
 # the final netlists, the four-state reset simulation, and the highest layer of the chip's signal
 # wires, which stands in for sign-off's routing top_layer item
+# OWN_TOP and OWN_ROOT select the chip and the sources whose scripts and constraints are read:
+# release 1.0's by default, the ECO's and its patched copy in own-checks-eco
+OWN_TOP = $(TOP)
+OWN_ROOT = .
 own-checks:
 	mkdir -p $(OWN_CHECKS)
 	status=0; \
-	TOP_ODB=$(TOP)/results/6_final.odb TOP_NETLIST=$(TOP)/results/6_final.v TOP_SPEF_DIR=$(TOP)/spef \
-	PARTITION_ODB=$(PARTITION)/results/6_final.odb PARTITION_NETLIST=$(PARTITION)/results/6_final.v \
-	PARTITION_SPEF_DIR=$(PARTITION)/spef \
-	  scripts/flat_timing.sh $(OWN_CHECKS)/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
+	TOP_ODB=$(abspath $(OWN_TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(OWN_TOP))/results/6_final.v TOP_SPEF_DIR=$(abspath $(OWN_TOP))/spef \
+	PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v \
+	PARTITION_SPEF_DIR=$(abspath $(PARTITION))/spef \
+	  $(OWN_ROOT)/scripts/flat_timing.sh $(abspath $(OWN_CHECKS))/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
 	tail -6 $(OWN_CHECKS)/flat_timing.log; \
-	TOP_ODB=$(TOP)/results/6_final.odb TOP_NETLIST=$(TOP)/results/6_final.v TOP_SPEF_DIR=$(TOP)/spef \
-	PARTITION_ODB=$(PARTITION)/results/6_final.odb PARTITION_NETLIST=$(PARTITION)/results/6_final.v \
-	PARTITION_SPEF_DIR=$(PARTITION)/spef \
-	  scripts/clock_report.sh $(OWN_CHECKS)/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
+	TOP_ODB=$(abspath $(OWN_TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(OWN_TOP))/results/6_final.v TOP_SPEF_DIR=$(abspath $(OWN_TOP))/spef \
+	PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v \
+	PARTITION_SPEF_DIR=$(abspath $(PARTITION))/spef \
+	  $(OWN_ROOT)/scripts/clock_report.sh $(abspath $(OWN_CHECKS))/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
 	grep '^CLOCK' $(OWN_CHECKS)/clock_report.log; \
-	BUILD_DIR=$(abspath $(OWN_CHECKS))/scan_shift tests/run_scan_shift.sh \
-	  $(PARTITION)/results/6_final.v $(TOP)/results/6_final.v > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
+	BUILD_DIR=$(abspath $(OWN_CHECKS))/scan_shift $(OWN_ROOT)/tests/run_scan_shift.sh \
+	  $(abspath $(PARTITION))/results/6_final.v $(abspath $(OWN_TOP))/results/6_final.v > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
 	tail -3 $(OWN_CHECKS)/scan_shift.log; \
-	BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_x tests/run_reset_x.sh > $(OWN_CHECKS)/reset_x.log 2>&1 || status=1; \
+	BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_x $(OWN_ROOT)/tests/run_reset_x.sh > $(OWN_CHECKS)/reset_x.log 2>&1 || status=1; \
 	tail -1 $(OWN_CHECKS)/reset_x.log; \
-	DATABASE=$(TOP)/results/6_final.odb openroad -no_init -no_splash -exit scripts/check_top_layer.tcl \
+	DATABASE=$(OWN_TOP)/results/6_final.odb openroad -no_init -no_splash -exit scripts/check_top_layer.tcl \
 	  > $(OWN_CHECKS)/top_layer.log 2>&1 || status=1; \
 	grep '^TOPLAYER' $(OWN_CHECKS)/top_layer.log; \
+	exit $$status
+
+# The ECO chip's own checks, from its patched sources, and the patched testbench's functional runs on
+# the flat routed netlists, where the scan chains exist
+own-checks-eco:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_TOP=$(ECO) OWN_ROOT=$(ECO_SOURCE) OWN_CHECKS=$(BUILD)/own-checks-eco \
+	  || status=1; \
+	BUILD_DIR=$(abspath $(BUILD))/own-checks-eco/flat_bench BENCH_SOURCE=$(ECO_SOURCE) tests/run_flat_bench.sh \
+	  $(PARTITION)/results/6_final.v $(ECO)/results/6_final.v > $(BUILD)/own-checks-eco/flat_bench.log 2>&1 || status=1; \
+	tail -n 3 $(BUILD)/own-checks-eco/flat_bench.log; \
 	exit $$status

@@ -14,7 +14,9 @@ outline would have followed (DR-22). The runs named for DR-19, DR-20 and
 DR-22 are those of the partition and chip built again with the fixes. DR-23
 to DR-25 come from the rebuilt partition's sign-off and the chip's clock
 report, DR-26 to DR-28 from the first chip built on that partition, and
-DR-29 from the third clean run's sign-off.
+DR-29 from the third clean run's sign-off. DR-30 comes from reading release
+1.1's change, the test_mode gate on each scan output, at its mode changes
+before the ECO was built.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +393,28 @@ DR-29 from the third clean run's sign-off.
      - `Third clean run <../runs/third-clean-run.rst>`_ (the fault),
        `fourth clean run <../runs/fourth-clean-run.rst>`_ (drc of the chip
        with the fix).
+   * - DR-30 A scan output gate changes what the tester sees at mode changes.
+     - Release 1.1 drives each ``scan_out`` pad from an AND of the chain's
+       last register and ``test_mode``. Cases read: ``test_mode`` rising and
+       the first shift edge after it, where the pad shows 0 until the change
+       has passed the input pad, the gate and the output pad, and a tester
+       that shifts sooner loses the first bit; ``test_mode`` falling after a shift
+       or a capture, where the pins fall to 0 and no register sees the gate;
+       a capture cycle (``test_mode`` high, ``scan_en`` low), where the gate
+       is open and the pins behave as in release 1.0; a reset with
+       ``test_mode`` high, where the pins show the chain ends' reset values
+       as in release 1.0; a reset with ``test_mode`` low, where the pins are
+       0 throughout, reset or not. No case changes a register or a clock.
+     - low
+     - ``test_mode`` must rise at least half a shift period (20 ns) before
+       the first shift edge, which the Banister-HIST interface states. The gate adds
+       its delay to the shift mode's scan output paths, inside their budget.
+     - Scan shift simulation of the ECO chip, which starts in functional
+       mode, raises ``test_mode`` half a period before the first shift edge,
+       and checks the pins low before and after shifting; the patched
+       testbench's check of the pins in every functional run, on RTL, on the
+       netlists and on the flat routed netlists (runs ``test=workload`` and
+       ``test=test_mode``, the latter with a reset in test mode and
+       ``test_mode`` falling); the four-state reset simulation; sign-off's
+       timing of both modes on the ECO chip. A capture cycle is not
+       simulated, as in release 1.0.

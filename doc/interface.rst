@@ -69,8 +69,18 @@ Chip pins
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - 
-     - scan chains; ``scan_out`` is defined only while shifting, and in
-       functional use follows the chain's last register
+     - scan chains; ``scan_out`` is defined only while shifting, and is 0
+       whenever ``test_mode`` is low (release 1.1)
+
+In release 1.1 each ``scan_out`` pad is driven through an AND with
+``test_mode``, so the pins are 0 on every cycle while ``test_mode`` is low,
+from power-on and through any reset. While ``test_mode`` is high they follow
+the last register of each chain, as in release 1.0. Raise ``test_mode`` at
+least half a shift period (20 ns) before the first shift edge, since the pins
+follow the chain only once the change has passed the test_mode input pad, the
+gate and the output pad. In release 1.0 ``scan_out[k]``
+follows the last register of chain k in functional use too, and toggles with
+the functional state of that register.
 
 Input ports
 -----------

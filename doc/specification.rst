@@ -327,6 +327,21 @@ There are four scan chains. Chip chain k runs through a quarter of the top's
 registers and then through partition k's chain. A lockup latch
 (sg13g2_dllrq_1) follows wherever a chain changes clock tree.
 
+From release 1.1, each chain's end passes an AND with ``test_mode``
+(``u_pad_ring.u_scan_out_gate0`` to ``3``, sg13g2_and2_1, instantiated in the
+pad ring) before its ``scan_out`` pad, so the pins are 0 whenever
+``test_mode`` is low. The gates are added to release 1.0's routed chip as an
+ECO (``eco/``). Each sits in the west band of the SPI port and register file,
+46 to 86 um inside the core's west edge and between 1697 and 1796 um up,
+within 240 um of its pad's core pin (1656 to 1899 um up). That is the end of
+the chain's long wire from its last repeater, 700 to 1150 um to the east, and
+the side of the core where ``test_mode`` enters, whose pad lies at 1373 um.
+Each gate takes the sites of two abutting fillers of exactly its width, so
+the start's cells keep their places and the wires of every net that the
+change does not touch stay as they were. The new wires on a gate's inputs
+left three of them over the antenna rule, so four sg13g2_antennanp diodes
+stand beside those pins, two on the ``test_mode`` input of gate 3.
+
 Resets
 ------
 
@@ -408,6 +423,43 @@ Margin                      1.1
 
 The domain skew limit of 0.8 ns is the 0.3 ns trunk spread plus the 0.5 ns
 allowed within a region.
+
+The project reads the insertion limit as applying to the sinks of
+``core_clk`` itself: every register clock pin that ``core_clk`` reaches in
+functional mode, the dividers of the two output clocks among them, and the
+clock pins of the 18 SRAMs. The 17 output registers are clocked by
+``out_div_clk``, the 57.5 MHz output clock, whose edge leaves the
+falling-edge divider's output and a test clock mux before its own tree. That
+register stage is not part of the pad, trunk and subtree budget above, and the
+output registers' timing is set by the output port budget against
+``out_clk``, which sign-off meets. In shift mode the test clock mux puts the
+output registers on ``core_clk``, and there they count. The clock report
+measures each ``core_clk`` sink at the earlier of the two edges at its clock
+pin and gives the divided clocks as figures without a verdict:
+
+===============================================  =====  ======  ======
+Sinks                                            Mode   Slow    Fast
+===============================================  =====  ======  ======
+core_clk registers and SRAMs, latest             func   5.238   2.245
+falling-edge divider, at its active edge         func   5.989   2.548
+out_div_clk at the 17 output registers           func   7.348   3.071
+out_clk at its pin, into 10 pF                   func   11.429  4.777
+output registers on core_clk                     shift  5.025   2.131
+===============================================  =====  ======  ======
+
+The figures (ns, from the ``core_clk`` edge at the pad, with 5% OCV) come from
+release 1.0's database rebuilt from its sources. Two of them lie above
+5.9 ns and are listed as misses under the clock report's key in
+``signoff/pending``. The divider ``u_clock_controller.divider_fall`` is a
+``core_clk`` register that takes the falling edge, and the input pad passes a
+falling edge 0.742 ns slower than a rising one, so its active edge arrives
+5.989 ns after the pad's, against 5.179 ns for its earlier edge, which the
+report judges. That is a miss under any reading. The output registers lie
+above the limit only if the limit is read as covering every register clocked
+from the ``core_clk`` pad, which its wording ("any flop") allows: 5.989 ns to
+the divider's clock pin, 1.058 ns of divider clock-to-output and test clock
+mux, and 0.301 ns of the divided tree. Sign-off's clocks check, which gives
+the output registers 6.958 ns at the slow corner, passes.
 
 Each ``region_gate`` registers its enable next to its gate, from the region's
 own idle status and wake requests (words in the rx FIFO, a readout request,
@@ -721,8 +773,11 @@ driver and its one load.
 
 In functional mode the scan outputs carry no data and no one reads them: the
 tester reads them only while shifting, and shift mode times them against its
-budget (20 ns of output delay in the 40 ns period). Their functional paths are
-false, with that reason and no proof beside the constraint. The bound was one
+budget (20 ns of output delay in the 40 ns period). In release 1.0 their
+functional paths are false, with that reason and no proof beside the
+constraint. Release 1.1 removes that exception: the ``test_mode`` gates of the
+section "Modes" hold the pins at 0, which the functional mode's case analysis
+propagates, so the paths no longer exist in that mode. The bound was one
 core period, as on ``spi_miso``; against a partition's timing view it measured
 more than one core period from the launching register, since the view's
 clock-to-output arc holds the partition's own clock insertion, which

@@ -72,17 +72,29 @@ fi
 echo "Measuring the clock trees at both corners, logs in $reports"
 for corner in slow fast; do
   if [ $partition -eq 1 ]; then
-    FLAT_CORNER=$corner FLAT_THREADS=$corner_threads \
+    CLOCK_MODE=func FLAT_CORNER=$corner FLAT_THREADS=$corner_threads \
     FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
       sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
   else
-    FLAT_CORNER=$corner FLAT_THREADS=$corner_threads FLAT_TOP_ESTIMATE=$estimate \
+    CLOCK_MODE=func FLAT_CORNER=$corner FLAT_THREADS=$corner_threads FLAT_TOP_ESTIMATE=$estimate \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=$TOP_SPEF_DIR/$corner.$top_suffix \
     FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
       sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
   fi
 done
 wait
+
+# Measure the output registers in shift mode as well, each corner in its own run
+if [ $partition -eq 0 ]; then
+  echo "Measuring the divided clocks' sinks in shift mode at both corners"
+  for corner in slow fast; do
+    CLOCK_MODE=shift FLAT_CORNER=$corner FLAT_THREADS=$corner_threads FLAT_TOP_ESTIMATE=$estimate \
+    FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=$TOP_SPEF_DIR/$corner.$top_suffix \
+    FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
+      sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_shift_$corner.log" 2>&1 &
+  done
+  wait
+fi
 
 # List every target of the requirements, which each corner must give
 if [ $partition -eq 1 ]; then
@@ -102,6 +114,10 @@ done
 [ $partition -eq 1 ] || targets="$targets trunk_latency_spread"
 sections="Regions|Branches|Trunk latency at the regional gates|Port clock trees"
 
+# List the divided clocks' figures, which are reported without a verdict
+figures="out_clk_insertion out_div_clk_source out_div_clk_insertion out_div_clk_skew"
+shift_figures="out_register_insertion out_register_skew out_clk_insertion"
+
 # Show each corner's tables, and keep them in the report file
 # SPEF names that the netlists lack are an unread SPEF, except the antenna diodes,
 # which the final netlist leaves out as physical-only cells.
@@ -116,7 +132,8 @@ for corner in slow fast; do
   {
     echo ""
     echo "== $corner ($log)"
-    sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Clock report,/,/^Latest/p' "$log"
+    sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Clock report,/,/^Latest/p' \
+      -e '/^Divided clocks,/,/^Latest divided clock sink/p' "$log"
   } | tee -a "$summary"
   unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
   if [ "$unknown" -ne 0 ]; then
@@ -138,11 +155,59 @@ for corner in slow fast; do
   for name in $targets; do
     grep -q "^TARGET $name " "$log" || echo "FAIL: target $name was not computed at the $corner corner"
   done >> "$reports/missing_$corner.txt"
+  if [ $partition -eq 0 ]; then
+    grep -q "^Divided clocks, .*, functional mode\$" "$log" || \
+      echo "FAIL: section 'Divided clocks' is missing at the $corner corner"
+    for name in $figures; do
+      grep -q "^FIGURE $name .* func " "$log" || echo "FAIL: figure $name was not computed at the $corner corner"
+    done
+  fi >> "$reports/missing_$corner.txt"
   if [ -s "$reports/missing_$corner.txt" ]; then
     tee -a "$summary" < "$reports/missing_$corner.txt"
     incomplete=1
   fi
 done
+
+# Show each corner's divided clocks in shift mode, and check that they were computed
+for corner in slow fast; do
+  [ $partition -eq 0 ] || break
+  log=$reports/clock_shift_$corner.log
+  {
+    echo ""
+    echo "== $corner, shift mode ($log)"
+    sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Divided clocks,/,/^Latest divided clock sink/p' "$log"
+  } | tee -a "$summary"
+  unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
+  if [ "$unknown" -ne 0 ]; then
+    echo "FAIL: $unknown SPEF names are not in the netlists" | tee -a "$summary"
+    incomplete=1
+  fi
+  if ! grep -q '^CLOCK SHIFT' "$log"; then
+    echo "FAIL: the shift mode run stopped early" | tee -a "$summary"
+    tail -5 "$log"
+    incomplete=1
+  fi
+  grep -q '^FAIL: ' "$log" && incomplete=1
+  {
+    grep -q "^Divided clocks, .*, shift mode\$" "$log" || \
+      echo "FAIL: section 'Divided clocks' is missing in shift mode at the $corner corner"
+    for name in $shift_figures; do
+      grep -q "^FIGURE $name .* shift " "$log" || echo "FAIL: figure $name was not computed in shift mode at the $corner corner"
+    done
+  } > "$reports/missing_shift_$corner.txt"
+  if [ -s "$reports/missing_shift_$corner.txt" ]; then
+    tee -a "$summary" < "$reports/missing_shift_$corner.txt"
+    incomplete=1
+  fi
+done
+
+# Show the divided clocks' figures, which have no target of their own
+if [ $partition -eq 0 ]; then
+  echo "" | tee -a "$summary"
+  echo "Divided clocks, reported without a verdict" | tee -a "$summary"
+  cat "$reports"/clock_slow.log "$reports"/clock_fast.log "$reports"/clock_shift_slow.log "$reports"/clock_shift_fast.log |
+    grep -a '^FIGURE ' | tee -a "$summary"
+fi
 
 # Judge each target by its worse corner
 echo "" | tee -a "$summary"

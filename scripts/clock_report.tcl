@@ -1,7 +1,7 @@
 # Per-region clock report
 
-# Load the flat design in functional mode
-set env(FLAT_MODE) func
+# Load the flat design in functional mode, or in shift mode for the divided clocks' sinks alone
+set env(FLAT_MODE) [expr {[info exists env(CLOCK_MODE)] && $env(CLOCK_MODE) ne "" ? $env(CLOCK_MODE) : "func"}]
 set check_name CLOCK
 set load_only 1
 source [file dirname [info script]]/flat_timing.tcl
@@ -49,8 +49,196 @@ proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
+# Measure the late latency of a clock's rising edge at a pin (ns), from the edge of
+# the master clock at its pad that makes it. A generated clock's paths start at its
+# source pin with its source latency (pad, trunk, divider and mux) already in their
+# arrival, so the clock's own edge time is taken off. The source latency is returned
+# too, then the path. With "pin", the rising transition at the pin is measured
+# instead, from whichever edge of the clock makes it, as a register's clock pin sees it.
+proc rise_latency {pin clock {rising source}} {
+  set sources [$clock sources]
+  set waveform [$clock waveform]
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach edge {rise fall} {
+    if {$rising eq "pin" && $edge ne "rise"} {
+      continue
+    }
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set start [$path start_path]
+      if {[$start pin] ni $sources || ($rising eq "source" && [$start edge] ne "^")} {
+        continue
+      }
+      set edge_time [lindex $waveform [expr {[$start edge] eq "^" ? 0 : 1}]]
+      set latency [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+      if {$found eq {} || $latency > [lindex $found 0]} {
+        set found [list $latency [sta::time_sta_ui [expr {[$start arrival] - $edge_time}]] $path]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Find the register clock pin behind a pin, through buffers and inverters
+proc driving_register {pin} {
+  global register_clock_pins
+  for {set step 0} {$step < 8} {incr step} {
+    set driver {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_driver]} {
+        set driver $other
+      }
+    }
+    $connected finish
+    if {$driver eq {} || [$driver is_top_level_port]} {
+      return {}
+    }
+    set instance [$driver instance]
+    if {[dict exists $register_clock_pins [get_full_name $instance]]} {
+      return [dict get $register_clock_pins [get_full_name $instance]]
+    }
+    set inputs {}
+    set instance_pins [$instance pin_iterator]
+    while {[$instance_pins has_next]} {
+      set other [$instance_pins next]
+      if {[$other is_load]} {
+        lappend inputs $other
+      }
+    }
+    $instance_pins finish
+    if {[llength $inputs] != 1} {
+      return {}
+    }
+    set pin [lindex $inputs 0]
+  }
+  return {}
+}
+
+# Print a divided clock's row: sinks, source latency, then min, max and skew (ns)
+proc divided_row {clock place count source values} {
+  if {$source eq {}} {
+    set source -
+  } else {
+    set source [format %.3f $source]
+  }
+  puts [format "  %-12s %-26s %6d %9s %9.3f %9.3f %9.3f" $clock $place $count $source \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
+}
+
+# Print a divided clock's figure, which has no target of its own, with the core_clk
+# limit that it is compared with
+proc figure {name figure {limit {}} {limit_name {}}} {
+  global corner_name mode
+  if {$limit eq {}} {
+    set comparison "no limit"
+  } else {
+    set comparison [format "compared with the %s %.3f ns: %s" $limit_name $limit \
+      [expr {$figure <= $limit ? "within" : "above"}]]
+  }
+  puts [format "FIGURE %-28s %-16s %8.3f ns %-5s %s" $name $corner_name $figure $mode $comparison]
+}
+
 progress "Updating timing"
 worst_slack -max
+
+# Find the test clock muxes of the divided clocks and the registers by instance
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name [$pin instance]] $pin
+}
+set out_muxes {}
+if {$design eq "banister_hist"} {
+  foreach kind {out_clk out_div_clk} {
+    set cells [get_cells -quiet -filter "ref_name==sg13g2_mux2_2" *u_${kind}_mux.u_cell]
+    if {[llength $cells] == 1} {
+      dict set out_muxes $kind [get_full_name $cells]
+    } else {
+      fail "expected one test clock mux of $kind, found [llength $cells]"
+    }
+  }
+}
+
+# Measure the output registers in shift mode
+# test_mode puts them on core_clk through the test clock mux of out_div_clk, so they
+# are the top's registers whose core_clk path runs through that mux.
+if {$mode eq "shift"} {
+  if {![dict exists $out_muxes out_div_clk]} {
+    stop "the output registers cannot be found without the out_div_clk mux"
+  }
+  set core_clock [get_clocks core_clk]
+  set mux_output [get_pins [dict get $out_muxes out_div_clk]/X]
+  progress "Finding the core_clk sinks behind [dict get $out_muxes out_div_clk]"
+  set values {}
+  set latest {0 ""}
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[region_of $name] ne "top"} {
+      continue
+    }
+    set measured [rise_latency $pin $core_clock]
+    if {$measured eq {}} {
+      lappend unclocked $name
+      continue
+    }
+    if {$mux_output ni [[lindex $measured 2] pins]} {
+      continue
+    }
+    lappend values [lindex $measured 0]
+    if {[lindex $measured 0] > [lindex $latest 0]} {
+      set latest [list [lindex $measured 0] $pin]
+    }
+  }
+  if {$unclocked ne {}} {
+    fail "[llength $unclocked] registers of the top see no core_clk in shift mode: [lrange $unclocked 0 9]"
+  }
+  if {$values eq {}} {
+    stop "no register is clocked through [dict get $out_muxes out_div_clk]"
+  }
+  set port_measured {}
+  set out_clock [get_clocks -quiet out_clk]
+  if {$out_clock eq {}} {
+    fail "the shift constraints define no out_clk"
+  } else {
+    set port_measured [rise_latency [sta::get_port_pin [get_ports out_clk]] $out_clock]
+    if {$port_measured eq {}} {
+      fail "no out_clk arrival at the out_clk port"
+    }
+  }
+
+  puts ""
+  puts "Divided clocks, $corner_name, shift mode"
+  puts "Latency is the late arrival of core_clk's rising edge at each pin, measured from that"
+  puts "edge at the core_clk pad, through the test clock muxes that test_mode selects."
+  puts [format "  %-12s %-26s %6s %9s %9s %9s %9s" clock "measured at" sinks "source" "min (ns)" "max (ns)" "skew"]
+  divided_row core_clk "out_div_clk mux sinks" [llength $values] {} $values
+  if {$port_measured ne {}} {
+    divided_row out_clk "port out_clk" 1 [lindex $port_measured 1] [lindex $port_measured 0]
+  }
+  puts "Latest divided clock sink: [get_full_name [lindex $latest 1]]"
+  puts ""
+
+  # Show its clock path on the scan chain, since its path to the output port ignores the clock latency
+  report_checks -from [lindex $latest 1] -to [all_registers -data_pins] -path_delay max -format full_clock_expanded -digits 3
+  figure out_register_insertion [tcl::mathfunc::max {*}$values] 5.9 "core_clk insertion limit"
+  figure out_register_skew [spread $values] 0.5 "core_clk region skew limit"
+  if {$port_measured ne {}} {
+    figure out_clk_insertion [lindex $port_measured 0]
+  }
+
+  puts ""
+  if {$problems ne {}} {
+    puts "CLOCK FAIL"
+    exit 1
+  }
+  puts "CLOCK SHIFT: divided clocks in shift mode, no verdict"
+  exit 0
+}
 
 # Find the regional gates
 # Each region_gate holds the regional gate (u_gated) and the always-enabled gate of
@@ -282,6 +470,128 @@ if {$registers > 0} {
     [expr {100.0 * $gated_registers / $registers}]]
 }
 puts "Latest core_clk sink: [lindex $worst_insertion 1]"
+
+# Measure the divided clocks
+# They have no target of their own, so their figures are printed without a verdict.
+# out_clk is timed at the chip port, where the constraints define it and where the
+# output budgets count from. The port and the pad cell's pad pin share one net, which has
+# no parasitics. out_div_clk is timed at its sinks, the output registers.
+if {$design eq "banister_hist"} {
+  progress "Measuring the divided clocks"
+  set core_sinks [dict get $sinks core_clk]
+  set divided {}
+  set divided_source {}
+  set divided_latest {0 {}}
+  foreach clock_name {out_clk out_div_clk} {
+    set clock [get_clocks -quiet $clock_name]
+    if {$clock eq {}} {
+      fail "the constraints define no $clock_name"
+      continue
+    }
+    if {$clock_name eq "out_clk"} {
+      set pins [list [sta::get_port_pin [get_ports out_clk]]]
+    } elseif {[dict exists $sinks out_div_clk]} {
+      set pins [dict get $sinks out_div_clk]
+    } else {
+      fail "out_div_clk reaches no register"
+      continue
+    }
+    if {$clock_name eq "out_div_clk" && [dict exists $out_muxes out_div_clk] &&
+        [get_pins [dict get $out_muxes out_div_clk]/X] ni [$clock sources]} {
+      fail "out_div_clk is not defined at the output of [dict get $out_muxes out_div_clk]"
+    }
+    foreach pin $pins {
+      set measured [rise_latency $pin $clock]
+      if {$measured eq {}} {
+        fail "$clock_name has no rising edge at [get_full_name $pin]"
+        continue
+      }
+      lassign $measured latency source
+      dict lappend divided $clock_name $latency
+      dict set divided_source $clock_name $source
+      if {$clock_name eq "out_div_clk" && $latency > [lindex $divided_latest 0]} {
+        set divided_latest [list $latency $pin]
+      }
+    }
+  }
+
+  # Find the dividers behind the test clock muxes
+  # They sit on core_clk, so they are core_clk sinks and count among its registers.
+  set dividers {}
+  dict for {clock_name mux} $out_muxes {
+    set clock_pin [driving_register [get_pins $mux/A0]]
+    if {$clock_pin eq {}} {
+      fail "no register drives the functional input of $mux"
+      continue
+    }
+    set measured [arrival $clock_pin $core_source]
+    set rising [rise_latency $clock_pin [get_clocks core_clk] pin]
+    if {$measured eq {} || $rising eq {}} {
+      fail "the divider of $clock_name sees no core_clk"
+      continue
+    }
+    set branch trunk
+    foreach step [[lindex $measured 1] pins] {
+      if {[dict exists $outputs $step]} {
+        set branch [lindex [dict get $outputs $step] 1]
+        break
+      }
+    }
+    dict set dividers $clock_name [list $clock_pin [lindex $measured 0] [lindex $rising 0] \
+      [dict get {gated gated free ungated trunk trunk} $branch] [expr {$clock_pin in $core_sinks ? "yes" : "no"}]]
+  }
+
+  puts ""
+  puts "Divided clocks, $corner_name, functional mode"
+  puts "Latency is the late arrival of the divided clock's rising edge at each pin, measured from"
+  puts "the core_clk edge at its pad that makes it, through the divider. Source is the part of it"
+  puts "up to the divided clock's own source pin (out_clk: the port, out_div_clk: its mux)."
+  puts [format "  %-12s %-26s %6s %9s %9s %9s %9s" clock "measured at" sinks "source" "min (ns)" "max (ns)" "skew"]
+  foreach {clock_name place} {out_clk "port out_clk" out_div_clk "register clock pins"} {
+    if {[dict exists $divided $clock_name]} {
+      set values [dict get $divided $clock_name]
+      divided_row $clock_name $place [llength $values] [dict get $divided_source $clock_name] $values
+    }
+  }
+  if {[dict exists $sinks out_div_clk]} {
+    set shared [llength [lmap pin [dict get $sinks out_div_clk] {
+      if {$pin ni $core_sinks} continue
+      set pin
+    }]]
+    puts [format "  out_div_clk sinks among the core_clk sinks: %d of %d" $shared [llength [dict get $sinks out_div_clk]]]
+  }
+  puts "Dividers: 'earlier' is the latency that the Regions table counts, the earlier of the"
+  puts "clock pin's two edges; 'rising' is the rising edge at the clock pin, which clocks it."
+  puts [format "  %-12s %-44s %-8s %-5s %9s %9s" clock "register" branch "core" "earlier" "rising"]
+  puts [format "  %-12s %-44s %-8s %-5s %9s %9s" "" "" "" "sink" "(ns)" "(ns)"]
+  dict for {clock_name row} $dividers {
+    lassign $row clock_pin latency rising branch member
+    puts [format "  %-12s %-44s %-8s %-5s %9.3f %9.3f" $clock_name [get_full_name [$clock_pin instance]] \
+      $branch $member $latency $rising]
+  }
+  if {[dict exists $dividers out_div_clk] && [dict exists $divided_source out_div_clk] && [lindex $divided_latest 1] ne {}} {
+    set divider_rising [lindex [dict get $dividers out_div_clk] 2]
+    set source [dict get $divided_source out_div_clk]
+    puts [format "  out_div_clk latest sink: %.3f ns to the divider's clock pin, %.3f ns through divider and mux, %.3f ns below the mux" \
+      $divider_rising [expr {$source - $divider_rising}] [expr {[lindex $divided_latest 0] - $source}]]
+  }
+  if {[lindex $divided_latest 1] ne {}} {
+    puts "Latest divided clock sink: [get_full_name [lindex $divided_latest 1]]"
+    puts ""
+    report_checks -from [lindex $divided_latest 1] -path_delay max -format full_clock_expanded -digits 3
+  } else {
+    puts "Latest divided clock sink: none"
+  }
+  if {[dict exists $divided out_clk]} {
+    figure out_clk_insertion [dict get $divided out_clk]
+  }
+  if {[dict exists $divided out_div_clk]} {
+    set values [dict get $divided out_div_clk]
+    figure out_div_clk_source [dict get $divided_source out_div_clk]
+    figure out_div_clk_insertion [tcl::mathfunc::max {*}$values] 5.9 "core_clk insertion limit"
+    figure out_div_clk_skew [spread $values] 0.5 "core_clk region skew limit"
+  }
+}
 
 # Judge the targets
 # A target whose figure could not be computed is a failure, never a silent skip.
