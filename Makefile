@@ -294,7 +294,7 @@ own-checks:
 	  $(abspath $(PARTITION))/results/6_final.v $(abspath $(OWN_TOP))/results/6_final.v > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
 	tail -3 $(OWN_CHECKS)/scan_shift.log; \
 	BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_x $(OWN_ROOT)/tests/run_reset_x.sh > $(OWN_CHECKS)/reset_x.log 2>&1 || status=1; \
-	tail -1 $(OWN_CHECKS)/reset_x.log; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OWN_CHECKS)/reset_x.log | tail -1; \
 	DATABASE=$(OWN_TOP)/results/6_final.odb openroad -no_init -no_splash -exit scripts/check_top_layer.tcl \
 	  > $(OWN_CHECKS)/top_layer.log 2>&1 || status=1; \
 	grep '^TOPLAYER' $(OWN_CHECKS)/top_layer.log; \

@@ -322,10 +322,13 @@ and holds every clock gate open. The ``scan_in`` figures come from the input
 delays of 0 and 20 ns and the ``scan_out`` figures from the output delays of
 0 and 20 ns in that file, all against ``core_clk``.
 
-In functional use, ``scan_out[k]`` follows the last register of chain k and
-carries nothing that the interface defines. The functional constraints
-declare its paths false, so no timing is given for it then: do not read it
-outside shift.
+In release 1.1, ``scan_out[k]`` is 0 whenever ``test_mode`` is low: an AND
+with ``test_mode`` sits before each pad, and the functional constraints hold
+the pins constant by case analysis. Raise ``test_mode`` at least 20 ns before
+the first shift edge. In release 1.0, ``scan_out[k]`` follows the last
+register of chain k in functional use and carries nothing that the interface
+defines; the functional constraints of that release declare its paths false,
+so no timing is given for it then.
 
 There are four chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
 through a quarter of the top's registers and then through partition k. A
@@ -345,6 +348,28 @@ every chain of both levels on the final netlists and passed (7 of 7 runs,
 ``shift``. A capture cycle with ``test_mode`` high and ``scan_en`` low is
 neither a mode of the constraints nor simulated on the netlists, and no test
 patterns are made for the chip.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's chip with one change, made as an ECO on its
+routed database: each ``scan_out`` pad is driven through an AND with
+``test_mode`` (the Banister-HIST specification, section "Modes"). For you as
+the integrator:
+
+* The pins, the pinout, the die, the pad ring and every other pin's timing
+  are unchanged.
+* ``scan_out`` is 0 while ``test_mode`` is low, from power-on and through any
+  reset, instead of following the chains' last registers.
+* The functional constraints have no exception on ``scan_out`` any more: the
+  false path ``set_false_path -to [get_ports {scan_out[*]}]`` of release 1.0
+  is removed. Take the constraints of release 1.1 from the patched copy that
+  ``make`` writes in ``build/banister_hist_eco/src/constraints``, or from
+  ``sdc/`` of the views that ``make views-eco`` collects. The functional file
+  now reads ``banister_hist.sdc`` from its own folder.
+* In shift mode each scan output path gains the gate's delay, inside the
+  tester budget of the shift constraints.
+* The views of release 1.1 come from ``make views-eco`` (``build/views-eco``).
 
 Known limitations
 -----------------
@@ -383,9 +408,9 @@ the project passes on that chip (``runs/fifth-clean-run.rst``). These limitation
        ``spi_sclk``.
      - the Banister-HIST interface, section "SPI register port"
    * - ``scan_out`` in functional use
-     - Not timed: its paths are false in the functional constraints. Read it
-       only while shifting.
-     - ``constraints/banister_hist.sdc``
+     - Release 1.1: held at 0. Release 1.0: not timed, its paths are false in
+       the functional constraints. Read it only while shifting.
+     - ``eco/constraints.patch``
    * - Scan capture
      - Not timed, not simulated, no patterns (see "Scan test").
      - ``constraints/banister_hist.shift.sdc``

@@ -323,6 +323,32 @@ slower and would open a gap that has no cause in the hierarchy.
 requires every control output to be known after reset. The capture cycle with
 ``scan_en`` low is not simulated on the netlists.
 
+Release 1.1 adds checks for its ``test_mode`` gates on the scan outputs, in
+the test patch ``eco/test.patch``, which ``make own-checks-eco`` and the
+ECO's sign-off run from the patched copy:
+
+* The testbench requires ``scan_out`` to be 0 on every core cycle with
+  ``test_mode`` low, from the end of the power-on reset, in every run, and
+  prints each bit's toggles in those cycles.
+* The four-state reset simulation requires ``scan_out`` to be known and 0
+  while ``test_mode`` is low, from two cycles into reset.
+* The chip's scan shift simulation starts with 16 cycles in functional mode,
+  raises ``test_mode`` half a shift period before the first shift edge, and
+  after the shift drops it for 16 more cycles. ``scan_out`` must be 0 in
+  every functional cycle.
+* ``tests/run_flat_bench.sh`` runs the testbench on the flat routed netlists,
+  the top's with the partition's, where the scan chains exist. Sign-off's gate
+  simulation runs the partitions as RTL, whose ``scan_out`` is tied low. Its
+  default runs are ``test=workload`` and ``test=test_mode``.
+
+On release 1.0's netlists, where ``scan_out`` follows the chain ends, the
+flat workload run fails the new check (13,626 cycles, with 134 to 154 toggles
+a bit) and the scan shift simulation fails its functional cycles (32 wrong),
+while every chain still shifts. The ``test_mode`` run passes there, since the
+chain ends stay 0 through its functional part. The reset check was seen to
+fail on an RTL copy with one gate inverted. The testbench samples
+``scan_out`` once a cycle, so a glitch inside a cycle is not seen.
+
 Mutants
 -------
 

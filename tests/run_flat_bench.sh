@@ -58,9 +58,15 @@ period=${bench[1]}
 file_count=${bench[2]}
 [ "$file_count" -gt 0 ] || fail "no bench files in $source/design.json"
 bench_files=()
+# A design.json of a patched copy names its files from the project's root
 for name in "${bench[@]:3:$file_count}"; do
-  [ -f "$source/$name" ] || fail "missing $source/$name"
-  bench_files+=("$source/$name")
+  if [ -f "$source/$name" ]; then
+    bench_files+=("$source/$name")
+  elif [ -f "$root/$name" ]; then
+    bench_files+=("$root/$name")
+  else
+    fail "missing $source/$name"
+  fi
 done
 
 # Choose the runs: the named tests, or every run of design.json for 'all'

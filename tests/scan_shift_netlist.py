@@ -417,7 +417,8 @@ def expression(tokens, j, module):
         number = int(digits, base)
         return ['const%d' % ((number >> k) & 1) for k in reversed(range(int(width)))], j + 1
     name = identifier(token)
-    if j + 1 < len(tokens) and tokens[j + 1] == '[' and not token.startswith('\\'):
+    # An escaped name ends at white space, so a bracket after it selects a bit of that vector
+    if j + 1 < len(tokens) and tokens[j + 1] == '[':
         if tokens[j + 3] != ']':
             raise NetlistError('part select of %s is not read' % name)
         return ['%s[%s]' % (name, tokens[j + 2])], j + 4
