@@ -132,3 +132,16 @@ views-eco:
 	TOP_FINAL_STAMP=$(abspath $(call ECO_STAMP,final)) TOP_SEAL_STAMP=$(abspath $(call ECO_STAMP,seal)) \
 	PARTITION_DIR=$(abspath $(PARTITION)) TOP_DIR=$(abspath $(ECO)) THREADS=$(NUM_CORES) UNMATCHED='$(UNMATCHED)' \
 	  $(ECO_SOURCE)/scripts/views.sh $(abspath $(BUILD))/views-eco
+
+# Pictures of the ECO chip in build/pictures: the whole chip, and the west edge where the gates sit,
+# with every shape that differs from release 1.0 in red
+.PHONY: layout-pictures-eco
+layout-pictures-eco:
+	@test -f $(call TOP_STAMP,seal) || { echo "layout-pictures-eco: release 1.0's seal stage is not built for this checkout"; exit 1; }
+	@test -f $(call ECO_STAMP,seal) || { echo "layout-pictures-eco: the ECO's seal stage is not built for this checkout"; exit 1; }
+	mkdir -p $(BUILD)/pictures
+	klayout -n sg13g2 -zz -r scripts/layout_picture.py -rd gds=$(ECO)/results/banister_hist.gds \
+	  -rd picture=$(BUILD)/pictures/banister_hist_eco-layout.png -rd size=1200
+	klayout -zz -r scripts/layout_change_picture.py -rd before=$(TOP)/results/banister_hist.gds \
+	  -rd after=$(ECO)/results/banister_hist.gds -rd picture=$(BUILD)/pictures/banister_hist_eco-west.png \
+	  -rd window="300 1340 560 1920" -rd size=700

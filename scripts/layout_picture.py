@@ -1,10 +1,10 @@
 # Picture of a routed layout from its GDS
 #
 # klayout -n sg13g2 -zz -r scripts/layout_picture.py -rd gds=FILE -rd picture=FILE.png
-#   [-rd layers="8/0 10/0 ..."] [-rd size=1600]
+#   [-rd layers="8/0 10/0 ..."] [-rd size=1600] [-rd window="X1 Y1 X2 Y2"]
 #
 # Draws the layers listed (by default Metal2 to TopMetal2 and the pads' passivation openings) with
-# the kit's layer colours, over the whole top cell, on a white ground. It stops with an error when
+# the kit's layer colours, over the whole top cell or the window given in um, on a white ground. It stops with an error when
 # the GDS or the kit's layer properties are missing, when a layer given with -rd layers is missing,
 # or when the GDS has none of the default layers.
 
@@ -68,6 +68,16 @@ while not iterator.at_end():
 if shown == 0:
     fail("no layer of the kit's properties was shown")
 
-view.zoom_fit()
+window = globals().get("window")
+if window:
+    try:
+        left, bottom, right, top = (float(value) for value in window.split())
+    except ValueError:
+        fail(f"cannot read the window '{window}'")
+    if right <= left or top <= bottom:
+        fail(f"the window '{window}' is empty")
+    view.zoom_box(pya.DBox(left, bottom, right, top))
+else:
+    view.zoom_fit()
 view.save_image(picture, size, size)
 print(f"layout_picture: {picture} from {gds}, {shown} layers")
