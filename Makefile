@@ -192,10 +192,10 @@ unit:
 	BUILD_DIR=$(abspath $(BUILD))/unit/crossbar_bank tests/run_crossbar_bank.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/status_counters tests/run_status_counters.sh
 
-# What CI runs on every landing: the bench, its mutants and coverage at both levels, the unit
-# testbenches, the partition through placement with its floorplan check and early sign-off, and
-# the top's early sign-off on its synthesized netlist, read with the partition's views from its
-# clock tree
+# What CI runs on every landing: the bench, its mutants and coverage at both levels, the ECO's
+# patched bench, the unit testbenches, the partition through placement with its floorplan check
+# and early sign-off, and the top's early sign-off on its synthesized netlist, read with the
+# partition's views from its clock tree
 .PHONY: ci ci-bench ci-early-banister_hist
 ci: ci-bench unit place-hist_partition check-floorplan early-hist_partition ci-early-banister_hist
 
@@ -204,6 +204,9 @@ ci-bench:
 	  --out $(BUILD)/signoff-ci/hist_partition
 	signoff run signoff/banister_hist.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff-ci/banister_hist
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/banister_hist_eco.toml -j $(NUM_CORES) --only lock,design,bench \
+	  --out $(BUILD)/signoff-ci/banister_hist_eco
 
 ci-early-banister_hist:
 	$(MAKE) --no-print-directory ABSTRACT_SOURCE=4_cts synth-banister_hist
