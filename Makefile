@@ -232,8 +232,9 @@ SIGNOFF_OUT = $(BUILD)/signoff
 OWN_CHECKS = $(BUILD)/own-checks
 
 .PHONY: signoff signoff-hist_partition signoff-banister_hist signoff-banister_hist_eco own-checks own-checks-eco
-# The partition's sign-off runs while the top is built, and the own checks while the chip's
-# sign-off runs, each with its log in the build folder
+# The partition's sign-off runs while the top is built. The own checks, and the ECO of release 1.1
+# with its own checks and sign-off, run while the chip's sign-off runs, each with its log in the
+# build folder
 signoff: fill-hist_partition abstract-hist_partition
 	status=0; \
 	$(MAKE) --no-print-directory signoff-hist_partition > $(BUILD)/signoff-hist_partition.log 2>&1 & partition=$$!; \
@@ -243,20 +244,19 @@ signoff: fill-hist_partition abstract-hist_partition
 	tail -n 40 $(BUILD)/signoff-hist_partition.log; \
 	if [ $$built -eq 1 ]; then \
 	  $(MAKE) --no-print-directory own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
-	  $(MAKE) --no-print-directory eco-seal > $(BUILD)/eco-build.log 2>&1 & eco=$$!; \
+	  { $(MAKE) --no-print-directory eco-seal > $(BUILD)/eco-build.log 2>&1 || exit 1; \
+	    $(MAKE) --no-print-directory own-checks-eco > $(BUILD)/own-checks-eco.log 2>&1 & eco_checks=$$!; \
+	    eco_status=0; \
+	    $(MAKE) --no-print-directory signoff-banister_hist_eco > $(BUILD)/signoff-banister_hist_eco.log 2>&1 || eco_status=1; \
+	    wait $$eco_checks || eco_status=1; \
+	    exit $$eco_status; } & eco=$$!; \
 	  $(MAKE) --no-print-directory signoff-banister_hist || status=1; \
 	  wait $$checks || status=1; \
 	  cat $(BUILD)/own-checks.log; \
-	  eco_built=1; \
-	  wait $$eco || { status=1; eco_built=0; }; \
-	  grep '^ECO' $(BUILD)/eco-build.log; \
-	  tail -n 5 $(BUILD)/eco-build.log; \
-	  if [ $$eco_built -eq 1 ]; then \
-	    $(MAKE) --no-print-directory own-checks-eco > $(BUILD)/own-checks-eco.log 2>&1 & checks=$$!; \
-	    $(MAKE) --no-print-directory signoff-banister_hist_eco || status=1; \
-	    wait $$checks || status=1; \
-	    cat $(BUILD)/own-checks-eco.log; \
-	  fi; \
+	  wait $$eco || status=1; \
+	  grep -h '^ECO' $(BUILD)/eco-build.log $(BUILD)/banister_hist_eco/logs/5_eco_*.log; \
+	  tail -n 40 $(BUILD)/signoff-banister_hist_eco.log; \
+	  cat $(BUILD)/own-checks-eco.log; \
 	fi; \
 	exit $$status
 
@@ -277,20 +277,22 @@ signoff-banister_hist_eco:
 # the final netlists, the four-state reset simulation, and the highest layer of the chip's signal
 # wires, which stands in for sign-off's routing top_layer item
 # OWN_TOP and OWN_ROOT select the chip and the sources whose scripts and constraints are read:
-# release 1.0's by default, the ECO's and its patched copy in own-checks-eco
+# release 1.0's by default, the ECO's and its patched copy in own-checks-eco, which extracts the
+# partition into a folder of its own, since both sets of checks can run at once
 OWN_TOP = $(TOP)
 OWN_ROOT = .
+OWN_PARTITION_SPEF = $(PARTITION)/spef
 own-checks:
 	mkdir -p $(OWN_CHECKS)
 	status=0; \
 	TOP_ODB=$(abspath $(OWN_TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(OWN_TOP))/results/6_final.v TOP_SPEF_DIR=$(abspath $(OWN_TOP))/spef \
 	PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v \
-	PARTITION_SPEF_DIR=$(abspath $(PARTITION))/spef \
+	PARTITION_SPEF_DIR=$(abspath $(OWN_PARTITION_SPEF)) \
 	  $(OWN_ROOT)/scripts/flat_timing.sh $(abspath $(OWN_CHECKS))/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
 	tail -6 $(OWN_CHECKS)/flat_timing.log; \
 	TOP_ODB=$(abspath $(OWN_TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(OWN_TOP))/results/6_final.v TOP_SPEF_DIR=$(abspath $(OWN_TOP))/spef \
 	PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v \
-	PARTITION_SPEF_DIR=$(abspath $(PARTITION))/spef \
+	PARTITION_SPEF_DIR=$(abspath $(OWN_PARTITION_SPEF)) \
 	  $(OWN_ROOT)/scripts/clock_report.sh $(abspath $(OWN_CHECKS))/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
 	grep '^CLOCK' $(OWN_CHECKS)/clock_report.log; \
 	BUILD_DIR=$(abspath $(OWN_CHECKS))/scan_shift $(OWN_ROOT)/tests/run_scan_shift.sh \
@@ -308,7 +310,7 @@ own-checks:
 own-checks-eco:
 	status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_TOP=$(ECO) OWN_ROOT=$(ECO_SOURCE) OWN_CHECKS=$(BUILD)/own-checks-eco \
-	  || status=1; \
+	  OWN_PARTITION_SPEF=$(ECO)/partition-spef || status=1; \
 	BUILD_DIR=$(abspath $(BUILD))/own-checks-eco/flat_bench BENCH_SOURCE=$(ECO_SOURCE) tests/run_flat_bench.sh \
 	  $(PARTITION)/results/6_final.v $(ECO)/results/6_final.v > $(BUILD)/own-checks-eco/flat_bench.log 2>&1 || status=1; \
 	tail -n 3 $(BUILD)/own-checks-eco/flat_bench.log; \
