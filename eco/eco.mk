@@ -123,7 +123,7 @@ clean-eco:
 # Hand-off views of the ECO chip, from the patched copy, whose constraints they carry. The pinout
 # is checked against the committed one, which the ECO leaves unchanged.
 .PHONY: views-eco
-views-eco:
+views-eco: | $(call ECO_STAMP,source)
 	mkdir -p $(ECO_SOURCE)/doc
 	cp doc/pinout.rst $(ECO_SOURCE)/doc/pinout.rst
 	PARTITION_FINAL_STAMP=$(abspath $(call PARTITION_STAMP,final)) \
@@ -131,7 +131,7 @@ views-eco:
 	PARTITION_ABSTRACT_STAMP=$(abspath $(call PARTITION_STAMP,abstract)) \
 	TOP_FINAL_STAMP=$(abspath $(call ECO_STAMP,final)) TOP_SEAL_STAMP=$(abspath $(call ECO_STAMP,seal)) \
 	PARTITION_DIR=$(abspath $(PARTITION)) TOP_DIR=$(abspath $(ECO)) THREADS=$(NUM_CORES) UNMATCHED='$(UNMATCHED)' \
-	  $(ECO_SOURCE)/scripts/views.sh $(abspath $(BUILD))/views-eco
+	REPOSITORY=$(CURDIR) $(ECO_SOURCE)/scripts/views.sh $(abspath $(BUILD))/views-eco
 
 # Pictures of the ECO chip in build/pictures: the whole chip, and the west edge where the gates sit,
 # with every shape that differs from release 1.0 in red

@@ -166,9 +166,11 @@ done
 
 # Write the manifest
 echo "Views: manifest"
-commit=$(git rev-parse HEAD) || fail "no git commit"
+# A patched copy of the sources names the repository that it came from in REPOSITORY
+repository=${REPOSITORY:-.}
+commit=$(git -C "$repository" rev-parse HEAD) || fail "no git commit"
 state="clean"
-[ -z "$(git status --porcelain --untracked-files=no)" ] || state="with uncommitted changes"
+[ -z "$(git -C "$repository" status --porcelain --untracked-files=no)" ] || state="with uncommitted changes"
 clock_verdict=$(grep '^CLOCK \(PASS\|FAIL\)' "$views/clock/clock_report.txt" | tail -1)
 missed=$(awk '/^CLOCK .* missed / { printf "%s%s %s %s at %s", separator, $2, $3, $4, $NF; separator = ", " }' \
   "$views/clock/clock_report.txt")
