@@ -114,6 +114,7 @@ the fill and the seal ring after the final stage. The project's own checks:
 | Scan shift simulation through every chain, both levels, on the final netlists | `tests/run_scan_shift.sh` |
 | Four-state reset simulation in Icarus, no control output unknown after reset | `tests/run_reset_x.sh` |
 | No signal or clock wire of the chip above TopMetal1 | `scripts/check_top_layer.tcl` |
+| Chip testbench on the flat routed netlists, with release 1.1's scan output check (ECO chip) | `tests/run_flat_bench.sh` |
 
 Each was seen to fail on a bad input (a missing or cut SPEF, a partition left as a black box, a
 chain cut or a reset bypass removed in a netlist copy, a reset removed, a layer limit of Metal5).
@@ -133,6 +134,26 @@ stages into `build/views`, with a manifest. It builds no stage and stops when a 
 not built for the checkout, or when the routed chip's pinout differs from the one in the
 integration notes. `make pinout` writes that pinout again after an intended change of the pads.
 
+## Release 1.1 ECO
+
+Release 1.1 changes the routed chip of release 1.0 by an ECO, and release 1.0's RTL, flow
+scripts and constraints stay as they are, so that `make` still rebuilds its database. `eco/`
+holds the change: `rtl.patch` (an AND with `test_mode` before each `scan_out` pad), `test.patch`
+(the testbench, the four-state reset check and the chip's scan shift simulation check the pins
+low in functional mode), `constraints.patch` (the functional constraints without their false path
+on `scan_out`) and the ECO scripts. `make eco-seal` applies the patches to a copy in
+`build/banister_hist_eco/src`, synthesizes the patched top, and runs `eco/scan_out_gate.tcl` on
+release 1.0's final database: it reads the four new gates from the patched synthesis, places
+each on the sites of fillers beside its pad with every start cell locked, and rewires the chain
+ends, stopping on any object that it cannot match. The release's ECO router then routes only the
+nets that changed and holds every other wire, `eco/antenna_diodes.tcl` puts a diode beside any
+pin that the new wires leave over the antenna rule, round by round, and the chip is finished,
+filled and sealed as release 1.0 was. `signoff/banister_hist_eco.toml` signs it off with the
+chip's locked limits, a `[frozen]` table on release 1.0's final database and the ECO's goals.
+`make own-checks-eco` runs the own checks on the ECO chip from the patched copy, and the patched
+testbench on the flat routed netlists. `make views-eco` collects its views into
+`build/views-eco`, and `make layout-pictures-eco` draws it and the west edge where it changed.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -144,5 +165,6 @@ integration notes. `make pinout` writes that pinout again after an intended chan
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
 | `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture, pinout, hand-off views |
 | `signoff/` | limits, sign-off configurations, pending list |
+| `eco/` | release 1.1's patches and ECO scripts on release 1.0's routed chip |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and records |
