@@ -374,11 +374,11 @@ the integrator:
 Known limitations
 -----------------
 
-Both levels are signed off by ``make signoff`` from a clean checkout of
-release 1.0: the partition with ``SIGNOFF PASS``, and the chip with
-``SIGNOFF OPEN`` on one item only, the routing check's ``top_layer``, whose
-reason starts with 'tool:' (see "Open sign-off items"). Every own check of
-the project passes on that chip (``runs/fifth-clean-run.rst``). These limitations apply:
+``make signoff`` from a clean checkout gives the partition ``SIGNOFF PASS``,
+and both chips, release 1.0's and release 1.1's, ``SIGNOFF OPEN`` on one item
+only, the routing check's ``top_layer``, whose reason starts with 'tool:' (see
+"Open sign-off items"). Every own check of the project passes on both chips
+(``runs/sixth-clean-run.rst``). These limitations apply:
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +397,12 @@ the project passes on that chip (``runs/fifth-clean-run.rst``). These limitation
        regional gates 0.237 ns against 0.3 ns, at the slow corner. Nothing is
        needed on the board; a later ECO of the clock has little room.
      - ``runs/fifth-clean-run.rst``
+   * - ``core_clk`` insertion delay
+     - 5.989 ns against 5.9 ns at the falling-edge divider of
+       ``out_div_clk`` at its active edge, and 7.348 ns at the output
+       registers if the limit covers them, at the slow corner. The output
+       port budget against ``out_clk`` is met.
+     - specification, "Clock structure"
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the

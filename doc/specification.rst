@@ -448,7 +448,8 @@ output registers on core_clk                     shift  5.025   2.131
 ===============================================  =====  ======  ======
 
 The figures (ns, from the ``core_clk`` edge at the pad, with 5% OCV) come from
-release 1.0's database rebuilt from its sources. Two of them lie above
+both chips of the sixth clean run, release 1.0's and release 1.1's, which
+share their clock tree and give the same figures. Two of them lie above
 5.9 ns and are listed as misses under the clock report's key in
 ``signoff/pending``. The divider ``u_clock_controller.divider_fall`` is a
 ``core_clk`` register that takes the falling edge, and the input pad passes a

@@ -381,3 +381,47 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 19.05 mm² die
+   * - `Release 1.1 ECO <release-1.1-eco.rst>`_
+     - top (ECO)
+     - ``098c5d0`` to ``1f02e79``
+     - trials of the ECO on a chip built from release 1.0's sources: the
+       placer among fillers and regions, antenna diodes in three rounds
+     - +0.130 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0 (router)
+     - 19.05 mm² die, 4 gates and 4 diodes added
+   * - `Sixth clean run <sixth-clean-run.rst>`_
+     - partition
+     - ``1f02e79``
+     - make signoff from an empty folder: whole sign-off (PASS)
+     - +0.311 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 56% used
+   * - `Sixth clean run <sixth-clean-run.rst>`_
+     - top, release 1.0
+     - ``1f02e79``
+     - as the fifth clean run, own checks (all pass), whole sign-off (OPEN:
+       the 'tool:' routing row alone)
+     - +0.128 (sign-off); +0.126 (flat)
+     - 0
+     - +0.108 (sign-off); +0.011 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die
+   * - `Sixth clean run <sixth-clean-run.rst>`_
+     - top, release 1.1 (ECO)
+     - ``1f02e79``
+     - ECO on release 1.0's final database (3 routing rounds, 10 nets
+       rerouted), seal, own checks (all pass), views, whole sign-off (OPEN:
+       the 'tool:' routing row alone)
+     - +0.130 (sign-off); +0.129 (flat)
+     - 0
+     - +0.108 (sign-off); +0.011 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die

@@ -16,27 +16,40 @@ SRAMs.
 
 ## Status
 
-Release 1.0 is commit `c99b6b0` (tag `v1.0`). `make signoff`, run in a clean clone of it with an
-empty build folder ([fifth clean run](runs/fifth-clean-run.rst)), gives:
+Release 1.1 is release 1.0's chip with each `scan_out` pad gated by `test_mode`, so that the
+scan outputs are 0 in functional use and the functional constraints carry no exception on them.
+It is made as an ECO on release 1.0's routed database (`eco/`, section "Release 1.1 ECO" below).
+`make signoff`, run in a clean clone of commit `1f02e79` with an empty build folder
+([sixth clean run](runs/sixth-clean-run.rst)), rebuilt release 1.0 and then the ECO, and gave:
 
-- `hist_partition`: `SIGNOFF PASS` (28 passed), and `SIGNOFF PASS` (29 passed) with `--release`.
-- `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing), where the one open item is the
-  `top_layer` row of `signoff/pending`, whose reason starts with 'tool:'. With `--release`, which
-  counts no pending row: `SIGNOFF FAIL` (29 passed; failed: routing, on the same 106
-  bond-pad shapes).
-- The project's own checks on that chip, all passing: flat timing across the hierarchy
-  (`FLAT PASS`), the per-region clock report (`CLOCK PASS`), the scan shift simulation through
-  every chain (7 passed, 0 failed), the four-state reset simulation (211 passed, 0 failed) and
-  the top-layer check (`TOPLAYER PASS`), which stands in for the open routing item.
+- `hist_partition`: `SIGNOFF PASS` (28 passed).
+- `banister_hist`, release 1.0: `SIGNOFF OPEN` (28 passed; open: routing), as in the fifth
+  clean run.
+- `banister_hist_eco`, release 1.1: `SIGNOFF OPEN` (29 passed; open: routing), with its frozen
+  check (ports, pins, pin order, outline, clock tree and placement of release 1.0 unchanged) and
+  its goals passing: 4 cells added, none moved, 10 nets rerouted, setup +0.130 ns and hold
+  +0.108 ns against release 1.0's +0.128 and +0.108 ns.
+- The project's own checks on both chips, all passing: flat timing (`FLAT PASS`), the per-region
+  clock report (`CLOCK PASS`), the scan shift simulation (7 and 8 passed, 0 failed), the
+  four-state reset simulation (211 and 212 passed, 0 failed), the top-layer check
+  (`TOPLAYER PASS`), and on release 1.1 the testbench on the flat routed netlists (2 passed).
 
-The 'tool:' row: sign-off counts the kit's bond pads, drawn on TopMetal2, as routing of the 106
-chip ports, while no signal or clock wire of the chip runs above TopMetal1. The locked limits of
-both levels match the project's copies (`signoff run ... --only lock` in the repository's
-checkout: 2 of 2 items each).
+The one open item of each chip is the `top_layer` row of `signoff/pending`, whose reason starts
+with 'tool:': sign-off counts the kit's bond pads, drawn on TopMetal2, as routing of the 106 chip
+ports, while no signal or clock wire of the chip runs above TopMetal1. Neither chip is therefore
+signed off. The locked limits of all three configurations match the project's copies
+(`signoff run ... --only lock` in the repository's checkout).
 
-Later commits than `c99b6b0` change documents and run records only. The RTL was frozen at commit
-`6b2455e`; the one RTL change since is the counter bank's one-entry stage (DR-17). A change after
-the release goes through an ECO, as the requirements describe.
+The clock report also lists two figures above the 5.9 ns `core_clk` insertion limit, on both
+chips, as misses under `clock_report` in `signoff/pending`: the falling-edge divider of
+`out_div_clk` at its active edge (5.989 ns at the slow corner), and the 17 output registers on
+`out_div_clk` (7.348 ns) if the limit is read as covering every register clocked from the
+`core_clk` pad. The report judges `core_clk`'s sinks at their earlier edge and passes; the
+specification's section "Clock structure" gives the reading and the figures.
+
+Release 1.0 is commit `c99b6b0` (the fifth clean run). Later commits than `1f02e79` change the
+views target of the ECO, documents and run records only. A change to either release goes
+through an ECO, as the requirements describe.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,10 +57,12 @@ the release goes through an ECO, as the requirements describe.
 | Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload`, [runs/signoff.csv](runs/signoff.csv) |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
 | Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.311 ns, hold +0.015 ns | fifth clean run, `c99b6b0` |
-| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.128 ns (functional, slow), hold +0.108 ns (fast) | fifth clean run, `c99b6b0` |
-| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.126 ns slow, hold +0.011 ns fast; shift: setup +2.628 ns slow, hold +0.011 ns fast | fifth clean run, `c99b6b0` |
+| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners, release 1.0 | 0 ns | setup +0.128 ns (functional, slow), hold +0.108 ns (fast) | fifth and sixth clean runs |
+| The same, release 1.1 | 0 ns, and within 10 ps of release 1.0 | setup +0.130 ns (functional, slow), hold +0.108 ns (fast) | sixth clean run |
+| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners, release 1.0 | 0 ns | functional: setup +0.126 ns slow, hold +0.011 ns fast; shift: setup +2.628 ns slow, hold +0.011 ns fast | fifth and sixth clean runs |
+| The same, release 1.1 | 0 ns | functional: setup +0.129 ns slow, hold +0.011 ns fast; shift: setup +2.626 ns slow, hold +0.011 ns fast | sixth clean run |
 | Setup uncertainty; hold uncertainty | 3% of each period; 50 ps | in the constraints of both modes; held by sign-off's sdc check | `constraints/` |
-| core_clk insertion delay | at most 5.9 ns | 5.238 ns slow, 2.245 ns fast | fifth clean run, `c99b6b0` |
+| core_clk insertion delay | at most 5.9 ns | 5.238 ns slow, 2.245 ns fast at each sink's earlier edge; missed at the falling-edge divider's active edge, 5.989 ns, and at the output registers on `out_div_clk`, 7.348 ns, if the limit covers them (`signoff/pending`) | sixth clean run, both releases |
 | Trunk latency across the five regional gates | within 0.3 ns | spread 0.237 ns slow, 0.143 ns fast | fifth clean run, `c99b6b0` |
 | core_clk skew within a region | 0.5 ns | partitions 0.377 ns, readout region 0.316 ns slow; 0.175 and 0.150 ns fast | fifth clean run, `c99b6b0` |
 | core_clk skew across the domain | 0.8 ns | 0.763 ns slow, 0.282 ns fast | fifth clean run, `c99b6b0` |
@@ -63,9 +78,12 @@ the release goes through an ECO, as the requirements describe.
 | Top cells of its own | about 11,000 | 3,467 synthesized, 6,740 placed after routing | fifth clean run |
 | Chip placed cells, and SRAMs | about 75,000, and 18 | 108,468 (4 x 25,432 + 6,740), and 18 | fifth clean run |
 | Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | fifth clean run |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | fifth clean run |
+| Sign-off, release 1.0 | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | fifth and sixth clean runs |
+| Sign-off, release 1.1 | SIGNOFF PASS, or OPEN on the 'tool:' routing row alone | OPEN on the 'tool:' routing row alone (29 passed) | sixth clean run |
+| ECO of release 1.1: cells added, start cells moved, nets rerouted | at most 8, none, at most 16 | 4 (and 4 antenna diodes, which the check does not count), 0, 10 | sixth clean run |
+| Exceptions on `scan_out` in the functional constraints, release 1.1 | none | none (18 exceptions, 19 in release 1.0) | sixth clean run |
 
-"fifth clean run" is [runs/fifth-clean-run.rst](runs/fifth-clean-run.rst). The clock figures
+"fifth clean run" is [runs/fifth-clean-run.rst](runs/fifth-clean-run.rst) and "sixth clean run" [runs/sixth-clean-run.rst](runs/sixth-clean-run.rst), which repeats every figure of the fifth for release 1.0. The clock figures
 come from the project's own clock report on the flat chip with extracted parasitics, at the slow
 corner unless the cell says otherwise. The size estimates and the reasons for the differences
 are in the specification's section "Sizes as built".
@@ -94,12 +112,13 @@ runs `signoff --early` on the placed partition and on the top's synthesized netl
 installs what it needs and calls it.
 
 `make signoff` rebuilds both levels from a clean checkout to their filled GDS, the chip's with its
-seal ring, and runs `signoff` on each level and the project's own checks, which `signoff` does not
-make. The partition's sign-off runs while the top is built, and the own checks beside the chip's
-sign-off, each with its log in the build folder. In the fifth clean run, on 12 threads, the
-partition took 22 minutes from an empty folder to its views, the chip 34 more to its sealed GDS,
-and the whole run 110 minutes, most of the chip's sign-off in drc
-([fifth clean run](runs/fifth-clean-run.rst)). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures.
+seal ring, and then release 1.1's ECO chip, and runs `signoff` on each and the project's own
+checks, which `signoff` does not make. The partition's sign-off runs while the top is built, and
+the own checks and the ECO, with its own checks and sign-off, beside the chip's sign-off, each with
+its log in the build folder. In the sixth clean run, on 12 threads, the partition took 21 minutes
+from an empty folder to its views, the chip 32 more to its sealed GDS, the ECO 10 more, and the
+whole run 120 minutes, most of both chips' sign-off in drc
+([sixth clean run](runs/sixth-clean-run.rst)). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures.
 Each level's routing ends in an ECO stage
 on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`) that routes only the nets it
 changed. The chip's works in rounds, each with its antenna repair, the leveling of the clock trunk at the
