@@ -148,6 +148,16 @@ With the falling-edge divider's active edge at 5.989 ns, these are listed as
 misses under ``clock_report`` in ``signoff/pending`` (the specification's
 section "Clock structure").
 
+Views
+-----
+
+``make views-eco`` in the clone at ``ba2a23f`` collected release 1.1's
+hand-off views in 8 minutes: 30 files and the manifest, pinout matching
+``doc/pinout.rst``, ``CLOCK PASS``. The manifest reads "with uncommitted
+changes", since the run's ``--record`` had rewritten ``runs/signoff.csv`` in
+the clone. The functional constraints of the chip in ``sdc/`` hold no false
+path on ``scan_out``.
+
 Layout
 ------
 
