@@ -19,7 +19,7 @@ SRAMs.
 Release 1.1 is release 1.0's chip with each `scan_out` pad gated by `test_mode`, so that the
 scan outputs are 0 in functional use and the functional constraints carry no exception on them.
 It is made as an ECO on release 1.0's routed database (`eco/`, section "Release 1.1 ECO" below).
-`make signoff`, run in a clean clone of commit `1f02e79` with an empty build folder
+Release 1.1 is commit `1f02e79` (tag `v1.1`). `make signoff`, run in a clean clone of it with an empty build folder
 ([sixth clean run](runs/sixth-clean-run.rst)), rebuilt release 1.0 and then the ECO, and gave:
 
 - `hist_partition`: `SIGNOFF PASS` (28 passed).
@@ -47,7 +47,7 @@ chips, as misses under `clock_report` in `signoff/pending`: the falling-edge div
 `core_clk` pad. The report judges `core_clk`'s sinks at their earlier edge and passes; the
 specification's section "Clock structure" gives the reading and the figures.
 
-Release 1.0 is commit `c99b6b0` (the fifth clean run). Later commits than `1f02e79` change the
+Release 1.0 is commit `c99b6b0` (tag `v1.0`, the fifth clean run). Later commits than `1f02e79` change the
 views target of the ECO, documents and run records only. A change to either release goes
 through an ECO, as the requirements describe.
 
