@@ -16,7 +16,9 @@ to DR-25 come from the rebuilt partition's sign-off and the chip's clock
 report, DR-26 to DR-28 from the first chip built on that partition, and
 DR-29 from the third clean run's sign-off. DR-30 comes from reading release
 1.1's change, the test_mode gate on each scan output, at its mode changes
-before the ECO was built.
+before the ECO was built. DR-31 comes from reading release 2.0's output
+stage, whose registers take the rising edge of ``core_clk``, before its RTL
+was written.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +420,49 @@ before the ECO was built.
        ``test_mode`` falling); the four-state reset simulation; sign-off's
        timing of both modes on the ECO chip. A capture cycle is not
        simulated, as in release 1.0.
+   * - DR-31 The output stage of release 2.0 meets the out_clk edges in new
+       places.
+     - The 17 output registers move from ``out_div_clk`` to the readout
+       region's ``core_clk`` with the enable ``out_phase``, the divider that
+       makes ``out_clk``. Cases read: reset exit, where the divider and the
+       output registers leave the readout reset on one edge, ``out_clk``
+       rises on the first edge and the registers first load on the second,
+       when ``out_clk`` falls, so the first rising edge sees
+       ``out_valid`` low and a word reaches the pins no earlier than the
+       fourth edge; a readout that starts, or ends, with the record FIFO
+       changing on either phase, where the serializer takes a record only on
+       an ``out_phase`` edge and the region's clock stays on until
+       ``out_valid`` has fallen; ``test_mode`` rising and falling around a
+       shift and a capture, where ``out_clk`` switches to ``core_clk`` and
+       back through its test clock mux while no register of the chip is
+       clocked by ``out_clk`` any more, and the output registers, being
+       scan flops on the region's tree, end a test holding shifted values;
+       the enable's phase after a reset, which is the divider itself, so
+       ``out_phase`` and ``out_clk`` cannot take opposite phases as the two
+       dividers of DR-12 could. The data leave with ``out_clk``'s falling
+       edge, so the setup window at the pins is 8.695 - 7.0 = 1.695 ns.
+       DR-5 put that window at about -0.3 ns after losses, counting the
+       output register's clock-to-output and tree on the data side only,
+       while ``out_clk`` at its pin carries the divider's own
+       clock-to-output and the same pad (the specification, section
+       "Clocks", gives the budget). The timer's default hold check takes a
+       launch on the edge at which ``out_clk`` rises, which the enable
+       never makes.
+     - medium
+     - The output registers take only ``out_phase`` edges, and the
+       functional constraints move the output port's hold check back one
+       core period (``set_multicycle_path -hold 1 -start``). After a scan
+       test, ``rst_n`` must be held low before functional use, which the
+       Banister-HIST interface states.
+     - Phase assertion at the pins in every testbench run on RTL and on
+       the flat routed netlists, which fails on a copy with the enable
+       moved (``tests/run_phase_check.sh``); reset checks of ``out_data``,
+       ``out_valid`` and ``out_clk`` from power-on, and the rule that no
+       word leaves while no readout is open; run ``readout_traffic``, which
+       starts a readout after a rising and after a falling ``out_clk`` edge
+       and times its first and last words; run ``test_mode``, with a
+       ``test_mode`` pulse in the capture setting and an exact readout
+       after it; the four-state reset simulation; the scan shift simulation
+       through every chain on the final netlists; sign-off's output port
+       timing at every corner. A capture cycle is not simulated on the
+       netlists, and no check reads the output port after a shift.

@@ -275,8 +275,6 @@ core_clk            core_clk pad                         8.695   0.261        fu
 rx0_clk to rx3_clk  their pads                           10.0    0.300        func
 out_clk             rising-edge divider of core_clk,     17.39   0.522        func
                     generated on the out_clk port
-out_div_clk         falling-edge register of core_clk    17.39   0.522        func
-                    that samples out_clk
 core_clk            core_clk pad, every register         40.0    1.2          shift
 ==================  ===================================  ======  ===========  =====
 
@@ -285,33 +283,79 @@ are ``core_clk`` and ``rx_clk``. The rx clocks are asynchronous to
 ``core_clk`` and to each other. SPI is not a clock. Its pins are sampled by
 ``core_clk`` through synchronizers.
 
-The output clocks come from two registers on ``core_clk``. The divider on the
-rising edge makes ``out_clk``, which is forwarded with the data. A register on
-the falling edge samples ``out_clk`` and makes ``out_div_clk``, which clocks
-the output registers. Out of reset ``out_div_clk`` therefore follows
-``out_clk`` by half a core period, whichever register leaves reset first, and
-the data changes 4.35 ns after ``out_clk`` rises. In the two core cycles
-between the core reset and the readout region's reset rising, ``out_div_clk``
-also rises once, so that the output registers see a clock edge while they are
-still in reset (DR-16). At the pins the output delays are
-7.0 ns maximum and -1.5 ns minimum against ``out_clk``:
+The output clock comes from one register on the rising edge of ``core_clk``,
+the divider in the clock controller, which makes ``out_clk`` and is forwarded
+with the data through the test clock mux and an output pad. The 17 output
+registers are ``core_clk`` registers of the readout region. They take one
+edge in two, the edges at which the divider leaves 1 (its output is their
+enable ``out_phase``), and these are the edges at which ``out_clk`` falls. The
+data therefore leave with ``out_clk``'s falling edge, and the board takes
+them on the next rising edge, one core period later. No register of the chip
+is clocked by a divided clock or by the falling edge of ``core_clk``
+(release 2.0). Releases 1.0 and 1.1 clocked the output registers by
+``out_div_clk``, taken from a falling-edge register that sampled the divider,
+so that the data changed 4.35 ns after ``out_clk`` rose, and those registers
+lay 7.348 ns and the falling-edge register 5.989 ns from the pad (sixth clean
+run, slow corner), above the 5.9 ns insertion limit.
 
-=======================================================  =====  =====
-Output port budget (ns)                                  Setup  Hold
-=======================================================  =====  =====
-17.39 - 4.35 - 7.0 for setup, 4.35 - 1.5 for hold        6.04   2.85
-Uncertainty                                              -0.52  -0.05
-Pad derate, 5% of about 4.2 ns into 10 pF                -0.42  -0.25
-Output register clock-to-output                          -0.6
-out_div_clk tree                                         -0.45
-Margin                                                   4.05   2.55
-=======================================================  =====  =====
+At the pins the output delays are 7.0 ns maximum and -1.5 ns minimum against
+``out_clk``. The budget below is built from release 1.0's routed chip at the
+slow corner with the 5% derate (``out_data[0]``'s path against ``out_clk``,
+from a rebuild of release 1.0's sources), with each delay taken on the side
+that it costs: late on the data path, early on the ``out_clk`` path. The
+data path and the ``out_clk`` path share the core_clk pad and the trunk up to
+the readout region's regional gates, and sign-off credits that common part
+(clock reconvergence pessimism removal).
 
-Setup is taken at the slow corner and hold at the fast corner. The register
-and tree delays only delay the data, so they help hold, and the hold column
-leaves them out. Launching on the other edge of a single divided clock would
-leave about -0.3 ns of setup (Banister-HIST design review, DR-5),
-and an ``out_div_clk`` that leads ``out_clk`` would leave -2.65 ns (DR-12).
+===========================================================  ======
+Output port setup, slow corner                               ns
+===========================================================  ======
+Core period less the output delay, 8.695 - 7.0               1.695
+Setup uncertainty, 3% of the out_clk period                  -0.522
+Common trunk credit                                          0.530
+Divider's clock pin, early (release 1.0: 4.538)              4.538
+Divider clock-to-output, early, 7 loads                      0.858
+Test clock mux, early                                        0.622
+out_clk output pad into 10 pF, early                         4.245
+Output register's clock pin, late, the region's latest       -5.238
+Output register clock-to-output, late                        -0.402
+Data output pad into 10 pF, late                             -4.537
+Margin                                                       1.789
+===========================================================  ======
+
+The output registers' clock pins may lie anywhere in the readout region's
+skew band, so the table takes the region's latest sink of the sixth clean
+run (5.238 ns) for them, against the divider's own arrival. Whatever brings
+the divider's clock pin earlier, or makes its output or the mux faster, in a
+new layout comes off the margin one for one. The data's hold is
+checked against the rising edge one core period before the launch, because
+the enable never loads the registers on an edge at which ``out_clk`` rises
+(the constraints state the multicycle hold and the testbench asserts the
+phase):
+
+===========================================================  ======
+Output port hold, fast corner                                ns
+===========================================================  ======
+Core period between the capturing rise and the launch        8.695
+Output delay, -1.5 ns minimum                                -1.500
+Hold uncertainty                                             -0.050
+out_clk at its pin, late (release 1.0: 4.777)                -4.777
+Data at the pin, early: clock pin, clock-to-output, pad      3.600
+Margin                                                       5.968
+===========================================================  ======
+
+The early data figure is release 1.0's output register path at the fast
+corner (7.100 ns clock pin on ``out_div_clk``, 0.152 ns and 1.430 ns) with
+the register moved to the readout region's earliest fast-corner sink, about
+2.0 ns. Every register of the stage is a rising-edge ``core_clk`` sink of the
+readout region, so its insertion lies within the region's figures: 5.238 ns
+for the latest sink of release 1.0 at the slow corner, 0.66 ns inside the
+limit. Setup is taken at the slow corner and hold at the fast corner, and
+sign-off checks both at every corner. DR-5 of the Banister-HIST design
+review estimated about -0.3 ns for this launch edge, counting the register's
+clock-to-output and tree on the data side alone. The ``out_clk`` pin carries
+the divider's own clock-to-output, the mux and the same pad, which the table
+shows.
 
 Modes
 -----
