@@ -4,4 +4,5 @@
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-source constraints/banister_hist.sdc
+# Read the shared constraints beside this file, which may stand in a patched copy
+source [file join [file dirname [info script]] banister_hist.sdc]

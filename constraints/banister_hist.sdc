@@ -10,14 +10,12 @@ foreach port {0 1 2 3} {
   set_clock_uncertainty -setup 0.300 [get_clocks rx${port}_clk]
 }
 
-# Output clocks
-# out_div_clk is taken at the mux behind the falling-edge divider, so it rises on the falling core edges
-create_generated_clock -name out_div_clk -source [get_ports core_clk] -master_clock core_clk \
-  -edges {2 4 6} [get_pins u_clock_controller.u_out_div_clk_mux.u_cell/X]
-# out_clk is forwarded, so it is defined on the port and the output budgets count from its pin
+# Output clock
+# out_clk is forwarded, so it is defined on the port and the output budgets count from its pin. The
+# output registers are core_clk registers; no other clock is divided from core_clk.
 create_generated_clock -name out_clk -source [get_ports core_clk] -master_clock core_clk \
   -edges {1 3 5} [get_ports out_clk]
-set_clock_uncertainty -setup 0.522 [get_clocks {out_div_clk out_clk}]
+set_clock_uncertainty -setup 0.522 [get_clocks out_clk]
 
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -39,8 +37,20 @@ foreach port {0 1 2 3} {
 }
 
 # Output port, against out_clk at its pin
-set_output_delay -clock out_clk -max 7.0 [get_ports {out_data[*] out_valid}]
-set_output_delay -clock out_clk -min -1.5 [get_ports {out_data[*] out_valid}]
+set output_port [get_ports {out_data[*] out_valid}]
+set_output_delay -clock out_clk -max 7.0 $output_port
+set_output_delay -clock out_clk -min -1.5 $output_port
+# The output registers take only the core edges at which out_clk falls (out_serializer, enable
+# out_phase), so their data leave with out_clk's falling edge and the board's rising out_clk edge one
+# core period later captures them: the timer's setup check, from every core edge to the next out_clk
+# rise, is that path. Its default hold check compares a launch on the core edge at which out_clk
+# rises with that same out_clk edge, and no such launch exists: on that edge out_phase is 0 and the
+# registers hold. The real hold check is against the out_clk rise one core period before the launch,
+# so the hold check moves back one core period (-start counts in the launching clock's periods).
+# Proof: the testbench's phase assertion at the output pins (tb/out_monitor.sv), in every bench run
+# on the RTL and on the routed netlists, fails on any change of out_data or out_valid that does not
+# come with out_clk's falling edge.
+set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $output_port
 
 # Crossings between the core clock and the port clocks
 # The partitions' abstracts check their rx synchronizers' inputs against rx_clk and, through the rx tree's
@@ -59,16 +69,8 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock core_clk -max 2.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set_output_delay 0.0 -clock core_clk $scan_outputs
-# No one reads scan_out in functional mode: the tester reads it only while shifting, and
-# banister_hist.shift.sdc times it then against the tester's budget at 25 MHz. Its functional path
-# from a partition's last chain register through the output pad into the board's 10 pF has no
-# requirement, so it is false in this mode. A bound of one core period, as on spi_miso, did not
-# measure that path either: with the partitions' timing views the clock-to-output arc holds the
-# partition's own clock insertion, about 2.2 ns, which -ignore_clock_latency cannot take out, and
-# scan_out[1] read 8.782 ns against 8.695 ns there and 6.628 ns from its launching register in flat
-# timing (specification, scan section). No proof or assertion stands behind this exception: it
-# rests on the use of the pins that the requirements give (scan shift at 25 MHz).
-set_false_path -to $scan_outputs
+# test_mode gates each scan output at its pad, so the functional mode's case analysis holds the pins
+# at 0 and the output delay above times nothing there. banister_hist.shift.sdc times them while shifting.
 
 # Asynchronous and static pins
 set async_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi test_mode scan_en}]

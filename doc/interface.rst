@@ -70,17 +70,19 @@ Chip pins
      - in, out
      - 
      - scan chains; ``scan_out`` is defined only while shifting, and is 0
-       whenever ``test_mode`` is low (release 1.1)
+       whenever ``test_mode`` is low
 
-In release 1.1 each ``scan_out`` pad is driven through an AND with
-``test_mode``, so the pins are 0 on every cycle while ``test_mode`` is low,
-from power-on and through any reset. While ``test_mode`` is high they follow
-the last register of each chain, as in release 1.0. Raise ``test_mode`` at
-least half a shift period (20 ns) before the first shift edge, since the pins
-follow the chain only once the change has passed the test_mode input pad, the
-gate and the output pad. In release 1.0 ``scan_out[k]``
-follows the last register of chain k in functional use too, and toggles with
-the functional state of that register.
+Each ``scan_out`` pad is driven through an AND with ``test_mode``, so the
+pins are 0 on every cycle while ``test_mode`` is low, from power-on and
+through any reset. While ``test_mode`` is high they follow the last register
+of each chain. Raise ``test_mode`` at least half a shift period (20 ns)
+before the first shift edge, since the pins follow the chain only once the
+change has passed the test_mode input pad, the gate and the output pad. After
+a scan test, hold ``rst_n`` low before functional use, because the registers
+keep the values that were shifted in, the output registers among them. In
+release 1.0 ``scan_out[k]`` follows the last register of chain k in
+functional use too, and toggles with the functional state of that register.
+Release 1.1 added the gate.
 
 Input ports
 -----------
@@ -200,11 +202,18 @@ Output port
 -----------
 
 ``out_clk`` is ``core_clk`` divided by two (57.5 MHz) and runs whenever the
-chip is out of reset. ``out_data`` and ``out_valid`` change half a core period
-(4.35 ns) after ``out_clk`` rises and are stable for a full ``out_clk``
-period, so the receiver samples them on the rising edge of ``out_clk``. The
-output delays are 7.0 ns maximum and -1.5 ns minimum against ``out_clk`` at
-the pins, into 10 pF board loads.
+chip is out of reset. ``out_data`` and ``out_valid`` change on the
+``core_clk`` edge at which ``out_clk`` falls, so at the pins they change with
+the falling edge of ``out_clk`` and are stable for a full ``out_clk`` period,
+from one falling edge to the next. The receiver samples them on the rising
+edge of ``out_clk``, one core period (8.695 ns) after they change. They never
+change near a rising edge of ``out_clk``. The output delays are 7.0 ns
+maximum and -1.5 ns minimum against ``out_clk`` at the pins, into 10 pF
+board loads.
+
+In releases 1.0 and 1.1 the data changed half a core period (4.35 ns) after
+``out_clk`` rose. The pins, the sampling edge and the output delays are the
+same in every release.
 
 A readout record is 64 bits, sent as four beats, most significant beat first,
 with ``out_valid`` high on each. Records may follow each other without a gap.

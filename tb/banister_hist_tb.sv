@@ -125,6 +125,14 @@ module banister_hist_tb;
   // falling edge of core_clk instead of from their own clocks.
   bit          core_launch;
 
+  // Scan output check in functional mode
+  bit          scan_out_armed;
+  bit          scan_out_sampled;
+  logic [3:0]  scan_out_last;
+  longint      scan_out_cycles;
+  longint      scan_out_toggles[4];
+  int          scan_out_errors;
+
   // Register shadows
   logic [15:0] control_register;
   logic [15:0] gate_register;
@@ -196,6 +204,31 @@ module banister_hist_tb;
 
   always @(posedge core_clk) begin
     core_cycles++;
+  end
+
+  // Check scan_out on every core cycle with test_mode low: every bit must be 0. The toggles are counted for
+  // the activity of the scan_out pads in functional use.
+  always @(posedge core_clk) begin
+    if (scan_out_armed && test_mode === 1'b0) begin
+      scan_out_cycles++;
+      if (scan_out !== 4'b0000) begin
+        scan_out_errors++;
+        if (scan_out_errors <= 5) begin
+          $display("ERROR %0.1f ns: scan_out is %b with test_mode low", $realtime, scan_out);
+        end
+      end
+      if (scan_out_sampled) begin
+        for (int index = 0; index < 4; index++) begin
+          if (scan_out[index] !== scan_out_last[index]) begin
+            scan_out_toggles[index]++;
+          end
+        end
+      end
+      scan_out_last = scan_out;
+      scan_out_sampled = 1;
+    end else begin
+      scan_out_sampled = 0;
+    end
   end
 
   // Drive every port half a core period after core_clk rises, for capture on its next rising edge
@@ -590,15 +623,18 @@ module banister_hist_tb;
     // Readout
 
     static task automatic readout_start();
-      if (monitor.records.size() != 0) begin
-        error($sformatf("%0d readout records arrived without a readout", monitor.records.size()));
+      if (monitor.records.size() != 0 || !monitor.idle()) begin
+        error($sformatf("%0d readout records and %0d beats arrived without a readout", monitor.records.size(),
+                        monitor.beats));
         monitor.records.delete();
+        monitor.beats = 0;
       end
       for (int port = 0; port < PORTS; port++) begin
         seen[port] = new(port);
         seen[port].window = window_register[port];
       end
       readout_step = step_register;
+      monitor.open_readout();
       register_write(REG_READOUT, 16'h0001);
     endtask
 
@@ -718,6 +754,24 @@ module banister_hist_tb;
         compare_port(port, model[port], what);
         model[port].clear_histogram();
       end
+    endtask
+
+    // READOUT.START 2 ns after a rising or a falling edge of out_clk, then the readout compared with the model.
+    // Gives the core cycles from that edge to the first and to the last word taken at the pins.
+    static task automatic readout_after_edge(bit rising, string what, output int first_cycles, output int last_cycles);
+      realtime edge_time;
+      if (rising) begin
+        @(posedge out_clk);
+      end else begin
+        @(negedge out_clk);
+      end
+      edge_time = $realtime;
+      #(2.0);
+      readout_exact(what);
+      first_cycles = $rtoi((monitor.first_word_time - edge_time) / period_ns + 0.5);
+      last_cycles = $rtoi((monitor.last_word_time - edge_time) / period_ns + 0.5);
+      note($sformatf("%s: first word %0d and last word %0d core cycles after the out_clk edge", what, first_cycles,
+                     last_cycles));
     endtask
 
     // Events that the run relies on must not drop; say so first, since every later check then fails too
@@ -1272,6 +1326,9 @@ module banister_hist_tb;
       int offsets[$];
       link_event event_out;
       port_model first[PORTS];
+      record_t saved[PORTS][$];
+      int first_cycles[2];
+      int last_cycles[2];
       configure(10'd0, 10'd128, 10'd256, 10'd384, 4'hF);
       for (int offset = 0; offset < REGIONS_IN_WINDOW; offset += 4) begin
         offsets.push_back(offset);
@@ -1319,6 +1376,39 @@ module banister_hist_tb;
                        PIXELS, mismatches));
       end
       check_counters("readout_traffic");
+
+      // One sparse histogram read out twice, with START at the same offset after a rising and after a falling
+      // edge of out_clk. Nothing on the way from START to the record FIFO depends on out_clk, so each record,
+      // the trailer too, enters the FIFO on opposite phases in the two readouts. The serializer and the output
+      // registers take only the edges at which out_clk falls, which adds one core cycle in one of them: the
+      // first and the last words must come exactly one core cycle apart, counted from their START edges.
+      note("readout_traffic: one histogram read out twice, START after a rising and after a falling edge of out_clk");
+      for (int port = 0; port < PORTS; port++) begin
+        saved[port].delete();
+        for (int index = 0; index < 4; index++) begin
+          saved[port].push_back(make_record(region_inside(port), random_hits(6)));
+        end
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          event_out = build_event(saved[port], -1, 4'(random.next()), 0, random);
+          model[port].add_event(event_out, -1);
+          link_push(port, event_out);
+        end
+        wait_links_idle(600);
+        readout_after_edge(phase == 0, phase == 0 ? "readout_traffic: START after out_clk rose"
+                                                  : "readout_traffic: START after out_clk fell",
+                           first_cycles[phase], last_cycles[phase]);
+      end
+      if (first_cycles[0] - first_cycles[1] != 1 && first_cycles[1] - first_cycles[0] != 1) begin
+        error($sformatf("readout_traffic: first words %0d and %0d core cycles after START's out_clk edge, not one apart",
+                        first_cycles[0], first_cycles[1]));
+      end
+      if (last_cycles[0] - last_cycles[1] != 1 && last_cycles[1] - last_cycles[0] != 1) begin
+        error($sformatf("readout_traffic: last words %0d and %0d core cycles after START's out_clk edge, not one apart",
+                        last_cycles[0], last_cycles[1]));
+      end
+      check_counters("readout_traffic: readouts on both out_clk phases");
     endtask
 
     // Saturation at 4095 with the sum frozen, the same pixel back to back
@@ -1725,7 +1815,7 @@ module banister_hist_tb;
     endtask
 
     // test_mode high with scan_en low: every reset network follows rst_n, and core_clk replaces the rx clocks and
-    // both divided clocks. The links are driven from core_clk, and out_clk must equal core_clk.
+    // the divided out_clk. The links are driven from core_clk, and out_clk must equal core_clk.
     static task automatic test_test_mode();
       record_t records[$];
       link_event event_out;
@@ -1803,9 +1893,7 @@ module banister_hist_tb;
       // back to the functional mode with rst_n high: the histograms stay, the ports run on their own clocks
       // again, and out_clk is the divided clock that the readout is judged against
       note("test_mode: test_mode low, then a readout");
-      test_mode = 1'b0;
-      core_launch = 0;
-      monitor.set_core_clock_mode(0);
+      test_mode_low();
       wait_core(100);
       for (int port = 0; port < PORTS; port++) begin
         event_out = random_event(port, 3, 16);
@@ -1815,6 +1903,48 @@ module banister_hist_tb;
       wait_links_idle(600);
       check_counters("test_mode: functional mode");
       readout_exact("test_mode: functional mode");
+
+      // test_mode up and down again with rst_n high and scan_en low, the capture setting, with the links idle:
+      // out_clk follows core_clk while it is high, and the histograms, the output port and its phase carry on
+      // after it falls
+      note("test_mode: test_mode raised and lowered again with rst_n high");
+      for (int port = 0; port < PORTS; port++) begin
+        event_out = random_event(port, 3, 16);
+        model[port].add_event(event_out, -1);
+        link_push(port, event_out);
+      end
+      wait_links_idle(600);
+      test_mode_high();
+      wait_core(100);
+      register_expect(REG_SCAN_STEP, step_register, 16'hFFFF, "test_mode: SCAN_STEP with test_mode raised again");
+      test_mode_low();
+      wait_core(100);
+      for (int port = 0; port < PORTS; port++) begin
+        event_out = random_event(port, 3, 16);
+        model[port].add_event(event_out, -1);
+        link_push(port, event_out);
+      end
+      wait_links_idle(600);
+      check_counters("test_mode: after a second test_mode pulse");
+      readout_exact("test_mode: after a second test_mode pulse");
+    endtask
+
+    // Change test_mode only where out_clk's mux cannot make a rising edge between two of core_clk's: raise it
+    // while core_clk is low and lower it while core_clk is high
+    static task automatic test_mode_high();
+      @(negedge core_clk);
+      #(1.0);
+      test_mode = 1'b1;
+      core_launch = 1;
+      monitor.set_core_clock_mode(1);
+    endtask
+
+    static task automatic test_mode_low();
+      @(posedge core_clk);
+      #(1.0);
+      test_mode = 1'b0;
+      core_launch = 0;
+      monitor.set_core_clock_mode(0);
     endtask
 
     // Hit maps of every shape that the tree parsers tell apart: every map of one or two hits, every map with one
@@ -1921,6 +2051,14 @@ module banister_hist_tb;
       if (monitor.records.size() != 0 || !monitor.idle()) begin
         error($sformatf("%0d readout records arrived that no readout asked for", monitor.records.size()));
       end
+
+      // scan_out toggles with test_mode low, bits 0 to 3
+      $display("SCAN_OUT toggles %0d %0d %0d %0d in %0d core cycles with test_mode low", scan_out_toggles[0],
+               scan_out_toggles[1], scan_out_toggles[2], scan_out_toggles[3], scan_out_cycles);
+      if (scan_out_errors != 0) begin
+        error($sformatf("scan_out was not 0 on %0d core cycles with test_mode low", scan_out_errors));
+      end
+      monitor.report();
       total = errors + monitor.errors + spi.errors;
       note($sformatf("%0d core cycles, %0d SPI transfers", core_cycles, spi.transfers));
       $display("FIGURE cycles %0d", core_cycles);
@@ -1939,6 +2077,14 @@ module banister_hist_tb;
     background_traffic = 0;
     errors = 0;
     clocks_on = 0;
+    scan_out_armed = 0;
+    scan_out_sampled = 0;
+    scan_out_last = 4'b0000;
+    scan_out_cycles = 0;
+    scan_out_errors = 0;
+    for (int index = 0; index < 4; index++) begin
+      scan_out_toggles[index] = 0;
+    end
     core_cycles = 0;
     release_time = 0.0;
     readout_step = 16'h0000;
@@ -1991,8 +2137,11 @@ module banister_hist_tb;
     release_time = $realtime;
     $asserton;
 
-    // Judge the output port from here on, since the output registers' clock is stopped until reset ends
+    // Judge the output port from here on, once the power-on reset has acted on the output registers
     monitor.armed = 1;
+
+    // Judge scan_out once reset has acted on the chain ends
+    scan_out_armed = 1;
 
     // Every region's clock runs while its banks clear, and no port is ready yet
     #(100.0);

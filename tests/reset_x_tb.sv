@@ -146,6 +146,7 @@ module reset_x_tb;
   int      active_edges [MAX_CHECKS];
   realtime first_unknown [MAX_CHECKS];
   realtime last_unknown [MAX_CHECKS];
+  bit      zero_check [MAX_CHECKS];
   string   partition_name [4];
   int      check_count;
   int      next_check;
@@ -162,6 +163,7 @@ module reset_x_tb;
     for (int id = 0; id < MAX_CHECKS; id++) begin
       unknown_edges[id] = 0;
       active_edges[id] = 0;
+      zero_check[id] = 1'b0;
     end
     check_count = 0;
     watched_edges = 0;
@@ -171,10 +173,10 @@ module reset_x_tb;
     failed = 0;
   end
 
-  // Report an unknown value, printing the first of each signal
+  // Report an unknown value, or one that must be 0 and is not, printing the first of each signal
   task automatic report(input int id, input logic [63:0] value);
     if (unknown_edges[id] == 0) begin
-      $display("UNKNOWN %0.3f ns %s = 'h%0h", $realtime, check_name[id], value);
+      $display("%s %0.3f ns %s = 'h%0h", zero_check[id] ? "NOT ZERO" : "UNKNOWN", $realtime, check_name[id], value);
       first_unknown[id] = $realtime;
     end
     unknown_edges[id]++;
@@ -193,6 +195,20 @@ module reset_x_tb;
       next_check++; \
     end
 
+  // Check that a signal is known and 0 while its condition is not low
+  `define WATCH_ZERO(label, value, valid) \
+    begin \
+      if (!named) begin \
+        check_name[next_check] = label; \
+        zero_check[next_check] = 1'b1; \
+      end \
+      if ((valid) !== 1'b0) begin \
+        active_edges[next_check]++; \
+        if ((value) !== '0) report(next_check, value); \
+      end \
+      next_check++; \
+    end
+
   // Sample every watched signal once
   task automatic sample_all();
     next_check = 0;
@@ -203,6 +219,7 @@ module reset_x_tb;
     `WATCH("out_data while out_valid", out_data, out_valid)
     `WATCH("spi_miso", spi_miso, 1'b1)
     `WATCH("scan_out", scan_out, 1'b1)
+    `WATCH_ZERO("scan_out while test_mode is low", scan_out, ~test_mode)
 
     // Top resets, clocks and gate
     `WATCH("core_rst_n", dut.core_rst_n, 1'b1)
@@ -212,7 +229,6 @@ module reset_x_tb;
     `WATCH("readout_enable", dut.readout_enable, 1'b1)
     `WATCH("readout_idle", dut.readout_idle, 1'b1)
     `WATCH("readout_busy", dut.readout_busy, 1'b1)
-    `WATCH("out_div_clk", dut.out_div_clk, 1'b1)
     `WATCH("out_phase", dut.out_phase, 1'b1)
     `WATCH("clock_running", dut.clock_running, 1'b1)
 
@@ -404,8 +420,9 @@ module reset_x_tb;
     for (int id = 0; id < check_count; id++) begin
       if (unknown_edges[id] != 0) begin
         unknown_checks++;
-        $display("FAIL %s unknown on %0d of %0d edges, first at %0.3f ns, last at %0.3f ns",
-                 check_name[id], unknown_edges[id], active_edges[id], first_unknown[id], last_unknown[id]);
+        $display("FAIL %s %s on %0d of %0d edges, first at %0.3f ns, last at %0.3f ns", check_name[id],
+                 zero_check[id] ? "unknown or not 0" : "unknown", unknown_edges[id], active_edges[id],
+                 first_unknown[id], last_unknown[id]);
       end else if (active_edges[id] != watched_edges) begin
         $display("note: %s had its valid high on %0d edges", check_name[id], active_edges[id]);
       end

@@ -169,10 +169,13 @@ for run in "${runs[@]}"; do
   last=$(grep -v '^- ' "$log" | tail -n 1)
   cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -n 1)
   toggles=$(grep -E '^SCAN_OUT toggles ' "$log" | tail -n 1)
+  phase=$(grep -E '^OUT_PHASE ' "$log" | tail -n 1)
   grep -E '^ERROR|^BENCH FAIL|^%Error' "$log" | head -n 12
   [ -z "$toggles" ] || echo "run_flat_bench: $name: $toggles"
+  [ -z "$phase" ] || echo "run_flat_bench: $name: $phase"
 
-  # Judge the run: BENCH PASS last, no failure before it, and the toggle line from the workload
+  # Judge the run: BENCH PASS last, no failure before it, the output phase line, and the toggle line from the
+  # workload
   if [ "$status" -eq 124 ]; then
     verdict="timed out after $time_limit s"
   elif [ -z "$last" ]; then
@@ -183,6 +186,8 @@ for run in "${runs[@]}"; do
     verdict="reported a failure before BENCH PASS"
   elif [ "$status" -ne 0 ]; then
     verdict="ended with exit $status"
+  elif [ -z "$phase" ]; then
+    verdict="printed no OUT_PHASE line"
   elif [ "$name" = test=workload ] && [ -z "$toggles" ]; then
     verdict="printed no SCAN_OUT toggles line"
   else

@@ -15,6 +15,8 @@ module scan_shift_chip_tb;
   logic [3:0] scan_out;
   logic [3:0] done;
   logic [3:0] failed;
+  logic shifting = 1'b0;
+  int functional_errors = 0;
   logic [15:0] rx_data [4];
   logic [3:0] rx_frame;
   logic spi_sclk;
@@ -33,11 +35,29 @@ module scan_shift_chip_tb;
   always #17ns rx_clk[2] = ~rx_clk[2];
   always #19ns rx_clk[3] = ~rx_clk[3];
 
-  // Hold the mode pins through variables, so that the simulator cannot fold them into the netlist
+  // Hold the mode pins through variables, so that the simulator cannot fold them into the netlist.
+  // The chip starts in functional mode and enters shift mode on a falling edge, so that the lanes'
+  // first rising edge is the first shift cycle after test_mode rises.
+  localparam int FUNCTIONAL_CYCLES = 16;
   initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    rst_n = 1'b1;
+    repeat (FUNCTIONAL_CYCLES) @(negedge core_clk);
     test_mode = 1'b1;
     scan_en = 1'b1;
-    rst_n = 1'b1;
+    shifting = 1'b1;
+  end
+
+  // Check that scan_out stays low on every cycle while test_mode is low
+  always @(posedge core_clk) begin
+    #(PERIOD / 4);
+    if (!test_mode && scan_out !== 4'b0000) begin
+      functional_errors++;
+      if (functional_errors <= 5) begin
+        $display("banister_hist: scan_out %b with test_mode low at %0t", scan_out, $time);
+      end
+    end
   end
 
   // Change every functional input pin at random on each falling edge
@@ -83,7 +103,7 @@ module scan_shift_chip_tb;
       .INDEX  (chain),
       .PERIOD (PERIOD)
     ) u_lane (
-      .clk      (core_clk),
+      .clk      (core_clk && shifting),
       .scan_out (scan_out[chain]),
       .scan_in  (scan_in[chain]),
       .done     (done[chain]),
@@ -92,10 +112,20 @@ module scan_shift_chip_tb;
   end
 
   initial begin
-    $display("banister_hist: shift mode at the pads, test_mode=1 scan_en=1 rst_n=1");
+    $display("banister_hist: %0d cycles in functional mode, then shift mode at the pads, test_mode=1 scan_en=1 rst_n=1",
+             FUNCTIONAL_CYCLES);
     #1ns;
     wait (&done);
-    $display("%0d passed, %0d failed", 4 - $countones(failed), $countones(failed));
+
+    // Leave test mode and check the scan outputs low again
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    repeat (FUNCTIONAL_CYCLES) @(negedge core_clk);
+    $display("banister_hist: scan_out low in functional mode before and after shifting, %0d cycles wrong, %s",
+             functional_errors, functional_errors == 0 ? "PASS" : "FAIL");
+    $display("%0d passed, %0d failed", 4 - $countones(failed) + (functional_errors == 0),
+             $countones(failed) + (functional_errors != 0));
     $finish;
   end
 

@@ -65,7 +65,6 @@ module banister_hist (
   logic             readout_enable;
   logic             readout_idle;
   logic             readout_busy;
-  logic             out_div_clk;
   logic             out_phase;
 
   logic [3:0]       port_enable;
@@ -412,7 +411,6 @@ module banister_hist (
   out_serializer u_out_serializer (
     .clk          (readout_clk),
     .rst_n        (readout_rst_n),
-    .out_div_clk  (out_div_clk),
     .out_phase    (out_phase),
     .record_valid (record_valid),
     .record_data  (record_data),
@@ -426,14 +424,12 @@ module banister_hist (
   clock_controller u_clock_controller (
     .clk            (readout_free_clk),
     .rst_n          (readout_rst_n),
-    .core_rst_n     (core_rst_n),
     .test_mode      (test_mode_core),
     .partition_idle (sts_idle),
     .readout_enable (readout_enable),
     .clock_running  (clock_running),
     .out_phase      (out_phase),
-    .out_clk        (out_clk_core),
-    .out_div_clk    (out_div_clk)
+    .out_clk        (out_clk_core)
   );
 
   // Check on the free clock that nothing reaches the readout region while its gate is shut
