@@ -186,14 +186,16 @@ early-hist_partition: place-hist_partition
 	signoff run signoff/hist_partition.toml -j $(NUM_CORES) \
 	  --early $(PARTITION)/results/3_place.odb --out $(BUILD)/signoff-early/hist_partition
 
-# Unit testbenches of the crossbar and banks and of the status counters
+# Unit testbenches of the crossbar and banks and of the status counters, and the bench's output phase check
+# on a copy whose output registers are moved to the other out_clk edge
 .PHONY: unit
 unit:
 	BUILD_DIR=$(abspath $(BUILD))/unit/crossbar_bank tests/run_crossbar_bank.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/status_counters tests/run_status_counters.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/phase_check tests/run_phase_check.sh
 
-# What CI runs on every landing: the bench, its mutants and coverage at both levels, the ECO's
-# patched bench, the unit testbenches, the partition through placement with its floorplan check
+# What CI runs on every landing: the bench, its mutants and coverage at both levels, the unit
+# testbenches and the output phase check, the partition through placement with its floorplan check
 # and early sign-off, and the top's early sign-off on its synthesized netlist, read with the
 # partition's views from its clock tree
 .PHONY: ci ci-bench ci-early-banister_hist
@@ -204,9 +206,6 @@ ci-bench:
 	  --out $(BUILD)/signoff-ci/hist_partition
 	signoff run signoff/banister_hist.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff-ci/banister_hist
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/banister_hist_eco.toml -j $(NUM_CORES) --only lock,design,bench \
-	  --out $(BUILD)/signoff-ci/banister_hist_eco
 
 ci-early-banister_hist:
 	$(MAKE) --no-print-directory ABSTRACT_SOURCE=4_cts synth-banister_hist
@@ -222,19 +221,15 @@ ci-early-banister_hist:
 # Hand-off views and the pinout
 -include flow/common/views.mk
 
-# Release 1.1, an ECO on release 1.0's routed chip
--include eco/eco.mk
-
 # ---------------------------------------------------------------------------
 # Full sign-off: both levels to GDS from this checkout, the sign-off command at each level, and the
 # project's own checks. Every step runs even when an earlier one fails; the target fails at the end.
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_CHECKS = $(BUILD)/own-checks
 
-.PHONY: signoff signoff-hist_partition signoff-banister_hist signoff-banister_hist_eco own-checks own-checks-eco
-# The partition's sign-off runs while the top is built. The own checks, and the ECO of release 1.1
-# with its own checks and sign-off, run while the chip's sign-off runs, each with its log in the
-# build folder
+.PHONY: signoff signoff-hist_partition signoff-banister_hist own-checks
+# The partition's sign-off runs while the top is built, and the own checks while the chip's sign-off
+# runs, each with its log in the build folder
 signoff: fill-hist_partition abstract-hist_partition
 	status=0; \
 	$(MAKE) --no-print-directory signoff-hist_partition > $(BUILD)/signoff-hist_partition.log 2>&1 & partition=$$!; \
@@ -244,19 +239,9 @@ signoff: fill-hist_partition abstract-hist_partition
 	tail -n 40 $(BUILD)/signoff-hist_partition.log; \
 	if [ $$built -eq 1 ]; then \
 	  $(MAKE) --no-print-directory own-checks > $(BUILD)/own-checks.log 2>&1 & checks=$$!; \
-	  { $(MAKE) --no-print-directory eco-seal > $(BUILD)/eco-build.log 2>&1 || exit 1; \
-	    $(MAKE) --no-print-directory own-checks-eco > $(BUILD)/own-checks-eco.log 2>&1 & eco_checks=$$!; \
-	    eco_status=0; \
-	    $(MAKE) --no-print-directory signoff-banister_hist_eco > $(BUILD)/signoff-banister_hist_eco.log 2>&1 || eco_status=1; \
-	    wait $$eco_checks || eco_status=1; \
-	    exit $$eco_status; } & eco=$$!; \
 	  $(MAKE) --no-print-directory signoff-banister_hist || status=1; \
 	  wait $$checks || status=1; \
 	  cat $(BUILD)/own-checks.log; \
-	  wait $$eco || status=1; \
-	  grep -h '^ECO' $(BUILD)/eco-build.log $(BUILD)/banister_hist_eco/logs/5_eco_*.log; \
-	  tail -n 40 $(BUILD)/signoff-banister_hist_eco.log; \
-	  cat $(BUILD)/own-checks-eco.log; \
 	fi; \
 	exit $$status
 
@@ -269,49 +254,31 @@ signoff-hist_partition:
 signoff-banister_hist:
 	signoff run signoff/banister_hist.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/banister_hist
 
-signoff-banister_hist_eco:
-	signoff run signoff/banister_hist_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/banister_hist_eco
 
 # The project's own checks, each leaving its log in build/own-checks: flat timing across the
 # hierarchy and the per-region clock report on both routed levels, the scan shift simulation on
-# the final netlists, the four-state reset simulation, and the highest layer of the chip's signal
-# wires, which stands in for sign-off's routing top_layer item
-# OWN_TOP and OWN_ROOT select the chip and the sources whose scripts and constraints are read:
-# release 1.0's by default, the ECO's and its patched copy in own-checks-eco, which extracts the
-# partition into a folder of its own, since both sets of checks can run at once
-OWN_TOP = $(TOP)
-OWN_ROOT = .
-OWN_PARTITION_SPEF = $(PARTITION)/spef
+# the final netlists, the four-state reset simulation, the chip testbench's functional runs on the
+# flat routed netlists, and the highest layer of the chip's signal wires, which stands in for
+# sign-off's routing top_layer item
+OWN_VIEWS = TOP_ODB=$(abspath $(TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(TOP))/results/6_final.v \
+	TOP_SPEF_DIR=$(abspath $(TOP))/spef PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb \
+	PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v PARTITION_SPEF_DIR=$(abspath $(PARTITION))/spef
 own-checks:
 	mkdir -p $(OWN_CHECKS)
 	status=0; \
-	TOP_ODB=$(abspath $(OWN_TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(OWN_TOP))/results/6_final.v TOP_SPEF_DIR=$(abspath $(OWN_TOP))/spef \
-	PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v \
-	PARTITION_SPEF_DIR=$(abspath $(OWN_PARTITION_SPEF)) \
-	  $(OWN_ROOT)/scripts/flat_timing.sh $(abspath $(OWN_CHECKS))/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
+	$(OWN_VIEWS) scripts/flat_timing.sh $(abspath $(OWN_CHECKS))/flat_timing > $(OWN_CHECKS)/flat_timing.log 2>&1 || status=1; \
 	tail -6 $(OWN_CHECKS)/flat_timing.log; \
-	TOP_ODB=$(abspath $(OWN_TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(OWN_TOP))/results/6_final.v TOP_SPEF_DIR=$(abspath $(OWN_TOP))/spef \
-	PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v \
-	PARTITION_SPEF_DIR=$(abspath $(OWN_PARTITION_SPEF)) \
-	  $(OWN_ROOT)/scripts/clock_report.sh $(abspath $(OWN_CHECKS))/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
+	$(OWN_VIEWS) scripts/clock_report.sh $(abspath $(OWN_CHECKS))/clock_report > $(OWN_CHECKS)/clock_report.log 2>&1 || status=1; \
 	grep '^CLOCK' $(OWN_CHECKS)/clock_report.log; \
-	BUILD_DIR=$(abspath $(OWN_CHECKS))/scan_shift $(OWN_ROOT)/tests/run_scan_shift.sh \
-	  $(abspath $(PARTITION))/results/6_final.v $(abspath $(OWN_TOP))/results/6_final.v > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
+	BUILD_DIR=$(abspath $(OWN_CHECKS))/scan_shift tests/run_scan_shift.sh \
+	  $(abspath $(PARTITION))/results/6_final.v $(abspath $(TOP))/results/6_final.v > $(OWN_CHECKS)/scan_shift.log 2>&1 || status=1; \
 	tail -3 $(OWN_CHECKS)/scan_shift.log; \
-	BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_x $(OWN_ROOT)/tests/run_reset_x.sh > $(OWN_CHECKS)/reset_x.log 2>&1 || status=1; \
+	BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_x tests/run_reset_x.sh > $(OWN_CHECKS)/reset_x.log 2>&1 || status=1; \
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OWN_CHECKS)/reset_x.log | tail -1; \
-	DATABASE=$(OWN_TOP)/results/6_final.odb openroad -no_init -no_splash -exit scripts/check_top_layer.tcl \
+	BUILD_DIR=$(abspath $(OWN_CHECKS))/flat_bench tests/run_flat_bench.sh \
+	  $(abspath $(PARTITION))/results/6_final.v $(abspath $(TOP))/results/6_final.v > $(OWN_CHECKS)/flat_bench.log 2>&1 || status=1; \
+	tail -n 3 $(OWN_CHECKS)/flat_bench.log; \
+	DATABASE=$(TOP)/results/6_final.odb openroad -no_init -no_splash -exit scripts/check_top_layer.tcl \
 	  > $(OWN_CHECKS)/top_layer.log 2>&1 || status=1; \
 	grep '^TOPLAYER' $(OWN_CHECKS)/top_layer.log; \
-	exit $$status
-
-# The ECO chip's own checks, from its patched sources, and the patched testbench's functional runs on
-# the flat routed netlists, where the scan chains exist
-own-checks-eco:
-	status=0; \
-	$(MAKE) --no-print-directory own-checks OWN_TOP=$(ECO) OWN_ROOT=$(ECO_SOURCE) OWN_CHECKS=$(BUILD)/own-checks-eco \
-	  OWN_PARTITION_SPEF=$(ECO)/partition-spef || status=1; \
-	BUILD_DIR=$(abspath $(BUILD))/own-checks-eco/flat_bench BENCH_SOURCE=$(ECO_SOURCE) tests/run_flat_bench.sh \
-	  $(PARTITION)/results/6_final.v $(ECO)/results/6_final.v > $(BUILD)/own-checks-eco/flat_bench.log 2>&1 || status=1; \
-	tail -n 3 $(BUILD)/own-checks-eco/flat_bench.log; \
 	exit $$status

@@ -87,9 +87,11 @@ foreach port [all_outputs] {
   if {$name in $clock_ports} {
     continue
   }
-  set path [find_timing_paths -to $port -unconstrained -path_delay max]
-  if {[llength $path] && [get_property $path endpoint_clock] eq "NULL"} {
-    lappend unconstrained $name
+  foreach path [find_timing_paths -to $port -unconstrained -path_delay max] {
+    if {[get_property $path endpoint_clock] eq "NULL"} {
+      lappend unconstrained $name
+      break
+    }
   }
 }
 
