@@ -72,31 +72,20 @@ fi
 echo "Measuring the clock trees at both corners, logs in $reports"
 for corner in slow fast; do
   if [ $partition -eq 1 ]; then
-    CLOCK_MODE=func FLAT_CORNER=$corner FLAT_THREADS=$corner_threads \
+    FLAT_CORNER=$corner FLAT_THREADS=$corner_threads \
     FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
       sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
   else
-    CLOCK_MODE=func FLAT_CORNER=$corner FLAT_THREADS=$corner_threads FLAT_TOP_ESTIMATE=$estimate \
+    FLAT_CORNER=$corner FLAT_THREADS=$corner_threads FLAT_TOP_ESTIMATE=$estimate \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=$TOP_SPEF_DIR/$corner.$top_suffix \
     FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
       sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_$corner.log" 2>&1 &
   fi
 done
 wait
+echo "Both corners measured"
 
-# Measure the output registers in shift mode as well, each corner in its own run
-if [ $partition -eq 0 ]; then
-  echo "Measuring the divided clocks' sinks in shift mode at both corners"
-  for corner in slow fast; do
-    CLOCK_MODE=shift FLAT_CORNER=$corner FLAT_THREADS=$corner_threads FLAT_TOP_ESTIMATE=$estimate \
-    FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_TOP_SPEF=$TOP_SPEF_DIR/$corner.$top_suffix \
-    FLAT_PARTITION_NETLIST=$PARTITION_NETLIST FLAT_PARTITION_SPEF=$PARTITION_SPEF_DIR/$corner.spef \
-      sta -no_init -no_splash -exit scripts/clock_report.tcl > "$reports/clock_shift_$corner.log" 2>&1 &
-  done
-  wait
-fi
-
-# List every target of the requirements, which each corner must give
+# List the regions and ports, each of which must get its targets at each corner
 if [ $partition -eq 1 ]; then
   regions="hist_partition"
   ports="rx_clk"
@@ -104,19 +93,7 @@ else
   regions="u_partition0 u_partition1 u_partition2 u_partition3 top"
   ports="rx0_clk rx1_clk rx2_clk rx3_clk"
 fi
-targets="core_clk_insertion core_clk_skew_domain gated_register_share"
-for region in $regions; do
-  targets="$targets core_clk_skew_$region"
-done
-for port in $ports; do
-  targets="$targets ${port}_insertion ${port}_skew"
-done
-[ $partition -eq 1 ] || targets="$targets trunk_latency_spread"
-sections="Regions|Branches|Trunk latency at the regional gates|Port clock trees"
-
-# List the divided clocks' figures, which are reported without a verdict
-figures="out_clk_insertion out_div_clk_source out_div_clk_insertion out_div_clk_skew"
-shift_figures="out_register_insertion out_register_skew out_clk_insertion"
+sections="Regions|Branches|Earliest and latest sinks (ns)|Generated clocks of core_clk|Registers behind a regional gate|Trunk latency at the regional gates (ns)|Port clock trees"
 
 # Show each corner's tables, and keep them in the report file
 # SPEF names that the netlists lack are an unread SPEF, except the antenna diodes,
@@ -132,8 +109,7 @@ for corner in slow fast; do
   {
     echo ""
     echo "== $corner ($log)"
-    sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Clock report,/,/^Latest/p' \
-      -e '/^Divided clocks,/,/^Latest divided clock sink/p' "$log"
+    awk '/^Clock report,/ { report = 1 } (report || /^(Parasitics:|Note:|ESTIMATE|FAIL:)/) && !/^(CLOCK|FIGURE) / { print }' "$log"
   } | tee -a "$summary"
   unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
   if [ "$unknown" -ne 0 ]; then
@@ -141,7 +117,7 @@ for corner in slow fast; do
     echo "FAIL: $unknown SPEF names are not in the netlists" | tee -a "$summary"
     incomplete=1
   fi
-  if ! grep -q '^TARGET ' "$log"; then
+  if ! grep -q '^CLOCK ' "$log"; then
     echo "FAIL: the run stopped early" | tee -a "$summary"
     tail -5 "$log"
     incomplete=1
@@ -149,65 +125,54 @@ for corner in slow fast; do
   grep -q '^FAIL: ' "$log" && incomplete=1
 
   # Check that every section and every target was computed
-  echo "$sections" | tr '|' '\n' | while read -r section; do
-    grep -q "^$section\$" "$log" || echo "FAIL: section '$section' is missing at the $corner corner"
-  done > "$reports/missing_$corner.txt"
-  for name in $targets; do
-    grep -q "^TARGET $name " "$log" || echo "FAIL: target $name was not computed at the $corner corner"
-  done >> "$reports/missing_$corner.txt"
-  if [ $partition -eq 0 ]; then
-    grep -q "^Divided clocks, .*, functional mode\$" "$log" || \
-      echo "FAIL: section 'Divided clocks' is missing at the $corner corner"
-    for name in $figures; do
-      grep -q "^FIGURE $name .* func " "$log" || echo "FAIL: figure $name was not computed at the $corner corner"
+  # Each pad edge that a sink uses gets its own skew and trunk targets.
+  edges=$(sed -n 's/^Pad edges used: //p' "$log")
+  {
+    echo "$sections" | tr '|' '\n' | while read -r section; do
+      grep -q "^$section\$" "$log" || echo "FAIL: section '$section' is missing at the $corner corner"
     done
-  fi >> "$reports/missing_$corner.txt"
+    [ -n "$edges" ] || echo "FAIL: no pad edge was found at the $corner corner"
+    for name in core_clk_insertion gated_register_share; do
+      grep -q "^TARGET $name " "$log" || echo "FAIL: target $name was not computed at the $corner corner"
+    done
+    for edge in $edges; do
+      names="core_clk_skew_domain_$edge"
+      [ $partition -eq 1 ] || names="$names trunk_latency_spread_$edge"
+      for name in $names; do
+        grep -q "^TARGET $name " "$log" || echo "FAIL: target $name was not computed at the $corner corner"
+      done
+    done
+    for region in $regions; do
+      grep -q "^TARGET core_clk_skew_${region}_\(rise\|fall\) " "$log" || \
+        echo "FAIL: no core_clk skew target of region $region at the $corner corner"
+    done
+    for port in $ports; do
+      grep -q "^TARGET ${port}_insertion " "$log" || echo "FAIL: target ${port}_insertion was not computed at the $corner corner"
+      grep -q "^TARGET ${port}_skew_\(rise\|fall\) " "$log" || echo "FAIL: no skew target of $port at the $corner corner"
+    done
+    if [ $partition -eq 0 ]; then
+      grep -q "^FIGURE out_clk_insertion " "$log" || echo "FAIL: figure out_clk_insertion was not computed at the $corner corner"
+    fi
+  } > "$reports/missing_$corner.txt"
   if [ -s "$reports/missing_$corner.txt" ]; then
     tee -a "$summary" < "$reports/missing_$corner.txt"
     incomplete=1
   fi
 done
 
-# Show each corner's divided clocks in shift mode, and check that they were computed
+# Check that both corners give the same targets
 for corner in slow fast; do
-  [ $partition -eq 0 ] || break
-  log=$reports/clock_shift_$corner.log
-  {
-    echo ""
-    echo "== $corner, shift mode ($log)"
-    sed -n -e '/^Parasitics:\|^Note:\|^ESTIMATE\|^FAIL:/p' -e '/^Divided clocks,/,/^Latest divided clock sink/p' "$log"
-  } | tee -a "$summary"
-  unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
-  if [ "$unknown" -ne 0 ]; then
-    echo "FAIL: $unknown SPEF names are not in the netlists" | tee -a "$summary"
-    incomplete=1
-  fi
-  if ! grep -q '^CLOCK SHIFT' "$log"; then
-    echo "FAIL: the shift mode run stopped early" | tee -a "$summary"
-    tail -5 "$log"
-    incomplete=1
-  fi
-  grep -q '^FAIL: ' "$log" && incomplete=1
-  {
-    grep -q "^Divided clocks, .*, shift mode\$" "$log" || \
-      echo "FAIL: section 'Divided clocks' is missing in shift mode at the $corner corner"
-    for name in $shift_figures; do
-      grep -q "^FIGURE $name .* shift " "$log" || echo "FAIL: figure $name was not computed in shift mode at the $corner corner"
-    done
-  } > "$reports/missing_shift_$corner.txt"
-  if [ -s "$reports/missing_shift_$corner.txt" ]; then
-    tee -a "$summary" < "$reports/missing_shift_$corner.txt"
-    incomplete=1
-  fi
+  awk '/^TARGET / { print $2 }' "$reports/clock_$corner.log" | sort > "$reports/targets_$corner.txt"
 done
-
-# Show the divided clocks' figures, which have no target of their own
-if [ $partition -eq 0 ]; then
-  echo "" | tee -a "$summary"
-  echo "Divided clocks, reported without a verdict" | tee -a "$summary"
-  cat "$reports"/clock_slow.log "$reports"/clock_fast.log "$reports"/clock_shift_slow.log "$reports"/clock_shift_fast.log |
-    grep -a '^FIGURE ' | tee -a "$summary"
+if ! cmp -s "$reports/targets_slow.txt" "$reports/targets_fast.txt"; then
+  echo "FAIL: the corners give different targets" | tee -a "$summary"
+  diff "$reports/targets_slow.txt" "$reports/targets_fast.txt" | head -10
+  incomplete=1
 fi
+
+# Show the figures that have no limit
+echo "" | tee -a "$summary"
+cat "$reports"/clock_slow.log "$reports"/clock_fast.log | grep -a '^FIGURE ' | tee -a "$summary"
 
 # Judge each target by its worse corner
 echo "" | tee -a "$summary"
@@ -225,7 +190,7 @@ cat "$reports"/clock_slow.log "$reports"/clock_fast.log | awk '
       name = order[i]
       met = (senses[name] == "limit") ? worst[name] <= limits[name] : worst[name] >= limits[name]
       if (!met) missed++
-      printf "CLOCK %-28s %8.3f %-2s %-5s %6.3f %-6s at %s\n", name, worst[name], units[name], senses[name], limits[name], met ? "met" : "missed", where[name]
+      printf "CLOCK %-34s %8.3f %-2s %-5s %6.3f %-6s at %s\n", name, worst[name], units[name], senses[name], limits[name], met ? "met" : "missed", where[name]
     }
     exit missed > 0
   }' > "$reports/verdict.txt"

@@ -1,39 +1,10 @@
 # Per-region clock report
 
-# Load the flat design in functional mode, or in shift mode for the divided clocks' sinks alone
-set env(FLAT_MODE) [expr {[info exists env(CLOCK_MODE)] && $env(CLOCK_MODE) ne "" ? $env(CLOCK_MODE) : "func"}]
+# Load the flat design in functional mode
+set env(FLAT_MODE) func
 set check_name CLOCK
 set load_only 1
 source [file dirname [info script]]/flat_timing.tcl
-
-# Measure the late latency at a pin (ns), from the source edge of the clock that
-# enters at the source pin. A falling-edge register's clock pin rises half a period
-# after the source does, so the earlier of the pin's two edges is its latency. The
-# path is returned too, so that its pins can be searched for a regional gate.
-proc arrival {pin source} {
-  set vertex [lindex [$pin vertices] 0]
-  set best {}
-  foreach edge {rise fall} {
-    set found {}
-    set paths [$vertex path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      set start [$path start_path]
-      if {[$start pin] ne $source} {
-        continue
-      }
-      set latency [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]]
-      if {$found eq {} || $latency > [lindex $found 0]} {
-        set found [list $latency $path]
-      }
-    }
-    $paths finish
-    if {$found ne {} && ($best eq {} || [lindex $found 0] < [lindex $best 0])} {
-      set best $found
-    }
-  }
-  return $best
-}
 
 # Name the region of a pin: its partition, or the top's own logic
 proc region_of {name} {
@@ -49,196 +20,273 @@ proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-# Measure the late latency of a clock's rising edge at a pin (ns), from the edge of
-# the master clock at its pad that makes it. A generated clock's paths start at its
-# source pin with its source latency (pad, trunk, divider and mux) already in their
-# arrival, so the clock's own edge time is taken off. The source latency is returned
-# too, then the path. With "pin", the rising transition at the pin is measured
-# instead, from whichever edge of the clock makes it, as a register's clock pin sees it.
-proc rise_latency {pin clock {rising source}} {
-  set sources [$clock sources]
-  set waveform [$clock waveform]
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach edge {rise fall} {
-    if {$rising eq "pin" && $edge ne "rise"} {
-      continue
-    }
-    set paths [$vertex path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      set start [$path start_path]
-      if {[$start pin] ni $sources || ($rising eq "source" && [$start edge] ne "^")} {
+proc entries {table key} {
+  return [expr {[dict exists $table $key] ? [dict get $table $key] : {}}]
+}
+
+# Find the transitions of a clock pin on which its cell launches, from the cell's
+# clock-to-output arcs (a rising-edge flop's CLK rises, the lockup latch's GATE_N falls)
+proc active_transitions {pin} {
+  global active_cache
+  set port [$pin liberty_port]
+  set cell [[$pin instance] liberty_cell]
+  if {$port eq "NULL" || $cell eq "NULL"} {
+    return {}
+  }
+  set key "[$cell name]/[$port name]"
+  if {![dict exists $active_cache $key]} {
+    set found {}
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[$arc_set role] ni {"Reg Clk to Q" "Latch En to Q"} || [[$arc_set from] name] ne [$port name]} {
         continue
       }
-      set edge_time [lindex $waveform [expr {[$start edge] eq "^" ? 0 : 1}]]
-      set latency [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
-      if {$found eq {} || $latency > [lindex $found 0]} {
-        set found [list $latency [sta::time_sta_ui [expr {[$start arrival] - $edge_time}]] $path]
+      foreach arc [$arc_set timing_arcs] {
+        lappend found [$arc from_edge_name]
       }
     }
-    $paths finish
+    dict set active_cache $key [lsort -unique $found]
+  }
+  return [dict get $active_cache $key]
+}
+set active_cache {}
+
+# Name the edge of the root clock's source that makes a clock edge (rise or fall)
+# A generated clock's waveform holds the times of the master edges that make it, so its
+# edge time, taken modulo the root's period, is the time of a rising or falling root edge.
+proc source_edge {clock_name start_edge root_name} {
+  global source_edges
+  set key [list $clock_name $start_edge $root_name]
+  if {[dict exists $source_edges $key]} {
+    return [dict get $source_edges $key]
+  }
+  set found {}
+  if {$clock_name eq $root_name} {
+    set found [expr {$start_edge eq "^" ? "rise" : "fall"}]
+  } else {
+    set time [edge_time $clock_name $start_edge]
+    set root [get_clocks $root_name]
+    set period [$root period]
+    set phase [expr {fmod($time, $period)}]
+    foreach edge {rise fall} root_time [$root waveform] {
+      set difference [expr {abs($phase - fmod($root_time, $period))}]
+      if {$difference < 1e-12 || abs($difference - $period) < 1e-12} {
+        set found $edge
+        break
+      }
+    }
+    if {$found eq {}} {
+      fail "the [expr {$start_edge eq "^" ? "rising" : "falling"}] edge of $clock_name falls on no edge of $root_name"
+    }
+  }
+  dict set source_edges $key $found
+  return $found
+}
+set source_edges {}
+
+# Give the time of a clock's rising (^) or falling (v) edge in its waveform (s)
+proc edge_time {clock_name start_edge} {
+  global edge_times
+  if {![dict exists $edge_times $clock_name]} {
+    dict set edge_times $clock_name [[get_clocks $clock_name] waveform]
+  }
+  return [lindex [dict get $edge_times $clock_name] [expr {$start_edge eq "^" ? 0 : 1}]]
+}
+set edge_times {}
+
+# Find the clock pins that a generated clock's source path leaves from
+# Walk back from its source pins over enabled timing edges, through the divider's
+# clock-to-output arc, to the first pins that carry a clock. Reset arcs and timing
+# checks are not part of a clock path.
+proc generated_source_pins {clock} {
+  set queue {}
+  foreach pin [$clock sources] {
+    lappend queue {*}[$pin vertices]
+  }
+  set found {}
+  set seen {}
+  set steps 0
+  while {$queue ne {}} {
+    set vertex [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[incr steps] > 2000} {
+      return {}
+    }
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      set role [$edge role]
+      if {[$edge is_disabled_constant] || [$edge is_disabled_loop] || [$edge is_disabled_constraint] ||
+          $role eq "Reg Set/Clr" || [sta::timing_role_is_check $role]} {
+        continue
+      }
+      set from [$edge from]
+      set pin [$from pin]
+      if {[dict exists $seen $pin]} {
+        continue
+      }
+      dict set seen $pin 1
+      if {[get_property $pin clocks] ne {}} {
+        lappend found $pin
+      } else {
+        lappend queue $from
+      }
+    }
+    $edges finish
   }
   return $found
 }
 
-# Find the register clock pin behind a pin, through buffers and inverters
-proc driving_register {pin} {
-  global register_clock_pins
-  for {set step 0} {$step < 8} {incr step} {
-    set driver {}
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-      set other [$connected next]
-      if {[$other is_driver]} {
-        set driver $other
+# Find the root clock of a clock, the one that enters at a chip or partition port
+proc root_of {name {depth 0}} {
+  global clock_roots generated_sources
+  if {[dict exists $clock_roots $name]} {
+    return [dict get $clock_roots $name]
+  }
+  set clock [get_clocks $name]
+  if {![$clock is_generated]} {
+    dict set clock_roots $name $name
+    return $name
+  }
+  set roots {}
+  if {$depth < 8} {
+    set pins [generated_source_pins $clock]
+    dict set generated_sources $name $pins
+    foreach pin $pins {
+      foreach master [get_property $pin clocks] {
+        set master_name [get_full_name $master]
+        if {$master_name ne $name} {
+          lappend roots [root_of $master_name [expr {$depth + 1}]]
+        }
       }
     }
-    $connected finish
-    if {$driver eq {} || [$driver is_top_level_port]} {
-      return {}
-    }
-    set instance [$driver instance]
-    if {[dict exists $register_clock_pins [get_full_name $instance]]} {
-      return [dict get $register_clock_pins [get_full_name $instance]]
-    }
-    set inputs {}
-    set instance_pins [$instance pin_iterator]
-    while {[$instance_pins has_next]} {
-      set other [$instance_pins next]
-      if {[$other is_load]} {
-        lappend inputs $other
+  }
+  set roots [lsort -unique $roots]
+  set root [expr {[llength $roots] == 1 ? [lindex $roots 0] : ""}]
+  dict set clock_roots $name $root
+  return $root
+}
+
+# Measure the late latency at a clock pin's transitions (ns), from each edge of the root
+# clock's source that makes them. A generated clock's paths start at its source pin with
+# its source latency (divider, mux) in their arrival, so the clock's own edge time is
+# taken off. Returns a dictionary from the source edge to {latency source_latency clock path}.
+proc measure {pin transitions root {start_edges {^ v}}} {
+  global source_clocks clock_roots
+  set result {}
+  foreach vertex [$pin vertices] {
+    foreach transition $transitions {
+      set paths [$vertex path_iterator $transition max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        # Skip the timer's search for generated clock source paths
+        if {[string match "*(genclk)*" [$path tag]]} {
+          continue
+        }
+        set start [$path start_path]
+        set start_edge [$start edge]
+        if {![dict exists $source_clocks [$start pin]] || $start_edge ni $start_edges} {
+          continue
+        }
+        set clock_name [dict get $source_clocks [$start pin]]
+        if {[dict get $clock_roots $clock_name] ne $root} {
+          continue
+        }
+        set edge [source_edge $clock_name $start_edge $root]
+        if {$edge eq {}} {
+          continue
+        }
+        set edge_time [edge_time $clock_name $start_edge]
+        set latency [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+        if {![dict exists $result $edge] || $latency > [lindex [dict get $result $edge] 0]} {
+          set source_latency [sta::time_sta_ui [expr {[$start arrival] - $edge_time}]]
+          dict set result $edge [list $latency $source_latency $clock_name $path]
+        }
       }
+      $paths finish
     }
-    $instance_pins finish
-    if {[llength $inputs] != 1} {
-      return {}
-    }
-    set pin [lindex $inputs 0]
   }
-  return {}
+  return $result
 }
 
-# Print a divided clock's row: sinks, source latency, then min, max and skew (ns)
-proc divided_row {clock place count source values} {
-  if {$source eq {}} {
-    set source -
-  } else {
-    set source [format %.3f $source]
+# Find the branch of a clock path: the regional gate that it passes, or the branch of
+# the register that divides its generated clock, or the trunk
+proc branch_of {path clock_name} {
+  global outputs
+  foreach step [$path pins] {
+    if {[dict exists $outputs $step]} {
+      return [lindex [dict get $outputs $step] 1]
+    }
   }
-  puts [format "  %-12s %-26s %6d %9s %9.3f %9.3f %9.3f" $clock $place $count $source \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
+  if {[[get_clocks $clock_name] is_generated]} {
+    return [generated_branch $clock_name]
+  }
+  return trunk
 }
 
-# Print a divided clock's figure, which has no target of its own, with the core_clk
-# limit that it is compared with
-proc figure {name figure {limit {}} {limit_name {}}} {
-  global corner_name mode
-  if {$limit eq {}} {
-    set comparison "no limit"
-  } else {
-    set comparison [format "compared with the %s %.3f ns: %s" $limit_name $limit \
-      [expr {$figure <= $limit ? "within" : "above"}]]
+# A generated clock is behind a regional gate only if every pin that its source path
+# leaves from is
+proc generated_branch {clock_name} {
+  global generated_branches generated_sources clock_roots
+  if {[dict exists $generated_branches $clock_name]} {
+    return [dict get $generated_branches $clock_name]
   }
-  puts [format "FIGURE %-28s %-16s %8.3f ns %-5s %s" $name $corner_name $figure $mode $comparison]
+  dict set generated_branches $clock_name trunk
+  set branches {}
+  foreach pin [dict get $generated_sources $clock_name] {
+    set measured [measure $pin {rise fall} [dict get $clock_roots $clock_name]]
+    if {$measured eq {}} {
+      continue
+    }
+    lassign [lindex [dict values $measured] 0] latency source_latency master path
+    lappend branches [branch_of $path $master]
+  }
+  set branches [lsort -unique $branches]
+  set branch [expr {$branches eq {gated} ? "gated" : [lindex [lsearch -all -inline -not $branches gated] 0]}]
+  if {$branch eq {}} {
+    set branch trunk
+  }
+  dict set generated_branches $clock_name $branch
+  return $branch
+}
+set generated_branches {}
+
+proc figures {values} {
+  if {$values eq {}} {
+    return [format "%9s %9s %9s" - - -]
+  }
+  return [format "%9.3f %9.3f %9.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
 }
 
 progress "Updating timing"
 worst_slack -max
 
-# Find the test clock muxes of the divided clocks and the registers by instance
-set register_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set register_clock_pins [get_full_name [$pin instance]] $pin
-}
-set out_muxes {}
-if {$design eq "banister_hist"} {
-  foreach kind {out_clk out_div_clk} {
-    set cells [get_cells -quiet -filter "ref_name==sg13g2_mux2_2" *u_${kind}_mux.u_cell]
-    if {[llength $cells] == 1} {
-      dict set out_muxes $kind [get_full_name $cells]
-    } else {
-      fail "expected one test clock mux of $kind, found [llength $cells]"
+# Map each clock source pin to its clock, and each clock to its root
+set source_clocks {}
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  foreach pin [$clock sources] {
+    if {[dict exists $source_clocks $pin]} {
+      stop "[get_full_name $pin] is the source of [dict get $source_clocks $pin] and of $name"
     }
+    dict set source_clocks $pin $name
   }
 }
-
-# Measure the output registers in shift mode
-# test_mode puts them on core_clk through the test clock mux of out_div_clk, so they
-# are the top's registers whose core_clk path runs through that mux.
-if {$mode eq "shift"} {
-  if {![dict exists $out_muxes out_div_clk]} {
-    stop "the output registers cannot be found without the out_div_clk mux"
+set clock_roots {}
+set generated_sources {}
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  if {[root_of $name] eq ""} {
+    fail "the source path of the generated clock $name leads to no single clock"
   }
-  set core_clock [get_clocks core_clk]
-  set mux_output [get_pins [dict get $out_muxes out_div_clk]/X]
-  progress "Finding the core_clk sinks behind [dict get $out_muxes out_div_clk]"
-  set values {}
-  set latest {0 ""}
-  set unclocked {}
-  foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    if {[region_of $name] ne "top"} {
-      continue
-    }
-    set measured [rise_latency $pin $core_clock]
-    if {$measured eq {}} {
-      lappend unclocked $name
-      continue
-    }
-    if {$mux_output ni [[lindex $measured 2] pins]} {
-      continue
-    }
-    lappend values [lindex $measured 0]
-    if {[lindex $measured 0] > [lindex $latest 0]} {
-      set latest [list [lindex $measured 0] $pin]
-    }
-  }
-  if {$unclocked ne {}} {
-    fail "[llength $unclocked] registers of the top see no core_clk in shift mode: [lrange $unclocked 0 9]"
-  }
-  if {$values eq {}} {
-    stop "no register is clocked through [dict get $out_muxes out_div_clk]"
-  }
-  set port_measured {}
-  set out_clock [get_clocks -quiet out_clk]
-  if {$out_clock eq {}} {
-    fail "the shift constraints define no out_clk"
-  } else {
-    set port_measured [rise_latency [sta::get_port_pin [get_ports out_clk]] $out_clock]
-    if {$port_measured eq {}} {
-      fail "no out_clk arrival at the out_clk port"
-    }
-  }
-
-  puts ""
-  puts "Divided clocks, $corner_name, shift mode"
-  puts "Latency is the late arrival of core_clk's rising edge at each pin, measured from that"
-  puts "edge at the core_clk pad, through the test clock muxes that test_mode selects."
-  puts [format "  %-12s %-26s %6s %9s %9s %9s %9s" clock "measured at" sinks "source" "min (ns)" "max (ns)" "skew"]
-  divided_row core_clk "out_div_clk mux sinks" [llength $values] {} $values
-  if {$port_measured ne {}} {
-    divided_row out_clk "port out_clk" 1 [lindex $port_measured 1] [lindex $port_measured 0]
-  }
-  puts "Latest divided clock sink: [get_full_name [lindex $latest 1]]"
-  puts ""
-
-  # Show its clock path on the scan chain, since its path to the output port ignores the clock latency
-  report_checks -from [lindex $latest 1] -to [all_registers -data_pins] -path_delay max -format full_clock_expanded -digits 3
-  figure out_register_insertion [tcl::mathfunc::max {*}$values] 5.9 "core_clk insertion limit"
-  figure out_register_skew [spread $values] 0.5 "core_clk region skew limit"
-  if {$port_measured ne {}} {
-    figure out_clk_insertion [lindex $port_measured 0]
-  }
-
-  puts ""
-  if {$problems ne {}} {
-    puts "CLOCK FAIL"
-    exit 1
-  }
-  puts "CLOCK SHIFT: divided clocks in shift mode, no verdict"
-  exit 0
 }
+set core_root core_clk
+if {[get_clocks -quiet $core_root] eq {}} {
+  stop "the constraints define no core_clk"
+}
+if {[dict get $clock_roots $core_root] ne $core_root} {
+  stop "core_clk is not defined at its port"
+}
+puts "Clock roots: [join [lsort [lmap {name root} $clock_roots {expr {$name eq $root ? $name : "$name (from $root)"}}]] {, }]"
 
 # Find the regional gates
 # Each region_gate holds the regional gate (u_gated) and the always-enabled gate of
@@ -268,100 +316,142 @@ foreach region $regions {
 }
 puts "Regional gates: [dict size $outputs] in [llength $regions] regions"
 
-# Collect the clock sinks
-# Register clock pins go to the clocks that reach them, and the SRAM clock pins,
-# which the library may or may not list as registers, to core_clk. Registers on
-# the divided output clock are not core_clk sinks.
+# Sort the register and SRAM clock pins by the root of the clocks that reach them
+progress "Sorting the clock pins of the registers and SRAMs"
+set expected_ports [expr {$design eq "banister_hist" ? {rx0_clk rx1_clk rx2_clk rx3_clk} : {rx_clk}}]
 set sinks {}
-foreach pin [all_registers -clock_pins] {
-  foreach clock [get_property $pin clocks] {
-    dict lappend sinks [get_full_name $clock] $pin
-  }
-}
-foreach cell [get_cells -hierarchical -quiet -filter "ref_name=~RM_IHPSG13_*" *] {
-  foreach port {A_CLK B_CLK} {
-    dict lappend sinks core_clk [get_pins [get_full_name $cell]/$port]
-  }
-}
-dict for {clock pins} $sinks {
-  dict set sinks $clock [lsort -unique $pins]
-}
-if {![dict exists $sinks core_clk]} {
-  stop "no core_clk sink was found"
-}
-set core_source [sta::get_port_pin [get_ports core_clk]]
-
-# Measure each core clock sink and find its branch
-progress "Measuring [llength [dict get $sinks core_clk]] core_clk sinks"
 set unclocked {}
-set table {}
-set counts {}
-set registers 0
-set gated_registers 0
-set worst_insertion {0 ""}
-foreach pin [dict get $sinks core_clk] {
-  set kind [expr {[string match *_CLK [get_full_name $pin]] ? "sram" : "register"}]
-  set measured [arrival $pin $core_source]
-  if {$measured eq {}} {
-    lappend unclocked [get_full_name $pin]
+set no_arc {}
+set foreign {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[active_transitions $pin] eq {}} {
+    lappend no_arc "$name ([get_property [$pin instance] ref_name])"
     continue
   }
-  lassign $measured latency path
+  set roots {}
+  foreach clock [get_property $pin clocks] {
+    lappend roots [dict get $clock_roots [get_full_name $clock]]
+  }
+  set roots [lsort -unique $roots]
+  if {$roots eq {}} {
+    lappend unclocked $name
+    continue
+  }
+  foreach root $roots {
+    if {$root ne $core_root && $root ni $expected_ports} {
+      lappend foreign "$name ($root)"
+      continue
+    }
+    dict lappend sinks $root $pin
+  }
+}
+if {$no_arc ne {}} {
+  fail "[llength $no_arc] clock pins have no clock-to-output arc in their library cell: [lrange $no_arc 0 9]"
+}
+if {$unclocked ne {}} {
+  fail "[llength $unclocked] register or SRAM clock pins are reached by no clock: [lrange $unclocked 0 9]"
+}
+if {$foreign ne {}} {
+  fail "[llength $foreign] clock pins are reached by neither core_clk nor a port clock: [lrange $foreign 0 9]"
+}
+if {![dict exists $sinks $core_root]} {
+  stop "no register or SRAM is clocked from core_clk"
+}
+
+# Measure each core clock sink at its active transition and find its branch
+progress "Measuring [llength [dict get $sinks $core_root]] core_clk sinks"
+set table {}
+set counts {}
+set extremes {}
+set above {}
+set edges_used {}
+set generated_sinks {}
+set unmeasured {}
+set insertion_limit 5.9
+foreach pin [dict get $sinks $core_root] {
   set name [get_full_name $pin]
+  set measured [measure $pin [active_transitions $pin] $core_root]
+  if {$measured eq {}} {
+    lappend unmeasured $name
+    continue
+  }
   set region [region_of $name]
-  set branch trunk
-  foreach step [$path pins] {
-    if {[dict exists $outputs $step]} {
-      lassign [dict get $outputs $step] gate_region branch
-      break
+  set memory [get_property [$pin instance] is_memory]
+  set branch {}
+  dict for {edge entry} $measured {
+    lassign $entry latency source_latency clock_name path
+    if {$branch eq {}} {
+      set branch [branch_of $path $clock_name]
+    }
+    dict set edges_used $edge 1
+    dict lappend table [list $region $edge all] $latency
+    dict lappend table [list $region $edge $branch] $latency
+    dict lappend table [list chip $edge all] $latency
+    if {$memory} {
+      dict lappend table [list $region $edge sram] $latency
+      dict lappend table [list chip $edge sram] $latency
+    }
+    foreach key [list [list $region $edge] [list chip $edge]] {
+      if {![dict exists $extremes $key]} {
+        dict set extremes $key [list $latency $name $latency $name]
+      }
+      lassign [dict get $extremes $key] earliest earliest_name latest latest_name
+      if {$latency < $earliest} {
+        dict set extremes $key [list $latency $name $latest $latest_name]
+      } elseif {$latency > $latest} {
+        dict set extremes $key [list $earliest $earliest_name $latency $name]
+      }
+    }
+    if {$latency > $insertion_limit} {
+      lappend above [list $latency $edge $region $name $clock_name $branch]
+    }
+    if {$clock_name ne $core_root} {
+      dict lappend generated_sinks $clock_name [list $latency $source_latency $edge]
     }
   }
-  dict lappend table [list $region $branch] $latency
-  dict lappend table [list $region all] $latency
-  dict lappend table [list chip all] $latency
-  if {$kind eq "register"} {
-    incr registers
+  if {!$memory} {
+    dict incr counts [list chip registers]
     dict incr counts [list $region registers]
     if {$branch eq "gated"} {
-      incr gated_registers
-      dict incr counts [list $region gated_registers]
+      dict incr counts [list chip gated]
+      dict incr counts [list $region gated]
     }
-  } else {
-    dict lappend table [list $region sram] $latency
-  }
-  if {$latency > [lindex $worst_insertion 0]} {
-    set worst_insertion [list $latency $name]
   }
 }
-if {[llength $unclocked] > 0} {
-  fail "[llength $unclocked] core_clk sinks see no clock: [lrange $unclocked 0 9]"
+if {$unmeasured ne {}} {
+  fail "[llength $unmeasured] core_clk sinks see no core_clk edge at their active transition: [lrange $unmeasured 0 9]"
 }
+set edges_used [lsort -decreasing [dict keys $edges_used]]
 foreach region $regions {
-  if {![dict exists $table [list $region all]]} {
+  if {[lsearch -glob [dict keys $table] [list $region * all]] < 0} {
     fail "region $region has no core_clk sink"
   }
 }
-if {$registers == 0} {
+if {![dict exists $counts {chip registers}]} {
   fail "no core_clk register was measured, so the gated share cannot be computed"
 }
 
-# Measure the trunk at the regional gates
+# Measure the trunk at the regional gates, for each source edge that a sink uses
+progress "Measuring the regional gates"
 set trunk {}
 foreach region $regions {
   foreach branch {gated free} {
-    set measured [arrival [get_pins [dict get $gates $region $branch]/CLK] $core_source]
-    if {$measured eq {}} {
-      fail "no clock reaches the $branch gate of region $region"
-      continue
+    set measured [measure [get_pins [dict get $gates $region $branch]/CLK] {rise fall} $core_root]
+    foreach edge $edges_used {
+      if {![dict exists $measured $edge]} {
+        fail "no $edge edge of core_clk reaches the $branch gate of region $region"
+        continue
+      }
+      dict set trunk $region $branch $edge [lindex [dict get $measured $edge] 0]
     }
-    dict set trunk $region $branch [lindex $measured 0]
   }
 }
 
 # Measure the port clocks
 # A chip has one rx tree for each port, and each tree must reach registers in
 # exactly one region.
-set expected_ports [expr {$design eq "banister_hist" ? {rx0_clk rx1_clk rx2_clk rx3_clk} : {rx_clk}}]
+progress "Measuring the port clocks"
 set found_ports [lsort [lmap clock [all_clocks] {
   set name [get_full_name $clock]
   if {![string match rx*_clk $name]} continue
@@ -377,14 +467,15 @@ foreach clock $found_ports {
     fail "$clock reaches no register"
     continue
   }
-  set source [sta::get_port_pin [get_ports $clock]]
   foreach pin [dict get $sinks $clock] {
-    set measured [arrival $pin $source]
+    set measured [measure $pin [active_transitions $pin] $clock]
     if {$measured eq {}} {
-      fail "$clock sink [get_full_name $pin] sees no clock"
+      fail "$clock sink [get_full_name $pin] sees no $clock edge at its active transition"
       continue
     }
-    dict lappend port_clocks $clock [lindex $measured 0]
+    dict for {edge entry} $measured {
+      dict lappend port_clocks [list $clock $edge] [lindex $entry 0]
+    }
     dict set port_regions $clock [region_of [get_full_name $pin]] 1
   }
   if {[dict exists $port_regions $clock] && [dict size [dict get $port_regions $clock]] != 1} {
@@ -392,204 +483,194 @@ foreach clock $found_ports {
   }
 }
 
-# Report the tables
-proc figures {values} {
-  if {$values eq {}} {
-    return [format "%9s %9s %9s" - - -]
+# Measure the generated clocks of core_clk at their sinks, and at their pin where that is a port
+# A clock generated on a port is forwarded with the data, and its rising edge at the
+# port is where the port's budgets count from.
+set generated {}
+set forwarded {}
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  if {![$clock is_generated] || [dict get $clock_roots $name] ne $core_root} {
+    continue
   }
-  return [format "%9.3f %9.3f %9.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values]]
+  set pins [$clock sources]
+  set place [join [lmap pin $pins {get_full_name $pin}]]
+  if {[llength $pins] == 1 && [[lindex $pins 0] is_top_level_port]} {
+    set place "port $place"
+    set measured [measure [lindex $pins 0] {rise fall} $core_root {^}]
+    if {$measured eq {}} {
+      fail "no rising edge of $name at port [get_full_name [lindex $pins 0]]"
+    } else {
+      dict for {edge entry} $measured {
+        dict lappend forwarded $name [list [lindex $entry 0] $edge]
+        dict lappend generated_sinks $name [list {} [lindex $entry 1] $edge]
+      }
+    }
+  }
+  dict set generated $name $place
 }
-proc entries {table key} {
-  return [expr {[dict exists $table $key] ? [dict get $table $key] : {}}]
-}
+
+# Report the tables
 puts ""
 puts "Clock report, $corner_name, functional mode"
-puts "Latency is the late arrival of the earlier edge at each clock pin, measured from the"
-puts "clock's source edge at its pad (or pin), with the 5% derate and the parasitics read above."
-puts "Skew is the spread of these arrivals at the sinks (latest minus earliest), not the"
-puts "path-based figure of report_clock_skew. Sinks are register clock pins and SRAM clock pins."
+puts "Each sink is a register or SRAM clock pin, taken at the transition on which its cell"
+puts "launches (the edge of its clock-to-output arc in the library). Its latency is the late"
+puts "arrival of that transition, measured from the edge of the core_clk pad that makes it,"
+puts "through every gate, divider and mux, with the 5% derate and the parasitics read above."
+puts "Skew is the spread of these latencies (latest minus earliest) among the sinks that one"
+puts "pad edge makes, not the path-based figure of report_clock_skew."
+puts "Pad edges used: $edges_used"
 puts ""
 puts "Regions"
-puts [format "  %-14s %9s %9s %9s %7s %7s %7s %7s %9s" region "min (ns)" "max (ns)" "skew" \
-  gated ungated trunk sram "gated"]
-puts [format "  %-14s %9s %9s %9s %7s %7s %7s %7s %9s" "" "" "" "(ns)" sinks sinks sinks pins "registers"]
-foreach region $regions {
-  set sink_counts [lmap branch {gated free trunk sram} {llength [entries $table [list $region $branch]]}]
-  set region_registers [expr {[dict exists $counts [list $region registers]] ? [dict get $counts [list $region registers]] : 0}]
-  set region_gated [expr {[dict exists $counts [list $region gated_registers]] ? [dict get $counts [list $region gated_registers]] : 0}]
-  set share [expr {$region_registers > 0 ? [format "%.1f%%" [expr {100.0 * $region_gated / $region_registers}]] : "-"}]
-  puts [format "  %-14s %s %7d %7d %7d %7d %9s" $region [figures [entries $table [list $region all]]] {*}$sink_counts $share]
-}
-puts [format "  %-14s %s" chip [figures [entries $table {chip all}]]]
-puts ""
-puts "Branches"
-puts [format "  %-14s %-8s %6s %9s %9s %9s" region branch sinks "min (ns)" "max (ns)" "skew"]
-foreach region $regions {
-  foreach branch {gated free trunk sram} {
-    set values [entries $table [list $region $branch]]
-    if {$values eq {} && $branch in {trunk sram}} {
+puts [format "  %-14s %-4s %6s %6s %9s %9s %9s" region edge sinks SRAM "min (ns)" "max (ns)" "skew (ns)"]
+foreach region [concat $regions chip] {
+  foreach edge $edges_used {
+    set values [entries $table [list $region $edge all]]
+    if {$values eq {}} {
       continue
     }
-    set label [dict get {gated gated free ungated trunk trunk sram sram} $branch]
-    puts [format "  %-14s %-8s %6d %s" $region $label [llength $values] [figures $values]]
+    puts [format "  %-14s %-4s %6d %6d %s" $region $edge [llength $values] \
+      [llength [entries $table [list $region $edge sram]]] [figures $values]]
   }
 }
 puts ""
-puts "Trunk latency at the regional gates"
-puts [format "  %-14s %9s %9s" region "gated" "ungated"]
+puts "Branches"
+puts [format "  %-14s %-8s %-4s %6s %9s %9s %9s" region branch edge sinks "min (ns)" "max (ns)" "skew (ns)"]
 foreach region $regions {
-  set row {}
-  foreach branch {gated free} {
-    if {[dict exists $trunk $region $branch]} {
-      lappend row [format %.3f [dict get $trunk $region $branch]]
-    } else {
-      lappend row -
+  foreach branch {gated free trunk} {
+    foreach edge $edges_used {
+      set values [entries $table [list $region $edge $branch]]
+      if {$values eq {} && ($branch eq "trunk" || $edge ne "rise")} {
+        continue
+      }
+      set label [dict get {gated gated free ungated trunk trunk} $branch]
+      puts [format "  %-14s %-8s %-4s %6d %s" $region $label $edge [llength $values] [figures $values]]
     }
   }
-  puts [format "  %-14s %9s %9s" $region {*}$row]
 }
-set gate_latencies {}
-foreach region $regions {
-  if {[dict exists $trunk $region gated]} {
-    lappend gate_latencies [dict get $trunk $region gated]
+puts ""
+puts "Earliest and latest sinks (ns)"
+foreach region [concat $regions chip] {
+  foreach edge $edges_used {
+    if {![dict exists $extremes [list $region $edge]]} {
+      continue
+    }
+    lassign [dict get $extremes [list $region $edge]] earliest earliest_name latest latest_name
+    puts [format "  %-14s %-4s %-8s %7.3f %s" $region $edge earliest $earliest $earliest_name]
+    puts [format "  %-14s %-4s %-8s %7.3f %s" $region $edge latest $latest $latest_name]
   }
 }
-if {[llength $regions] > 1 && [llength $gate_latencies] == [llength $regions]} {
-  puts [format "  %-14s %9.3f" "gated spread" [spread $gate_latencies]]
+puts ""
+puts [format "Sinks above the insertion limit of %.1f ns: %d" $insertion_limit [llength $above]]
+if {$above ne {}} {
+  puts [format "  %9s %-4s %-14s %-12s %-8s %s" "latency" edge region clock branch sink]
+  set shown 0
+  foreach entry [lsort -real -decreasing -index 0 $above] {
+    lassign $entry latency edge region name clock_name branch
+    if {[incr shown] > 25} {
+      puts "  and [expr {[llength $above] - 25}] more"
+      break
+    }
+    puts [format "  %9.3f %-4s %-14s %-12s %-8s %s" $latency $edge $region $clock_name \
+      [dict get {gated gated free ungated trunk trunk} $branch] $name]
+  }
+}
+puts ""
+puts "Generated clocks of core_clk"
+puts "Source is the latency up to the clock's own source pin (divider and mux), from the pad edge."
+puts [format "  %-12s %-4s %9s %6s %9s %9s  %s" clock edge "source" sinks "min (ns)" "max (ns)" "source pin"]
+if {$generated eq {}} {
+  puts "  none"
+}
+dict for {name place} $generated {
+  set rows [entries $generated_sinks $name]
+  if {$rows eq {}} {
+    puts [format "  %-12s %-4s %9s %6d %9s %9s  %s" $name - - 0 - - $place]
+    continue
+  }
+  foreach edge {rise fall} {
+    set latencies {}
+    set sources {}
+    foreach row $rows {
+      lassign $row latency source_latency row_edge
+      if {$row_edge ne $edge} {
+        continue
+      }
+      if {$latency ne {}} {
+        lappend latencies $latency
+      }
+      lappend sources $source_latency
+    }
+    if {$sources eq {}} {
+      continue
+    }
+    set range [expr {$latencies eq {} ? [format "%9s %9s" - -] : [format "%9.3f %9.3f" \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]}]
+    puts [format "  %-12s %-4s %9.3f %6d %s  %s" $name $edge [tcl::mathfunc::max {*}$sources] \
+      [llength $latencies] $range $place]
+  }
+}
+puts ""
+puts "Registers behind a regional gate"
+puts [format "  %-14s %9s %7s %7s" region registers gated share]
+foreach region [concat $regions chip] {
+  set total [expr {[dict exists $counts [list $region registers]] ? [dict get $counts [list $region registers]] : 0}]
+  set gated [expr {[dict exists $counts [list $region gated]] ? [dict get $counts [list $region gated]] : 0}]
+  set share [expr {$total > 0 ? [format "%.1f%%" [expr {100.0 * $gated / $total}]] : "-"}]
+  puts [format "  %-14s %9d %7d %7s" $region $total $gated $share]
+}
+puts ""
+puts "Trunk latency at the regional gates (ns)"
+puts [format "  %-14s %s" region [join [lmap edge $edges_used {format "%11s %11s" "gated $edge" "free $edge"}]]]
+foreach region $regions {
+  set row {}
+  foreach edge $edges_used {
+    foreach branch {gated free} {
+      if {[dict exists $trunk $region $branch $edge]} {
+        lappend row [format %11.3f [dict get $trunk $region $branch $edge]]
+      } else {
+        lappend row [format %11s -]
+      }
+    }
+  }
+  puts [format "  %-14s %s" $region [join $row]]
+}
+set gate_latencies {}
+foreach edge $edges_used {
+  foreach region $regions {
+    if {[dict exists $trunk $region gated $edge]} {
+      dict lappend gate_latencies $edge [dict get $trunk $region gated $edge]
+    }
+  }
+}
+if {[llength $regions] > 1} {
+  set row {}
+  foreach edge $edges_used {
+    set values [entries $gate_latencies $edge]
+    if {[llength $values] == [llength $regions]} {
+      lappend row [format "%11.3f %11s" [spread $values] ""]
+    } else {
+      lappend row [format "%11s %11s" - ""]
+    }
+  }
+  puts [string trimright [format "  %-14s %s" "gated spread" [join $row]]]
 }
 puts ""
 puts "Port clock trees"
-puts [format "  %-14s %-14s %6s %9s %9s %9s" clock region sinks "min (ns)" "max (ns)" "skew"]
-dict for {clock values} $port_clocks {
-  puts [format "  %-14s %-14s %6d %s" $clock [lindex [dict keys [dict get $port_regions $clock]] 0] \
-    [llength $values] [figures $values]]
+puts [format "  %-14s %-14s %-4s %6s %9s %9s %9s" clock region edge sinks "min (ns)" "max (ns)" "skew (ns)"]
+dict for {key values} $port_clocks {
+  lassign $key clock edge
+  puts [format "  %-14s %-14s %-4s %6d %s" $clock [lindex [dict keys [dict get $port_regions $clock]] 0] \
+    $edge [llength $values] [figures $values]]
 }
+
+# Give the forwarded clocks at their ports, which have no limit
 puts ""
-if {$registers > 0} {
-  puts [format "Registers behind a regional gate: %d of %d (%.1f%%)" $gated_registers $registers \
-    [expr {100.0 * $gated_registers / $registers}]]
-}
-puts "Latest core_clk sink: [lindex $worst_insertion 1]"
-
-# Measure the divided clocks
-# They have no target of their own, so their figures are printed without a verdict.
-# out_clk is timed at the chip port, where the constraints define it and where the
-# output budgets count from. The port and the pad cell's pad pin share one net, which has
-# no parasitics. out_div_clk is timed at its sinks, the output registers.
-if {$design eq "banister_hist"} {
-  progress "Measuring the divided clocks"
-  set core_sinks [dict get $sinks core_clk]
-  set divided {}
-  set divided_source {}
-  set divided_latest {0 {}}
-  foreach clock_name {out_clk out_div_clk} {
-    set clock [get_clocks -quiet $clock_name]
-    if {$clock eq {}} {
-      fail "the constraints define no $clock_name"
-      continue
-    }
-    if {$clock_name eq "out_clk"} {
-      set pins [list [sta::get_port_pin [get_ports out_clk]]]
-    } elseif {[dict exists $sinks out_div_clk]} {
-      set pins [dict get $sinks out_div_clk]
-    } else {
-      fail "out_div_clk reaches no register"
-      continue
-    }
-    if {$clock_name eq "out_div_clk" && [dict exists $out_muxes out_div_clk] &&
-        [get_pins [dict get $out_muxes out_div_clk]/X] ni [$clock sources]} {
-      fail "out_div_clk is not defined at the output of [dict get $out_muxes out_div_clk]"
-    }
-    foreach pin $pins {
-      set measured [rise_latency $pin $clock]
-      if {$measured eq {}} {
-        fail "$clock_name has no rising edge at [get_full_name $pin]"
-        continue
-      }
-      lassign $measured latency source
-      dict lappend divided $clock_name $latency
-      dict set divided_source $clock_name $source
-      if {$clock_name eq "out_div_clk" && $latency > [lindex $divided_latest 0]} {
-        set divided_latest [list $latency $pin]
-      }
-    }
-  }
-
-  # Find the dividers behind the test clock muxes
-  # They sit on core_clk, so they are core_clk sinks and count among its registers.
-  set dividers {}
-  dict for {clock_name mux} $out_muxes {
-    set clock_pin [driving_register [get_pins $mux/A0]]
-    if {$clock_pin eq {}} {
-      fail "no register drives the functional input of $mux"
-      continue
-    }
-    set measured [arrival $clock_pin $core_source]
-    set rising [rise_latency $clock_pin [get_clocks core_clk] pin]
-    if {$measured eq {} || $rising eq {}} {
-      fail "the divider of $clock_name sees no core_clk"
-      continue
-    }
-    set branch trunk
-    foreach step [[lindex $measured 1] pins] {
-      if {[dict exists $outputs $step]} {
-        set branch [lindex [dict get $outputs $step] 1]
-        break
-      }
-    }
-    dict set dividers $clock_name [list $clock_pin [lindex $measured 0] [lindex $rising 0] \
-      [dict get {gated gated free ungated trunk trunk} $branch] [expr {$clock_pin in $core_sinks ? "yes" : "no"}]]
-  }
-
-  puts ""
-  puts "Divided clocks, $corner_name, functional mode"
-  puts "Latency is the late arrival of the divided clock's rising edge at each pin, measured from"
-  puts "the core_clk edge at its pad that makes it, through the divider. Source is the part of it"
-  puts "up to the divided clock's own source pin (out_clk: the port, out_div_clk: its mux)."
-  puts [format "  %-12s %-26s %6s %9s %9s %9s %9s" clock "measured at" sinks "source" "min (ns)" "max (ns)" "skew"]
-  foreach {clock_name place} {out_clk "port out_clk" out_div_clk "register clock pins"} {
-    if {[dict exists $divided $clock_name]} {
-      set values [dict get $divided $clock_name]
-      divided_row $clock_name $place [llength $values] [dict get $divided_source $clock_name] $values
-    }
-  }
-  if {[dict exists $sinks out_div_clk]} {
-    set shared [llength [lmap pin [dict get $sinks out_div_clk] {
-      if {$pin ni $core_sinks} continue
-      set pin
-    }]]
-    puts [format "  out_div_clk sinks among the core_clk sinks: %d of %d" $shared [llength [dict get $sinks out_div_clk]]]
-  }
-  puts "Dividers: 'earlier' is the latency that the Regions table counts, the earlier of the"
-  puts "clock pin's two edges; 'rising' is the rising edge at the clock pin, which clocks it."
-  puts [format "  %-12s %-44s %-8s %-5s %9s %9s" clock "register" branch "core" "earlier" "rising"]
-  puts [format "  %-12s %-44s %-8s %-5s %9s %9s" "" "" "" "sink" "(ns)" "(ns)"]
-  dict for {clock_name row} $dividers {
-    lassign $row clock_pin latency rising branch member
-    puts [format "  %-12s %-44s %-8s %-5s %9.3f %9.3f" $clock_name [get_full_name [$clock_pin instance]] \
-      $branch $member $latency $rising]
-  }
-  if {[dict exists $dividers out_div_clk] && [dict exists $divided_source out_div_clk] && [lindex $divided_latest 1] ne {}} {
-    set divider_rising [lindex [dict get $dividers out_div_clk] 2]
-    set source [dict get $divided_source out_div_clk]
-    puts [format "  out_div_clk latest sink: %.3f ns to the divider's clock pin, %.3f ns through divider and mux, %.3f ns below the mux" \
-      $divider_rising [expr {$source - $divider_rising}] [expr {[lindex $divided_latest 0] - $source}]]
-  }
-  if {[lindex $divided_latest 1] ne {}} {
-    puts "Latest divided clock sink: [get_full_name [lindex $divided_latest 1]]"
-    puts ""
-    report_checks -from [lindex $divided_latest 1] -path_delay max -format full_clock_expanded -digits 3
-  } else {
-    puts "Latest divided clock sink: none"
-  }
-  if {[dict exists $divided out_clk]} {
-    figure out_clk_insertion [dict get $divided out_clk]
-  }
-  if {[dict exists $divided out_div_clk]} {
-    set values [dict get $divided out_div_clk]
-    figure out_div_clk_source [dict get $divided_source out_div_clk]
-    figure out_div_clk_insertion [tcl::mathfunc::max {*}$values] 5.9 "core_clk insertion limit"
-    figure out_div_clk_skew [spread $values] 0.5 "core_clk region skew limit"
+dict for {name rows} $forwarded {
+  foreach row $rows {
+    lassign $row latency edge
+    puts [format "FIGURE %-34s %-16s %8.3f ns  no limit (rising edge at port %s, from the pad's %s edge)" \
+      ${name}_insertion $corner_name $latency $name $edge]
   }
 }
 
@@ -598,45 +679,59 @@ if {$design eq "banister_hist"} {
 proc target {name figure limit sense unit} {
   global corner_name
   set met [expr {$sense eq "max" ? $figure <= $limit : $figure >= $limit}]
-  puts [format "TARGET %-28s %-16s %8.3f %-3s %s %6.3f %s" $name $corner_name $figure $unit \
+  puts [format "TARGET %-34s %-16s %8.3f %-3s %s %6.3f %s" $name $corner_name $figure $unit \
     [expr {$sense eq "max" ? "limit" : "least"}] $limit [expr {$met ? "met" : "missed"}]]
   return $met
 }
-puts ""
 set missed 0
-if {[dict exists $table {chip all}]} {
-  incr missed [expr {![target core_clk_insertion [tcl::mathfunc::max {*}[dict get $table {chip all}]] 5.9 max ns]}]
+set all_latencies {}
+foreach edge $edges_used {
+  lappend all_latencies {*}[entries $table [list chip $edge all]]
+}
+if {$all_latencies ne {}} {
+  incr missed [expr {![target core_clk_insertion [tcl::mathfunc::max {*}$all_latencies] $insertion_limit max ns]}]
 } else {
   fail "core_clk insertion cannot be computed: no sink was measured"
 }
 foreach region $regions {
-  if {[dict exists $table [list $region all]]} {
-    incr missed [expr {![target core_clk_skew_$region [spread [dict get $table [list $region all]]] 0.5 max ns]}]
-  } else {
-    fail "core_clk skew of region $region cannot be computed"
+  foreach edge $edges_used {
+    set values [entries $table [list $region $edge all]]
+    if {$values ne {}} {
+      incr missed [expr {![target core_clk_skew_${region}_$edge [spread $values] 0.5 max ns]}]
+    }
   }
 }
-if {[dict exists $table {chip all}]} {
-  incr missed [expr {![target core_clk_skew_domain [spread [dict get $table {chip all}]] 0.8 max ns]}]
+foreach edge $edges_used {
+  incr missed [expr {![target core_clk_skew_domain_$edge [spread [dict get $table [list chip $edge all]]] 0.8 max ns]}]
 }
 if {[llength $regions] > 1} {
-  if {[llength $gate_latencies] == [llength $regions]} {
-    incr missed [expr {![target trunk_latency_spread [spread $gate_latencies] 0.3 max ns]}]
-  } else {
-    fail "the trunk latency spread cannot be computed: [llength $gate_latencies] of [llength $regions] regional gates measured"
+  foreach edge $edges_used {
+    set values [entries $gate_latencies $edge]
+    if {[llength $values] == [llength $regions]} {
+      incr missed [expr {![target trunk_latency_spread_$edge [spread $values] 0.3 max ns]}]
+    } else {
+      fail "the trunk latency spread of the $edge edge cannot be computed: [llength $values] of [llength $regions] regional gates measured"
+    }
   }
 }
 foreach clock $expected_ports {
-  if {[dict exists $port_clocks $clock]} {
-    set values [dict get $port_clocks $clock]
-    incr missed [expr {![target ${clock}_insertion [tcl::mathfunc::max {*}$values] 3.5 max ns]}]
-    incr missed [expr {![target ${clock}_skew [spread $values] 0.5 max ns]}]
-  } else {
-    fail "$clock insertion and skew cannot be computed"
+  set insertion {}
+  foreach edge {rise fall} {
+    set values [entries $port_clocks [list $clock $edge]]
+    if {$values ne {}} {
+      lappend insertion {*}$values
+      incr missed [expr {![target ${clock}_skew_$edge [spread $values] 0.5 max ns]}]
+    }
   }
+  if {$insertion eq {}} {
+    fail "$clock insertion and skew cannot be computed"
+    continue
+  }
+  incr missed [expr {![target ${clock}_insertion [tcl::mathfunc::max {*}$insertion] 3.5 max ns]}]
 }
-if {$registers > 0} {
-  incr missed [expr {![target gated_register_share [expr {100.0 * $gated_registers / $registers}] 90.0 min %]}]
+if {[dict exists $counts {chip registers}]} {
+  set share [expr {100.0 * ([dict exists $counts {chip gated}] ? [dict get $counts {chip gated}] : 0) / [dict get $counts {chip registers}]}]
+  incr missed [expr {![target gated_register_share $share 90.0 min %]}]
 }
 
 # Give the verdict
