@@ -219,6 +219,13 @@ dict for {inst record} $balance_tree {
   incr sinks [llength [lindex $record 1]]
 }
 
+# Recognize a delay cell of earlier balancing by its own name. insert_buffer puts a cell that drives
+# the loads of one module inside that module's hierarchy (u_reg_file/clock_balance_cell1571), and a
+# match on the full name took such cells for part of the tree: their delay then set the target.
+proc balance_cell {inst} {
+  return [string match clock_balance_cell* [lindex [split [$inst getName] /] end]]
+}
+
 # Latest sink without the delay cells of earlier balancing, and the partitions' latest leaves
 proc natural_last {inst offset} {
   set last -1e9
@@ -226,7 +233,7 @@ proc natural_last {inst offset} {
   foreach child $children {
     lassign $child load iterm range
     set delay 0.0
-    if {[string match clock_balance_cell* [$load getName]]} {
+    if {[balance_cell $load]} {
       set delay [expr {[latency [$load findITerm X]] - [latency [$load findITerm A]]}]
     }
     set last [expr {max($last, [natural_last $load [expr {$offset + $delay}]])}]
@@ -271,7 +278,7 @@ puts [format "ECO clock: target %.3f ns, window %.2f ns, trigger %.2f ns" $targe
 set balance_limits [dict create]
 set shrunk 0
 foreach inst [$block getInsts] {
-  if {[string match clock_balance_cell* [$inst getName]] && [dict exists $balance_ranges [$inst getName]]} {
+  if {[balance_cell $inst] && [dict exists $balance_ranges [$inst getName]]} {
     if {[lindex [dict get $balance_ranges [$inst getName]] 1] > $target + $overshoot} {
       remove_delay $inst
       incr shrunk
