@@ -123,7 +123,7 @@ Clock                         Pin                     Frequency  Period  Setup  
 ============================  ======================  =========  ======  ===========  ===========  =========================================
 ``core_clk``                  ``core_clk``            115        8.695   0.261        0.05         ``constraints/banister_hist.sdc``
 ``rx0_clk`` to ``rx3_clk``    ``rx{i}_clk``           100        10.0    0.300        0.05         ``constraints/banister_hist.sdc``
-``out_clk``, ``out_div_clk``  ``out_clk`` (output)    57.5       17.39   0.522        0.05         ``constraints/banister_hist.sdc``
+``out_clk``                   ``out_clk`` (output)    57.5       17.39   0.522        0.05         ``constraints/banister_hist.sdc``
 ``core_clk`` in scan shift    ``core_clk``            25         40.0    1.2          0.05         ``constraints/banister_hist.shift.sdc``
 ============================  ======================  =========  ======  ===========  ===========  =========================================
 
@@ -133,15 +133,17 @@ jitter term of their own. The setup uncertainty, 3% of each period, is the
 whole allowance for the period jitter of your clock sources. No period of
 ``core_clk`` may therefore be shorter than 8.695 - 0.261 = 8.434 ns, and no
 period of an rx clock shorter than 9.700 ns. If your source jitters more,
-lower its frequency by the excess. Flat timing found +0.126 ns of setup slack
+lower its frequency by the excess. Flat timing found +0.094 ns of setup slack
 beyond the uncertainty (functional mode, slow corner,
-``runs/fifth-clean-run.rst``). Do not count on it for jitter, because it is
+``runs/release-2.0.rst``). Do not count on it for jitter, because it is
 the slack of one routed database at one corner.
 
-The constraints take ``core_clk`` with a 50% duty cycle. The output registers
-are clocked from its falling edge, so a duty-cycle error moves ``out_data``
-against ``out_clk`` by the same amount and comes out of the budgets in
-"Output port capture".
+The constraints take ``core_clk`` with a 50% duty cycle. Every register of
+the chip takes the rising edge of ``core_clk``, the output registers and the
+divider of ``out_clk`` among them, so the duty cycle of ``core_clk`` does not
+enter the output port's timing (release 2.0). In releases 1.0 and 1.1 the
+output registers were clocked from its falling edge, and a duty-cycle error
+moved ``out_data`` against ``out_clk`` by the same amount.
 
 Each ``rx{i}_clk`` runs at up to 100 MHz and must run continuously while its
 port is enabled and while the port leaves reset. A stopped clock would hold
@@ -261,7 +263,8 @@ The constraints time the output port against ``out_clk`` at its own pin
 Figure                                                     Value                From
 =========================================================  ===================  =================================================
 ``out_clk``                                                57.5 MHz, 17.39 ns   ``create_generated_clock``, ``core_clk`` / 2
-Data change after ``out_clk`` rises, nominal               4.35 ns              half a core period, specification, "Clocks"
+Data change after ``out_clk`` falls, nominal               0 ns                 the same ``core_clk`` edge, specification, "Clocks"
+Data change before the next rising edge, nominal           8.695 ns             one core period
 Data valid before the next rising edge of ``out_clk``      at least 7.0 ns      ``set_output_delay -max 7.0``
 Data held after the rising edge of ``out_clk``             at least 1.5 ns      ``set_output_delay -min -1.5``
 Load on each output pin                                    at most 10 pF        ``set_load 10.0``
@@ -274,10 +277,10 @@ any lag of the ``out_clk`` trace behind the data, must fit within 1.5 ns.
 Because ``out_clk`` leaves through the same pad type into the same load as the
 data, these budgets include the pad delays. Route the 18 traces with matched
 lengths. A load above 10 pF slows the pads beyond what sign-off timed.
-Sign-off met setup and hold with these budgets at the slow and the fast
-corner (slack check, 39 of 39 items, ``runs/fifth-clean-run.rst``): setup
-+4.281 ns on ``out_data[0]`` at the typical corner, and at least +2.628 ns on
-every output at the slow corner; hold +2.635 ns or more on ``out_valid``.
+Sign-off met setup and hold with these budgets at every corner (slack
+check, 39 of 39 items, ``runs/release-2.0.rst``). Flat timing of that chip
+gives at least +1.663 ns of setup on every output at the slow corner and
++1.213 ns at the fast corner, and at least +4.572 ns of hold.
 
 A record is four beats, most significant first, each with ``out_valid``
 high. The first valid beat after ``READOUT.START`` begins a record, and you
@@ -315,20 +318,18 @@ Pin                                                 While shifting
                                                     rising edge
 ==================================================  ==========================================================
 
-With ``test_mode`` high, every rx tree and both divided clocks take
-``core_clk``, and every reset network takes the ``rst_n`` pin, which must
+With ``test_mode`` high, every rx tree and ``out_clk`` take ``core_clk``, and every reset network takes the ``rst_n`` pin, which must
 stay high so that no register is reset. ``scan_en`` high shifts the chains
 and holds every clock gate open. The ``scan_in`` figures come from the input
 delays of 0 and 20 ns and the ``scan_out`` figures from the output delays of
 0 and 20 ns in that file, all against ``core_clk``.
 
-In release 1.1, ``scan_out[k]`` is 0 whenever ``test_mode`` is low: an AND
-with ``test_mode`` sits before each pad, and the functional constraints hold
-the pins constant by case analysis. Raise ``test_mode`` at least 20 ns before
-the first shift edge. In release 1.0, ``scan_out[k]`` follows the last
-register of chain k in functional use and carries nothing that the interface
-defines; the functional constraints of that release declare its paths false,
-so no timing is given for it then.
+``scan_out[k]`` is 0 whenever ``test_mode`` is low: an AND with
+``test_mode`` sits before each pad, and the functional constraints hold the
+pins constant by case analysis. Raise ``test_mode`` at least 20 ns before the
+first shift edge. After the test, hold ``rst_n`` low before functional use,
+because every register keeps what was shifted in. In release 1.0,
+``scan_out[k]`` followed the last register of chain k in functional use.
 
 There are four chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
 through a quarter of the top's registers and then through partition k. A
@@ -349,36 +350,39 @@ every chain of both levels on the final netlists and passed (7 of 7 runs,
 neither a mode of the constraints nor simulated on the netlists, and no test
 patterns are made for the chip.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0's chip with one change, made as an ECO on its
-routed database: each ``scan_out`` pad is driven through an AND with
-``test_mode`` (the Banister-HIST specification, section "Modes"). For you as
-the integrator:
+Release 2.0 changes the chip's output stage and is built from its RTL. For
+you as the integrator:
 
-* The pins, the pinout, the die, the pad ring and every other pin's timing
-  are unchanged.
-* ``scan_out`` is 0 while ``test_mode`` is low, from power-on and through any
-  reset, instead of following the chains' last registers.
-* The functional constraints have no exception on ``scan_out`` any more: the
-  false path ``set_false_path -to [get_ports {scan_out[*]}]`` of release 1.0
-  is removed. Take the constraints of release 1.1 from the patched copy that
-  ``make`` writes in ``build/banister_hist_eco/src/constraints``, or from
-  ``sdc/`` of the views that ``make views-eco`` collects. The functional file
-  now reads ``banister_hist.sdc`` from its own folder.
-* In shift mode each scan output path gains the gate's delay, inside the
-  tester budget of the shift constraints.
-* The views of release 1.1 come from ``make views-eco`` (``build/views-eco``).
+* The pins, the pinout, the die, the pad ring, the output delays and every
+  other pin's timing are unchanged.
+* ``out_data`` and ``out_valid`` change with the falling edge of ``out_clk``,
+  one core period before the rising edge on which you sample them. In
+  releases 1.0 and 1.1 they changed half a core period after ``out_clk``
+  rose. A receiver that samples on the rising edge within the output delays
+  works with every release.
+* The duty cycle of ``core_clk`` no longer enters the output port's timing.
+* After a scan test, hold ``rst_n`` low before functional use.
+* ``scan_out`` is 0 while ``test_mode`` is low, as in release 1.1, and the
+  functional constraints have no exception on ``scan_out``. They hold one
+  multicycle hold on the output port, whose reason is given beside it in
+  ``constraints/banister_hist.sdc``.
+
+Release 1.1 is release 1.0's chip with each ``scan_out`` pad driven through an
+AND with ``test_mode``, made as an ECO on release 1.0's routed database.
+Release 1.0 is the first signed-off chip. The README names the commit at which
+``make signoff`` rebuilds each release.
 
 Known limitations
 -----------------
 
-``make signoff`` from a clean checkout gives the partition ``SIGNOFF PASS``,
-and both chips, release 1.0's and release 1.1's, ``SIGNOFF OPEN`` on one item
-only, the routing check's ``top_layer``, whose reason starts with 'tool:' (see
-"Open sign-off items"). Every own check of the project passes on both chips
-(``runs/sixth-clean-run.rst``). These limitations apply:
+``make signoff`` from a clean checkout gives the partition ``SIGNOFF PASS``
+and the chip ``SIGNOFF OPEN`` on one item only, the routing check's
+``top_layer``, whose reason starts with 'tool:' (see "Open sign-off items").
+Every own check of the project passes (the run record "Release 2.0 clean
+run"). These limitations apply:
 
 .. list-table::
    :header-rows: 1
@@ -388,21 +392,17 @@ only, the routing check's ``top_layer``, whose reason starts with 'tool:' (see
      - Figure
      - Source
    * - Core clock frequency at the slow corner
-     - 115 MHz is met at every corner. The thinnest margins: setup +0.126 ns
+     - 115 MHz is met at every corner. The thinnest margins: setup +0.094 ns
        in flat timing across the hierarchy (functional mode, 1.08 V, 125 C),
        hold +0.011 ns at the fast corner.
-     - ``runs/fifth-clean-run.rst``
+     - ``runs/release-2.0.rst``
    * - Clock tree margins
-     - The domain skew is 0.763 ns against 0.8 ns and the trunk spread at the
-       regional gates 0.237 ns against 0.3 ns, at the slow corner. Nothing is
-       needed on the board; a later ECO of the clock has little room.
-     - ``runs/fifth-clean-run.rst``
-   * - ``core_clk`` insertion delay
-     - 5.989 ns against 5.9 ns at the falling-edge divider of
-       ``out_div_clk`` at its active edge, and 7.348 ns at the output
-       registers if the limit covers them, at the slow corner. The output
-       port budget against ``out_clk`` is met.
-     - specification, "Clock structure"
+     - The domain skew is 0.764 ns against 0.8 ns, the trunk spread at the
+       regional gates 0.220 ns against 0.3 ns, and the latest sink, a scan
+       lockup latch at its falling edge, 5.757 ns against 5.9 ns, at the slow
+       corner. Nothing is needed on the board; a later ECO of the clock has
+       little room.
+     - ``runs/release-2.0.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
@@ -414,9 +414,8 @@ only, the routing check's ``top_layer``, whose reason starts with 'tool:' (see
        ``spi_sclk``.
      - the Banister-HIST interface, section "SPI register port"
    * - ``scan_out`` in functional use
-     - Release 1.1: held at 0. Release 1.0: not timed, its paths are false in
-       the functional constraints. Read it only while shifting.
-     - ``eco/constraints.patch``
+     - Held at 0. Read it only while shifting.
+     - ``rtl/top/pad_ring.sv``
    * - Scan capture
      - Not timed, not simulated, no patterns (see "Scan test").
      - ``constraints/banister_hist.shift.sdc``
@@ -441,9 +440,9 @@ check, or the project's script. One row is open.
      - What it means for you
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
-     - ``runs/fifth-clean-run.rst``
+     - ``runs/release-2.0.rst``
      - Nothing. No signal or clock wire runs above TopMetal1
-       (``scripts/check_top_layer.tcl``: 0 of 6,512 routed nets), and the
+       (``scripts/check_top_layer.tcl``: 0 of 6,494 routed nets), and the
        check counts the bond pads as routing.
 
 Hand-off views
@@ -510,9 +509,8 @@ corner, so its files differ by that pin. The chip's files are the same at
 every corner.
 
 No Liberty view of the chip is made. ``write_timing_model`` writes no timing
-arc for ``out_data`` and ``out_valid``, which are launched by ``out_div_clk``
-inside the chip and timed against ``out_clk``, a clock generated on an output
-port. A Liberty cell cannot describe such a clock, and a view without the
+arc for ``out_data`` and ``out_valid``, which are timed against ``out_clk``,
+a clock generated on an output port. A Liberty cell cannot describe such a clock, and a view without the
 output port's arcs would leave those pins unchecked wherever it was used. The
 chip is the whole part, mounted on a board rather than placed in another
 design, so its pin timing is given in the Banister-HIST interface instead.

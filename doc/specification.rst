@@ -61,9 +61,10 @@ Unit                   Level      Job
                                   words as 64-bit records, then the trailer
 ``readout_fifo``       top        512 x 64 records in two SRAMs
 ``out_serializer``     top        sends each record as four 16-bit beats with
-                                  ``out_valid``, on ``out_div_clk``
+                                  ``out_valid``, on the edges where ``out_clk``
+                                  falls
 ``clock_controller``   top        holds the software gate enables, reports gate
-                                  status and makes the two divided clocks
+                                  status and makes ``out_clk``
 =====================  =========  ==============================================
 
 Data flow
@@ -363,28 +364,20 @@ Modes
 The chip has two modes, ``func`` and ``shift``. In ``func``, ``test_mode`` and
 ``scan_en`` are low. In ``shift``, ``test_mode`` is high and every register
 is clocked from the core_clk pad at 25 MHz. A ``clock_mux`` in front of each
-rx tree (in the partition) and of each divided clock (in the top) then
-selects ``core_clk``. ``scan_en`` shifts the chains and drives the test
+rx tree (in the partition) and in front of the ``out_clk`` pad (in the top)
+then selects ``core_clk``. ``scan_en`` shifts the chains and drives the test
 enable of every clock gate, so that the gates pass the clock while shifting.
 
 There are four scan chains. Chip chain k runs through a quarter of the top's
 registers and then through partition k's chain. A lockup latch
 (sg13g2_dllrq_1) follows wherever a chain changes clock tree.
 
-From release 1.1, each chain's end passes an AND with ``test_mode``
+Each chain's end passes an AND with ``test_mode``
 (``u_pad_ring.u_scan_out_gate0`` to ``3``, sg13g2_and2_1, instantiated in the
 pad ring) before its ``scan_out`` pad, so the pins are 0 whenever
-``test_mode`` is low. The gates are added to release 1.0's routed chip as an
-ECO (``eco/``). Each sits in the west band of the SPI port and register file,
-46 to 86 um inside the core's west edge and between 1697 and 1796 um up,
-within 240 um of its pad's core pin (1656 to 1899 um up). That is the end of
-the chain's long wire from its last repeater, 700 to 1150 um to the east, and
-the side of the core where ``test_mode`` enters, whose pad lies at 1373 um.
-Each gate takes the sites of two abutting fillers of exactly its width, so
-the start's cells keep their places and the wires of every net that the
-change does not touch stay as they were. The new wires on a gate's inputs
-left three of them over the antenna rule, so four sg13g2_antennanp diodes
-stand beside those pins, two on the ``test_mode`` input of gate 3.
+``test_mode`` is low. Release 1.1 added these gates to release 1.0's routed
+chip as an ECO. From release 2.0 they are part of the pad ring's RTL and the
+chip is built with them.
 
 Resets
 ------
@@ -468,43 +461,32 @@ Margin                      1.1
 The domain skew limit of 0.8 ns is the 0.3 ns trunk spread plus the 0.5 ns
 allowed within a region.
 
-The project reads the insertion limit as applying to the sinks of
-``core_clk`` itself: every register clock pin that ``core_clk`` reaches in
-functional mode, the dividers of the two output clocks among them, and the
-clock pins of the 18 SRAMs. The 17 output registers are clocked by
-``out_div_clk``, the 57.5 MHz output clock, whose edge leaves the
-falling-edge divider's output and a test clock mux before its own tree. That
-register stage is not part of the pad, trunk and subtree budget above, and the
-output registers' timing is set by the output port budget against
-``out_clk``, which sign-off meets. In shift mode the test clock mux puts the
-output registers on ``core_clk``, and there they count. The clock report
-measures each ``core_clk`` sink at the earlier of the two edges at its clock
-pin and gives the divided clocks as figures without a verdict:
+The insertion limit covers every register and SRAM whose clock comes from
+the core_clk pad, through any gate, divider or mux, each at its active edge.
+From release 2.0 every such sink takes the rising edge of the pad, so one
+skew band per region serves. The clock report counts them all in the
+insertion, the region skew and the domain skew, and gives ``out_clk`` at its
+pin as a figure:
 
-===============================================  =====  ======  ======
-Sinks                                            Mode   Slow    Fast
-===============================================  =====  ======  ======
-core_clk registers and SRAMs, latest             func   5.238   2.245
-falling-edge divider, at its active edge         func   5.989   2.548
-out_div_clk at the 17 output registers           func   7.348   3.071
-out_clk at its pin, into 10 pF                   func   11.429  4.777
-output registers on core_clk                     shift  5.025   2.131
-===============================================  =====  ======  ======
+===============================================  ======  ======
+Sinks (release 2.0)                              Slow    Fast
+===============================================  ======  ======
+Every sink, latest (a lockup latch, falling      5.757   2.445
+edge of the pad)
+Registers and SRAMs on the pad's rising edge,    5.173   2.203
+latest
+Readout region skew, rising edge                 0.351   0.137
+Domain skew, rising edge                         0.764   0.259
+Lockup latches, falling edge, skew (4 sinks)     0.146   0.047
+out_clk at its pin, into 10 pF                   11.736  4.852
+===============================================  ======  ======
 
-The figures (ns, from the ``core_clk`` edge at the pad, with 5% OCV) come from
-both chips of the sixth clean run, release 1.0's and release 1.1's, which
-share their clock tree and give the same figures. Two of them lie above
-5.9 ns and are listed as misses under the clock report's key in
-``signoff/pending``. The divider ``u_clock_controller.divider_fall`` is a
-``core_clk`` register that takes the falling edge, and the input pad passes a
-falling edge 0.742 ns slower than a rising one, so its active edge arrives
-5.989 ns after the pad's, against 5.179 ns for its earlier edge, which the
-report judges. That is a miss under any reading. The output registers lie
-above the limit only if the limit is read as covering every register clocked
-from the ``core_clk`` pad, which its wording ("any flop") allows: 5.989 ns to
-the divider's clock pin, 1.058 ns of divider clock-to-output and test clock
-mux, and 0.301 ns of the divided tree. Sign-off's clocks check, which gives
-the output registers 6.958 ns at the slow corner, passes.
+The figures (ns, from the core_clk edge at the pad, with 5% OCV) come from
+the release 2.0 clean run. The four lockup latches of the top's chains open on the
+falling edge of their clock, which the input pad passes later than the
+rising one, and so they are the latest sinks. In releases 1.0 and 1.1 the
+same count gives 7.348 ns at the output registers on ``out_div_clk`` and
+5.989 ns at the falling-edge divider.
 
 Each ``region_gate`` registers its enable next to its gate, from the region's
 own idle status and wake requests (words in the rx FIFO, a readout request,
@@ -730,7 +712,7 @@ corner. It works inside incremental global routing, where new or removed
 buffers in setup repair stopped on nets without a route tree, and routes only
 the nets that changed. The top's
 (``flow/banister_hist/eco_repair.tcl``) loads one corner a run, since with two
-corners loaded the divided clocks and the partitions' trees take the slow
+corners loaded the generated out_clk and the partitions' trees take the slow
 corner's latency at the fast one: slew, load and setup at the slow corner with
 the functional constraints, then hold at each corner in each mode.
 
@@ -775,7 +757,14 @@ placement estimates, and the delay cells that it chose come out later than
 the undelayed subtrees once routed. The ECO's balance aims at the later of
 two figures on the slow corner's extraction: the region's latest sink without
 delay cells, and the partitions' latest leaves (their clock pins' latency and
-2.57 ns for the partition's own tree). It first takes out every delay cell
+2.57 ns for the partition's own tree). A delay cell is known by its own
+name, since a cell that drives the loads of one module stands inside that
+module's hierarchy (``u_reg_file/clock_balance_cell1571``). Up to release
+1.1 the step matched the full name, took such cells for tree, and counted
+their delay into the first figure: in the release 2.0 trial the target rose
+to 5.285 ns through two delay gates in front of the register file's window
+registers, the region's latest sink read 5.359 ns, and the domain skew
+0.940 ns. It first takes out every delay cell
 whose subtree ends more than 0.03 ns past that target, and then delays the
 early subtrees until every sink lies within 0.30 ns below it. That leaves
 0.2 ns under the region's 0.5 ns skew limit, half of it for the nets that the
@@ -819,10 +808,10 @@ driver and its one load.
 In functional mode the scan outputs carry no data and no one reads them: the
 tester reads them only while shifting, and shift mode times them against its
 budget (20 ns of output delay in the 40 ns period). In release 1.0 their
-functional paths are false, with that reason and no proof beside the
-constraint. Release 1.1 removes that exception: the ``test_mode`` gates of the
-section "Modes" hold the pins at 0, which the functional mode's case analysis
-propagates, so the paths no longer exist in that mode. The bound was one
+functional paths were false, with that reason and no proof beside the
+constraint. From release 1.1 the ``test_mode`` gates of the section "Modes"
+hold the pins at 0, which the functional mode's case analysis propagates, so
+the paths no longer exist in that mode. In release 1.0 the bound was one
 core period, as on ``spi_miso``; against a partition's timing view it measured
 more than one core period from the launching register, since the view's
 clock-to-output arc holds the partition's own clock insertion, which

@@ -59,20 +59,41 @@ Checks in every run
   the tree examples of the interface.
 - ``STATUS`` read 100 ns after the power-on reset is 0x1F0: every region's
   clock runs while the banks clear, and no port is ready yet.
-- ``out_data`` and ``out_valid`` change within 1 ns of half a core period
-  after ``out_clk`` rises and at no other time. A divider that leads by half
-  a core period, so that data changes 4.35 ns before ``out_clk`` rises,
-  fails this check.
+- ``out_data`` and ``out_valid`` change only with a falling edge of
+  ``out_clk``. Out of reset and outside test mode, every change must come
+  within 1.0 ns of a falling edge, before or after it, or the run fails with
+  a ``PHASE`` message. A change at a rising edge (8.695 ns from the nearest
+  falling edge) or at the phase of releases 1.0 and 1.1 (4.35 ns after
+  ``out_clk`` rises) fails. The simulations of the RTL and of the netlists
+  have no delays, so a change and its edge fall in the same time step, and
+  the tolerance only covers their order.
+- This phase assertion is the proof of the multicycle hold on the output
+  port in the functional constraints
+  (``set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to
+  {out_data[*] out_valid}``). The hold check moves back one core period
+  because the output registers never change on a ``core_clk`` edge at which
+  ``out_clk`` rises, and the assertion fails whenever they do.
+- Each run prints ``OUT_PHASE`` with the number of changes checked and
+  missed and the words and idle cycles taken at the rising edges of
+  ``out_clk``. A run that took words but checked no change fails.
 - ``out_clk`` rises with ``core_clk``, its period is two core periods, and it
-  keeps running out of reset. In reset ``out_clk`` and ``out_valid`` are low,
-  and ``out_data`` is zero whenever ``out_valid`` is low.
+  keeps running out of reset. In reset ``out_clk`` and ``out_valid`` are low
+  and ``out_data`` is zero, from the fifth core cycle of a reset and from the
+  ninth of the power-on reset. Out of reset ``out_data`` is zero whenever
+  ``out_valid`` is low.
 - Each pixel record has type 1, a port from 0 to 3, zero in bits 55:46, a
   region inside that port's window as it was at ``READOUT.START``, a count of
   at least 1 and a ToT sum of at most 15 times the count. Within a port the
   pixel index ascends, so no word is sent twice.
 - The trailer carries the ``SCAN_STEP`` of the readout's start and the number
   of pixel records sent. ``READOUT.BUSY`` is set after ``START`` and clear after
-  the trailer. No record arrives without a readout.
+  the trailer. A readout is open from ``START`` until its trailer or a
+  reset, and ``out_valid`` high while no readout is open is an error.
+- ``scan_out`` is 0 on every core cycle with ``test_mode`` low, from the end
+  of the power-on reset, and each run prints the toggles of each bit in
+  those cycles (``SCAN_OUT toggles``). The partition's RTL ties its
+  ``scan_out`` to 0, so the chain ends can toggle only in netlists with
+  stitched chains.
 - ``spi_miso`` is low while ``spi_cs_n`` is high.
 - The design's assertions are checked from the release of the power-on reset
   on. Before it they are held off, since in a run from random starting values
@@ -83,9 +104,10 @@ Checks in every run
 
 In the ``test_mode`` run the output port checks change while ``test_mode`` is
 high, because ``out_clk`` is then ``core_clk`` itself. ``out_clk`` must equal
-``core_clk`` 0.2 ns after each of its edges, out of reset. The checks of the
-``out_clk`` period, of the data change half a core period after ``out_clk``
-rises and of ``out_clk`` low in reset are left out until ``test_mode`` falls.
+``core_clk`` 0.2 ns after each of its edges, out of reset. The phase
+assertion and the checks of the ``out_clk`` period and of ``out_clk`` low in
+reset are left out while ``test_mode`` is high, and the period check starts
+afresh when it falls.
 
 Runs
 ----
@@ -137,9 +159,18 @@ Runs
    * - ``readout_traffic``
      - A readout started during dense traffic over 32 regions per port that
        runs until its trailer, then a second readout after the traffic.
+       Then one sparse histogram, four records per port, is sent and read
+       out twice, with ``START`` 2 ns after a rising and then after a
+       falling edge of ``out_clk``.
      - DR-8
-     - Each pixel's counts and ToT sums over the two readouts add up to the
-       model's.
+     - Each pixel's counts and ToT sums over the first two readouts add up
+       to the model's. The last two readouts equal the model, and their
+       first words, and their last words, arrive exactly one core cycle
+       apart, counted from the edge before ``START`` (616 and 615, 20724
+       and 20723 core cycles). Nothing from ``START`` to the record FIFO
+       depends on ``out_clk``, so the records enter the FIFO on opposite
+       phases of ``out_clk`` in the two readouts, and the output stage must
+       take both.
    * - ``saturation``
      - 4200 hits at link rate on one pixel (port 0), on each of two pixels
        of one bank in turn (port 1), on a pair of pixels in two banks that
@@ -179,12 +210,16 @@ Runs
      - ``test_mode`` high and ``scan_en`` low from power-on, with the links
        driven from ``core_clk``. Register writes and reads, events on every
        port, ``rst_n`` low with traffic and SPI writes, events after it, then
-       ``test_mode`` low and a readout. See below.
+       ``test_mode`` low and a readout. Then a second ``test_mode`` pulse
+       with ``rst_n`` high, with events before and after it and a readout.
+       See below.
      - DR-7
      - ``ID`` reads 0xBA41 and written registers read back. ``EVENTS``,
        ``SKIPS`` and ``DROPS`` equal the model before and after the reset,
        and the reset leaves every register at its reset value. The readout
-       after ``test_mode`` falls equals the events sent after the reset.
+       after ``test_mode`` falls equals the events sent after the reset, and
+       the readout after the second pulse equals the events sent since the
+       first readout.
    * - ``hit_maps``
      - Every map of one or two hits, every map with one hit in each pair,
        and 35 row shapes (one or both column halves, each half 2 to 6 bits)
@@ -231,7 +266,7 @@ Test mode
 
 With ``test_mode`` high and ``scan_en`` low the specification (Banister-HIST
 specification, Modes and Resets) defines two changes. A ``clock_mux`` replaces
-each rx clock and both divided clocks by ``core_clk``, and a ``reset_mux``
+each rx clock and ``out_clk`` by ``core_clk``, and a ``reset_mux``
 makes every reset network (each region's core reset, each rx reset, each
 input path reset) follow the ``rst_n`` pin. It states no other difference
 from ``func``, so the ``test_mode`` run checks the following at the pins:
@@ -248,27 +283,35 @@ from ``func``, so the ``test_mode`` run checks the following at the pins:
   read zero.
 - Events after the reset are counted, and their histograms are read out
   after ``test_mode`` falls.
+- With ``rst_n`` high and ``scan_en`` low, the setting of a capture cycle,
+  ``test_mode`` rises again for 100 core cycles with the links idle.
+  ``SCAN_STEP`` reads back while it is high, and after it falls the events
+  sent before and after the pulse are read out exactly.
 
 The specification does not describe a change of mode without a reset. The
 run lowers ``test_mode`` with ``rst_n`` high and the links idle, and expects
 the histograms and registers to stay, because no reset network then sees a
 reset. From there the ports take events on their own clocks again,
 ``out_clk`` is ``core_clk`` divided by two, and the readout must equal the
-events sent after the reset in test mode and after it.
+events sent after the reset in test mode and after it. Within the run the
+testbench raises ``test_mode`` 1 ns after a falling edge of ``core_clk`` and
+lowers it 1 ns after a rising edge, so that the clock mux of ``out_clk``
+never makes a rising edge between two of ``core_clk``.
 
 The run does not read out while ``test_mode`` is high. The specification
-does not say how a readout beat appears at the output port when
-``out_div_clk`` is ``core_clk``, nor whether ``out_clk`` stops in reset, nor
+does not say how a readout beat appears at the output port while
+``out_clk`` is ``core_clk``, nor whether ``out_clk`` stops in reset, nor
 whether regions gate their clocks or ``PORT_RESET`` acts in test mode, so the
 run checks none of these. ``scan_en`` stays low throughout.
 
-Unit testbenches
-----------------
+Unit testbenches and the phase check
+------------------------------------
 
 Two testbenches under ``tests/`` drive single units where the chip's pins
-cannot reach them in a run of sign-off length. ``make unit`` runs both, and
-``make ci`` runs ``make unit``. Each prints ``PASS`` or ``FAIL`` for every
-check and a summary line, and a missing file or a failed build fails it.
+cannot reach them in a run of sign-off length. ``make unit`` runs both and
+the phase check, and ``make ci`` runs ``make unit``. Each script reports its
+steps and ends with a summary line of checks passed and failed, and a
+missing file or tool or a failed build fails it.
 
 .. list-table::
    :header-rows: 1
@@ -294,70 +337,121 @@ check and a summary line, and a missing file or a failed build fails it.
      - Every counter equals its model after every edge, stops at 0xFFFF and
        clears from it. A copy with bit 1 of the ``DROPS1`` limit compare
        inverted stops at 0xFFFD and fails.
+   * - ``tests/run_phase_check.sh``
+     - The testbench's ``readout_traffic`` run (seed 1), built with Verilator
+       once from the sources and once from a copy of ``rtl/``, ``tb/`` and
+       ``design.json`` in which the output registers take the enable
+       ``!out_phase``, the ``core_clk`` edges at which ``out_clk`` rises.
+     - The run on the sources ends ``BENCH PASS`` with changes checked and
+       none missed, and the run on the moved copy misses changes and ends
+       ``BENCH FAIL``. The script fails if its edit matches anything but
+       one line or a simulation does not start. On release 2.0 the sources
+       passed with 17013 changes checked, and the moved copy missed 17013 of
+       17013.
 
 Not covered
 -----------
 
 The chip testbench drives no status counter to 0xFFFF, and it does not make
 a clearing write meet an event in the same cycle. The status counter
-testbench covers both at the unit's ports only. Of the unmapped addresses, only the gaps and
-the aliases above are tried. The data launch time is fixed at 2.5 ns, which
-is the same as any other time within 1.0 to 4.5 ns in a simulation without
-delays. The shift mode is not exercised here.
+testbench covers both at the unit's ports only. Of the unmapped addresses,
+only the gaps and the aliases above are tried. The data launch time is fixed
+at 2.5 ns, which is the same as any other time within 1.0 to 4.5 ns in a
+simulation without delays. For the same reason the phase assertion checks
+the ``core_clk`` edge on which the output registers change, not the pad and
+tree delays, which sign-off's output budgets measure. The shift mode is not
+exercised here. A capture cycle is not simulated on the netlists, and
+nothing checks ``out_data`` and ``out_valid`` after a shift. The Banister-HIST
+interface tells you to hold ``rst_n`` low after a scan test before
+functional use.
 
 Checks after layout
 -------------------
 
-Three checks of the project's own run on the final netlists, through
-``make own-checks``. ``tests/run_scan_shift.sh`` traces every scan chain from
-its ``scan_in`` through the scan inputs, checks that every scan register and
-lockup latch is on one chain with its clear held off in shift mode (DR-7), and
-shifts alternating and random patterns through the partition's chain and the
-chip's four chains, which must come out after exactly the chain length.
-``scripts/flat_timing.sh`` times both levels flat in both modes at both
-corners (DR-9). It reads the standard cells from the flow's platform folder,
-as the flows and sign-off do, because the kit's later copy of that Liberty is
-slower and would open a gap that has no cause in the hierarchy.
-``scripts/clock_report.sh`` measures the clock targets of the specification.
-``tests/run_reset_x.sh`` runs the chip's RTL in Icarus from unknown values and
-requires every control output to be known after reset. The capture cycle with
-``scan_en`` low is not simulated on the netlists.
+``make own-checks`` runs the project's own checks on the final netlists and
+routed databases of both levels, and the four-state reset simulation on the
+RTL.
 
-Release 1.1 adds checks for its ``test_mode`` gates on the scan outputs, in
-the test patch ``eco/test.patch``, which ``make own-checks-eco`` and the
-ECO's sign-off run from the patched copy:
+.. list-table::
+   :header-rows: 1
 
-* The testbench requires ``scan_out`` to be 0 on every core cycle with
-  ``test_mode`` low, from the end of the power-on reset, in every run, and
-  prints each bit's toggles in those cycles.
-* The four-state reset simulation requires ``scan_out`` to be known and 0
-  while ``test_mode`` is low, from two cycles into reset.
-* The chip's scan shift simulation starts with 16 cycles in functional mode,
-  raises ``test_mode`` half a shift period before the first shift edge, and
-  after the shift drops it for 16 more cycles. ``scan_out`` must be 0 in
-  every functional cycle.
-* ``tests/run_flat_bench.sh`` runs the testbench on the flat routed netlists,
-  the top's with the partition's, where the scan chains exist. Sign-off's gate
-  simulation runs the partitions as RTL, whose ``scan_out`` is tied low. Its
-  default runs are ``test=workload`` and ``test=test_mode``.
+   * - Script
+     - What it covers
+     - Passes when
+   * - ``tests/run_scan_shift.sh``
+     - Traces every scan chain from its ``scan_in`` through the scan inputs,
+       and shifts alternating and random patterns through the partition's
+       chain and the chip's four chains (DR-7). The chip's simulation first
+       runs 16 cycles in functional mode, raises ``test_mode`` half a shift
+       period before the first shift edge, and after the shift lowers it for
+       16 more cycles.
+     - Every scan register and lockup latch is on one chain with its clear
+       held off in shift mode, every pattern comes out after exactly the
+       chain length, and ``scan_out`` is 0 in every functional cycle.
+   * - ``tests/run_flat_bench.sh``
+     - The testbench's ``workload`` and ``test_mode`` runs on the flat
+       routed netlists, the top's with the partition's, with cell models
+       from Liberty without delays and registers at random starting values.
+       Only here do the testbench's checks see the scan chains, because
+       sign-off's gate simulation runs the partitions as RTL, whose
+       ``scan_out`` is tied low.
+     - Each run ends ``BENCH PASS`` with no error and prints its
+       ``OUT_PHASE`` line, and the ``workload`` run prints its
+       ``SCAN_OUT toggles`` line.
+   * - ``tests/run_reset_x.sh``
+     - The chip's RTL in Icarus from unknown values, through a reset, the
+       bank clear, SPI accesses and an empty readout.
+     - Every control output is known after reset, and ``scan_out`` is known
+       and 0 while ``test_mode`` is low, from two cycles into reset.
+   * - ``scripts/flat_timing.sh``
+     - Both levels timed flat in both modes at both corners (DR-9). It reads
+       the standard cells from the flow's platform folder, as the flows and
+       sign-off do, because the kit's later copy of that Liberty is slower
+       and would open a gap that has no cause in the hierarchy.
+     - ``FLAT PASS``
+   * - ``scripts/clock_report.sh``
+     - The clock targets of the specification at both corners.
+     - ``CLOCK PASS``
+   * - ``scripts/check_top_layer.tcl``
+     - The chip's routed database, in place of sign-off's routing
+       ``top_layer`` item (``signoff/pending``).
+     - No wire of a signal or clock net lies above TopMetal1.
 
-On release 1.0's netlists, where ``scan_out`` follows the chain ends, the
-flat workload run fails the new check (13,626 cycles, with 134 to 154 toggles
-a bit) and the scan shift simulation fails its functional cycles (32 wrong),
-while every chain still shifts. The ``test_mode`` run passes there, since the
-chain ends stay 0 through its functional part. The reset check was seen to
-fail on an RTL copy with one gate inverted. The testbench samples
-``scan_out`` once a cycle, so a glitch inside a cycle is not seen.
+The flat bench, the chip's scan shift simulation and sign-off's gate
+simulation have not been run on release 2.0's netlists yet.
+
+The ``scan_out`` checks came with release 1.1. On release 1.0's netlists,
+whose ``scan_out`` follows the chain ends, the flat ``workload`` run failed
+the testbench's check (13,626 cycles, with 134 to 154 toggles a bit) and the
+scan shift simulation failed its functional cycles (32 wrong), while every
+chain still shifted. The ``test_mode`` run passed there, since the chain
+ends stay 0 through its functional part. The reset check was seen to fail on
+an RTL copy with one gate inverted. The testbench samples ``scan_out`` once a
+cycle, so a glitch inside a cycle is not seen.
 
 Mutants
 -------
 
-The sign-off mutant check (``signoff run --only mutants``, default draw) of
-the chip configuration caught 28 of 30 mutants in the main draw and 17 of 20 in
-the control draw, and that of the partition 29 of 30 and 17 of 20. One
-mutant of the chip's main draw and one of each control draw were proved
-equivalent and replaced. These mutants survive,
-and no test at the pins reaches them within the time limit of the runs:
+On release 2.0's RTL the sign-off mutant check (``signoff run --only
+mutants``, default draw) of the chip configuration caught 27 of 30 mutants in
+the main draw and 17 of 20 in the control draw. One mutant of each draw was
+proved equivalent and replaced. The partition's check was not run again for
+release 2.0. Its last run caught 29 of 30 and 17 of 20, with one mutant of
+its control draw proved equivalent and replaced.
+
+In the units that release 2.0 changes, the default draw's mutants of
+``out_serializer`` (#8, #106) and ``clock_controller`` (#13) are caught. The
+chip's draws with ``--seed 2`` and ``--seed 3`` caught four more
+``out_serializer`` mutants, two more of ``clock_controller`` and one on the
+test input of the ``out_clk`` mux. The draw of ``--seed 3`` caught 27 of 30
+and 17 of 20. The draw of ``--seed 2`` caught 24 of 30, below the bar of 26,
+with its other survivors in units that release 2.0 does not change (the
+record splitter, a reset mux, the ``scan_en`` pad, the status counters and a
+reset synchronizer). They have not been worked on.
+
+These mutants survive in the default draws (the chip's on release 2.0, the
+partition's from its last run), and no test at the pins reaches them within
+the time limit of the runs:
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +468,14 @@ and no test at the pins reaches them within the time limit of the runs:
      - P0's region gate enable without its reset
      - every bank clears after a reset, which holds the enable at 1 on the
        first edge of the free clock
+   * - chip
+     - pin B (``test_mode``) of a ``scan_out`` AND gate in the pad ring
+       (#27 in all three draws)
+     - its pin A is the partition's ``scan_out``, which the partition's RTL
+       ties to 0, so the gate's output is 0 whatever pin B does in every
+       RTL simulation. Only netlists with stitched chains expose that pin,
+       in the chip's scan shift simulation on the final netlists and in the
+       flat bench.
    * - chip
      - the FIFO-not-empty term of P2's wake request
      - the FIFO head's valid flag, which the idle status also reads, wakes the

@@ -39,8 +39,8 @@ ifeq ($(abspath $(TOP_PARTITION_VIEWS)),$(abspath $(PARTITION)/results))
 $(call TOP_STAMP,final): $(call PARTITION_STAMP,fill)
 endif
 
-# Pictures of both levels' final GDS, Metal2 to TopMetal2, in build/pictures; the run records
-# commit copies of them
+# Pictures of both levels' final GDS, Metal2 to TopMetal2, and of the chip's readout region and south
+# pads, Metal2 to Metal4, in build/pictures; the run records commit copies of them
 .PHONY: layout-pictures
 layout-pictures:
 	@test -f $(call PARTITION_STAMP,fill) || { echo "layout-pictures: the partition's fill stage is not built for this checkout"; exit 1; }
@@ -50,3 +50,6 @@ layout-pictures:
 	  -rd picture=$(BUILD)/pictures/hist_partition-layout.png -rd size=1200
 	klayout -n sg13g2 -zz -r scripts/layout_picture.py -rd gds=$(TOP)/results/banister_hist.gds \
 	  -rd picture=$(BUILD)/pictures/banister_hist-layout.png -rd size=1200
+	klayout -n sg13g2 -zz -r scripts/layout_picture.py -rd gds=$(TOP)/results/banister_hist.gds \
+	  -rd picture=$(BUILD)/pictures/banister_hist-readout.png -rd size=1200 \
+	  -rd layers="10/0 30/0 50/0" -rd window="400 100 2300 1800"
