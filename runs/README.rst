@@ -425,3 +425,36 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 19.05 mm² die
+   * - `Release 2.0 trial <release-2.0.rst>`_
+     - top, release 2.0
+     - working tree before ``e88608c``
+     - tree, routing and ECO on a rebuild of release 1.0's partition: output
+       port +1.897 after the tree (estimate), clock report missed (domain
+       skew 0.940, lockup latches 5.940)
+     - +0.054 (flat)
+     - 
+     - +0.011 (flat)
+     - 
+     - 
+     - 
+   * - `Release 2.0 clean run <release-2.0.rst>`_
+     - partition
+     - ``e638b40``
+     - make signoff from an empty folder: whole sign-off (PASS)
+     - +0.311 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 56% used
+   * - `Release 2.0 clean run <release-2.0.rst>`_
+     - top, release 2.0
+     - ``e638b40``
+     - own checks (all pass, clock report counting every sink), views,
+       whole sign-off (OPEN: the 'tool:' routing row alone)
+     - +0.095 (sign-off); +0.094 (flat)
+     - 0
+     - +0.080 (sign-off); +0.011 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die

@@ -4,19 +4,20 @@ banister_hist,bench_dense_end_ns,43130
 banister_hist,bench_dense_start_ns,21940
 banister_hist,bench_hits_per_kcycle,2099
 banister_hist,bench_link_ceiling_hits_per_kcycle,2099
-banister_hist,cell_area_um2,125845
+banister_hist,cell_area_um2,124758
 banister_hist,core_area_um2,1.29857e+07
 banister_hist,die_area_um2,1.90532e+07
-banister_hist,excepted_endpoints,1261
+banister_hist,excepted_endpoints,1270
 banister_hist,exceptions,19
-banister_hist,hold_slack_ns,0.107628
+banister_hist,hold_slack_ns,0.079864
 banister_hist,max_delays_ns,8.695
+banister_hist,multicycles,1
 banister_hist,period_ns,8.695
-banister_hist,power_mw,67.3039
-banister_hist,setup_slack_ns,0.127638
-banister_hist,synth_cells,3467
-banister_hist,timed_endpoints,4816
-banister_hist,wire_length_um,1.29767e+06
+banister_hist,power_mw,67.0733
+banister_hist,setup_slack_ns,0.095134
+banister_hist,synth_cells,3455
+banister_hist,timed_endpoints,4806
+banister_hist,wire_length_um,1.39351e+06
 banister_hist_eco,bench_cycles,36761
 banister_hist_eco,bench_dense_end_ns,43130
 banister_hist_eco,bench_dense_start_ns,21940
