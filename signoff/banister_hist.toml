@@ -2,6 +2,11 @@ include = "signoff/banister_hist.limits.toml"
 design = "design.json"
 patience = 4
 
+[[goal]]
+# the chip's power over the workload at the typical corner, pads into the board's 10 pF included: release 2.0 gave 67.07 mW, with four partitions at 10.5 mW and the top's tree at 2.3 mW (specification, section Clock structure)
+figure = "power_mw"
+max = 52.0
+
 [files]
 synth = "build/banister_hist/results/1_2_yosys.v"
 odb = "build/banister_hist/results/6_final.odb"

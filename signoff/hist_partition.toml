@@ -1,6 +1,11 @@
 include = "signoff/hist_partition.limits.toml"
 design = "designs/hist_partition.json"
 
+[[goal]]
+# the partition's power over the workload at the typical corner, with a clock tree sized for its load: release 2.0 gave 10.506 mW, 5.81 mW of it the clock network (specification, section Clock structure)
+figure = "power_mw"
+max = 7.0
+
 [files]
 synth = "build/hist_partition/results/1_2_yosys.v"
 odb = "build/hist_partition/results/6_final.odb"
