@@ -433,8 +433,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Trunk: [llength $clock_nets] clock nets below the gates go to the tree builder"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -clk_nets $clock_nets]
+# The tree builder's settings for each level of the tree (flow/common/clock_tree.tcl), on these nets alone
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
+set ::env(CTS_ARGS) [concat [clock_tree_args] [list -clk_nets $clock_nets]]

@@ -91,12 +91,23 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/check_place.tcl
 
-# Clock tree: a hand-built trunk to the regional gates, and trees below them with leaves within
-# the Liberty fanout of 8. Timing is repaired after the port budgets follow the tree.
+# Clock tree: a hand-built trunk of sg13g2_buf_16 to the regional gates, which its 360 um segments and
+# 0.8 mm final runs need, and below the gates trees as the specification's clock section plans them
+# (flow/common/clock_tree.tcl): sg13g2_buf_16 at the root and branch levels of the readout region, whose
+# nets run up to 2 mm and whose latest sink sets the insertion of the whole domain, sg13g2_buf_4 in the
+# sink clusters of at most 8 registers (the Liberty fanout limit) within 100 um, repeaters of sg13g2_buf_8
+# or sg13g2_buf_16 every 200 um, and no dummy loads. The last level keeps the root master: given the leaf
+# master, the region's latest sink came 0.17 ns later at the tree (runs/clock-tree-trials.rst), more than
+# the lockup latches' 0.143 ns below the insertion limit. Timing is repaired after the port budgets follow
+# the tree.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_LEAF_SIZING = 0
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.2

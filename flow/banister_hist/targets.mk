@@ -23,7 +23,7 @@ top_hash_floorplan := $(call hash,flow/banister_hist/floorplan.tcl \
 	flow/common/tracks.tcl flow/common/fastroute.tcl,$(top_hash_synth))
 top_hash_place := $(call hash,flow/banister_hist/post_global_place.tcl flow/banister_hist/scan_chains.tcl flow/banister_hist/place_repair.tcl \
 	flow/common/check_place.tcl,$(top_hash_floorplan))
-top_hash_cts := $(call hash,flow/banister_hist/clock_trunk.tcl flow/banister_hist/post_cts.tcl \
+top_hash_cts := $(call hash,flow/banister_hist/clock_trunk.tcl flow/banister_hist/post_cts.tcl flow/common/clock_tree.tcl \
 	flow/banister_hist/clock_balance.tcl flow/banister_hist/clock_delay.tcl \
 	flow/banister_hist/hold_repair.tcl,$(top_hash_place))
 top_hash_route := $(call hash,flow/banister_hist/route_setup.tcl flow/banister_hist/partition_antennas.tcl \

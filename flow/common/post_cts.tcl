@@ -4,6 +4,9 @@
 # from the registers' mean clock arrival at each corner
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Tree buffers that drive clock pins alone take the leaf master (flow/common/clock_tree.tcl)
+clock_leaf_sizing
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize what moved

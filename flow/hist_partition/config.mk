@@ -79,10 +79,19 @@ export SETUP_SLACK_MARGIN = 0.35
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
-# Clock tree: leaves within the Liberty fanout of 8, timing repaired after the port budgets follow the tree
+# Clock tree, as the specification's clock section plans it (flow/common/clock_tree.tcl): sg13g2_buf_8 at
+# the root and branch levels of each net's tree, sg13g2_buf_4 at the leaves and on every tree buffer that
+# drives clock pins alone, clusters of at most 8 registers (the Liberty fanout limit) within 100 um,
+# repeaters every 200 um, no dummy loads. sg13g2_buf_4 at every level read 0.6 ns more insertion at the
+# tree (runs/clock-tree-trials.rst). Timing is repaired after the port budgets follow the tree.
+export PRE_CTS_TCL = $(COMMON_FLOW)/clock_tree.tcl
+export CTS_ROOT_BUFFER = sg13g2_buf_8
+export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_LEAF_SIZING = 1
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 # A hold margin of 0.05 ns left an SRAM write-data pin 4 ps short at sign-off's fast corner
