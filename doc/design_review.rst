@@ -18,7 +18,9 @@ DR-29 from the third clean run's sign-off. DR-30 comes from reading release
 1.1's change, the test_mode gate on each scan output, at its mode changes
 before the ECO was built. DR-31 comes from reading release 2.0's output
 stage, whose registers take the rising edge of ``core_clk``, before its RTL
-was written.
+was written. DR-32 comes from reading release 2.1's clock tree plan (the
+specification, section "Clock structure") before its runs, with the trials
+at the tree that it cites.
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +468,38 @@ was written.
        through every chain on the final netlists; sign-off's output port
        timing at every corner. A capture cycle is not simulated on the
        netlists, and no check reads the output port after a shift.
+   * - DR-32 A smaller clock tree moves the chip's thinnest clock margins.
+     - Cases read against the plan. The trunk leveling at the five regional
+       gates: the leaf sizing counted a clock gate's pin as a sink, so the
+       buffers between a partition's clock pin and its regional gate would
+       shrink while the readout branch's matching pair stayed. The domain
+       skew, 0.764 of 0.8 ns in release 2.0, whose earliest sink is a
+       partition register: the trial's smaller tree moved the partition's
+       earliest register 0.034 ns earlier and its spread from 0.364 to
+       0.418 ns, about 0.80 ns for the domain. The insertion at the latest
+       sink with slower leaves: the lockup latches follow the readout
+       region's target, which the region's own latest sink sets 0.54 to
+       0.60 ns above the partitions' term, so the partition's 0.03 ns does
+       not reach them. OCV on a longer tree: the partition's insertion
+       grows by 0.03 ns, a few ps of derate outside the common path. Hold
+       at the fast corner (+0.015 ns in release 2.0): the leaf sizing
+       shrank the SRAMs' clock drivers, whose write-data hold was the
+       worst. The clock-pin slew at the typical corner: the trial's 114 ps
+       grows by the 12% that routing added in release 2.0, about 128 ps.
+       Scan shift on the same tree: setup holds at 40 ns, and the shift
+       hold at the fast corner follows the partition's hold.
+     - medium
+     - The leaf sizing resizes only buffers that drive register and latch
+       clock pins alone and carry at most 40 fF. A balancing step after
+       the partition's tree delays the early subtrees below the regional
+       gate until every register and SRAM lies within 0.30 ns of the
+       partition's latest sink. The top keeps ``sg13g2_buf_16`` branch
+       levels and no leaf sizing. Hold is repaired on the routed partition
+       as before.
+     - Trials at the tree (``runs/clock-tree-trials.rst``): the partition's
+       spread 0.279 ns, latest sink 2.504 ns, hold +0.10 ns after the
+       tree's repair. The release 2.1 clean run: the clock report's
+       insertion, region, partition and domain skew, trunk spread and rx
+       figures at both corners; sign-off's timing in both modes at every
+       corner and its clock-pin slew; flat timing; the scan shift
+       simulation on the final netlists.

@@ -426,7 +426,7 @@ run"). These limitations apply:
 Open sign-off items
 -------------------
 
-Each row of ``signoff/pending`` is an item that the last sign-off of a level
+Each row of ``tb/pending`` is an item that the last sign-off of a level
 or one of the project's own checks left open. Its key names the level and
 check, or the project's script. One row is open.
 

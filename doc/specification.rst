@@ -541,13 +541,26 @@ built every level, leaves included, from the kit's largest buffer,
 ``sg13g2_buf_16``, whose input (17 fF) is six times a register's clock pin
 (2.9 fF), and added dummy loads to even out its branches. Sign-off's power at
 the typical corner over the workload (release 2.0 clean run) was 10.506 mW
-for a partition, 5.81 mW of it the clock network, and 67.07 mW for the chip,
-of which 3.06 mW was the top's own tree and trunk. Release 2.1 sizes each
-level for its load (``flow/common/clock_tree.tcl``, with the settings in each
-level's ``config.mk``). The trunk above the regional gates stays as built:
-its ``sg13g2_buf_16`` drive segments of up to 360 um and unbuffered final
-runs of 0.8 mm down the partitions' channels, and its 18 buffers took
-0.57 mW.
+for a partition, 5.81 mW of it the clock network, and 67.07 mW for the chip.
+The top's clock network took 3.06 mW, of which 2.33 mW were the tree and
+trunk buffers. Release 2.1 sizes each level for its load
+(``flow/common/clock_tree.tcl``, with the settings in each level's
+``config.mk``):
+
+* The tree builder gets a buffer list, a root master for the root and branch
+  levels of each net's tree, a leaf master for the sink clusters of at most 8
+  registers (the Liberty fanout limit), and no dummy loads.
+* In the partition, every tree buffer that drives only register and latch
+  clock pins and carries at most 40 fF then takes the leaf master. Buffers
+  into clock gates and SRAMs keep their size, since the gates' subtrees and
+  the SRAMs' hold checks were balanced on it.
+* A balancing step in the partition (``flow/hist_partition/clock_balance.tcl``,
+  with the top's method in ``flow/common/clock_delay.tcl``) then delays the
+  early subtrees below the regional gate until every register and SRAM lies
+  within 0.30 ns below the partition's latest sink. It adds no insertion.
+* The trunk above the regional gates stays as built. Its ``sg13g2_buf_16``
+  drive segments of up to 360 um and unbuffered final runs of 0.8 mm down the
+  partitions' channels.
 
 .. list-table::
    :header-rows: 1
@@ -561,10 +574,10 @@ runs of 0.8 mm down the partitions' channels, and its 18 buffers took
      - unchanged
    * - Partition tree buffers
      - 700 ``sg13g2_buf_16`` and 120 dummy loads
-     - about 180 ``sg13g2_buf_8`` (root and branch levels, and the tree
-       builder's delay buffers) and about 430 ``sg13g2_buf_4`` (sink
-       clusters and every buffer that drives clock pins alone), no dummy
-       loads
+     - about 220 ``sg13g2_buf_8`` (root and branch levels, the tree
+       builder's delay buffers, loads over 40 fF) and about 400
+       ``sg13g2_buf_4`` (sink clusters and buffers that drive registers
+       alone), a few balancing cells, no dummy loads
    * - Partition clusters and repeaters
      - 8 registers within 60 um, repeaters every 100 um
      - 8 registers within 100 um, repeaters every 200 um
@@ -574,63 +587,74 @@ runs of 0.8 mm down the partitions' channels, and its 18 buffers took
    * - Top tree buffers
      - about 290 ``sg13g2_buf_16`` and a few dummy loads
      - about 265 ``sg13g2_buf_16`` at root and branch levels, about 15
-       ``sg13g2_buf_8`` repeaters, ``sg13g2_buf_4`` in the sink clusters,
+       ``sg13g2_buf_8`` repeaters, about 10 ``sg13g2_buf_4`` sink clusters,
        no dummy loads
    * - Trunk
-     - 18 ``sg13g2_buf_16``
+     - 18 ``sg13g2_buf_16`` and 6 smaller buffers
      - unchanged
 
-The partition's plan is the third of its trials at the tree on release 2.0's
-placed partition (``runs/clock-tree-trials.rst``). Every level of
-``sg13g2_buf_4`` gave the least power, 6.79 mW, but put the latest leaf
-0.6 ns later. Sizing up the loaded buffers of that tree, or sizing down the
-short nets of a ``sg13g2_buf_8`` tree, gave 7.06 to 7.26 mW at 0.16 to
-0.27 ns later. The plan takes the ``sg13g2_buf_8`` tree with every buffer
-that drives clock pins alone made ``sg13g2_buf_4``, at 0.02 ns later. In the
-top, the leaf sizing put the readout region's latest sink 0.17 ns later at
-the tree, and ``sg13g2_buf_8`` branch levels 0.31 ns later, so the top
-keeps ``sg13g2_buf_16`` at its root and branch levels. The lockup latches
-stood 0.143 ns below the insertion limit in release 2.0, so neither could be
-taken.
+The partition's plan came from trials at the tree on release 2.0's placed
+partition (``runs/clock-tree-trials.rst``). Every level of ``sg13g2_buf_4``
+gave the least power, 6.79 mW, but put the latest leaf 0.6 ns later.
+Sizing up the loaded buffers of that tree, or sizing down the short nets of
+a ``sg13g2_buf_8`` tree, gave 7.06 to 7.26 mW at 0.16 to 0.27 ns later. The
+plan takes the ``sg13g2_buf_8`` tree with its register-only buffers made
+``sg13g2_buf_4``, at 0.03 ns later. In the top, the same leaf sizing put the
+readout region's latest sink 0.17 ns later at the tree, and ``sg13g2_buf_8``
+branch levels 0.31 ns later, so the top keeps ``sg13g2_buf_16`` at its root
+and branch levels and the tree builder's sizes at its last level. The
+lockup latches stood 0.143 ns below the insertion limit in release 2.0, so
+neither could be taken.
+
+The readout region's own latest sink sets the top's balancing target,
+0.54 to 0.60 ns above the partitions' clock pins plus 2.57 ns at the tree in
+release 2.0 and in the plan's trial, so the partition's 0.03 ns leaves that target and
+``partition_insertion`` in ``flow/common/clock_delay.tcl`` as they were.
 
 The budget below gives the figures that the plan expects after routing, at
 the slow and fast corners with 5% OCV as the clock report measures them,
 and the power as sign-off reads it at the typical corner. Each is derived
 from release 2.0's routed figure and the change that the trials showed at
-the tree, where the estimate of the tree's wires read release 2.0 within
-2% (5.92 against 5.81 mW).
+the tree. The power estimate read release 2.0 within 2% (5.92 against
+5.81 mW).
 
 =================================================  ==========  ==========  ============
 Figure                                             Release     Plan        Limit
                                                    2.0                     or goal
 =================================================  ==========  ==========  ============
-Partition, latest leaf after its clock pin, slow   2.57        2.60        (top's budget)
-core_clk insertion, latest sink (lockup latch,     5.757       5.80        5.9
+Partition, latest leaf after its clock pin, slow   2.57        2.60
+core_clk insertion, latest sink (lockup latch,     5.757       5.76        5.9
 falling edge), slow
-core_clk insertion, latest sink, fast              2.445       2.47        5.9
-Readout region skew, slow                          0.351       0.40        0.5
-Partition skew, slow                               0.377       0.45        0.5
-Domain skew, slow                                  0.764       0.78        0.8
-Trunk spread, slow                                 0.220       0.220       0.3
-Clock-pin slew at the typical corner, partition    82.7 ps     120 ps      150 ps
-rx_clk insertion, slow                             (2.0 run)   +0.05       3.5
-Partition clock network power                      5.81 mW     2.55 mW
-Partition power                                    10.506 mW   7.2 mW      7.0 mW
-Top's own tree and trunk power                     3.06 mW     2.75 mW
-Chip power                                         67.07 mW    53.5 mW     52.0 mW
+core_clk insertion, latest sink, fast              2.445       2.45        5.9
+Partition skew, slow                               0.377       0.30        0.5
+Readout region skew, slow                          0.351       0.35        0.5
+Domain skew, slow                                  0.764       0.70        0.8
+Trunk spread, slow                                 0.220       0.22        0.3
+Clock-pin slew at the typical corner               86 ps       130 ps      150 ps
+Partition setup slack, slow                        +0.311      +0.24       0
+Partition hold slack, fast                         +0.015      +0.015      0
+Partition clock network power                      5.81 mW     2.6 mW
+Partition power                                    10.506 mW   7.3 mW      7.0 mW
+Top's clock network power                          3.06 mW     2.75 mW
+Chip power                                         67.07 mW    53.8 mW     52.0 mW
 =================================================  ==========  ==========  ============
 
-The plan expects to miss both power goals: the partition by about 0.2 mW
-and the chip by about 1.5 mW, since the chip holds four partitions and its
-pads take 20.5 mW that the tree cannot change. What stays after the tree is
-the registers' own clock pins, 4.2 mW in a partition (sequential power) and
-about 1.2 mW of switching on the leaf nets. A smaller tree than the plan's
-costs insertion that the top's limit does not have, unless the lockup
-latches are clocked ahead of the region's balancing. Clock gating of more
+The clock-pin slew of 130 ps scales the trial's 114 ps by the 12% that
+routing added in release 2.0. The partition's hold is repaired on the
+routed partition at both corners (a margin of 0.03 ns), as before, so it is
+planned as in release 2.0. The rx trees take the same settings. Their
+insertion and skew (limits 3.5 and 0.5 ns) come from the clock report of
+the routed levels, since no trial measured them.
+
+The plan expects to miss both power goals, the partition's by about 0.3 mW
+and the chip's by about 1.8 mW, since the chip holds four partitions and its
+pads take 20.5 mW that the tree does not change. What stays after the tree
+is the registers' own clock pins, 4.2 mW in a partition (sequential power),
+and about 1.2 mW of switching on the leaf nets. A smaller tree than the
+plan's costs insertion that the top does not have, unless the lockup latches
+are clocked ahead of the readout region's balancing. Clock gating of more
 register groups in the RTL is the next attempt that the power report
-would support. Hold at the fast corner (+0.015 ns in the partition in
-release 2.0) and shift are repaired on the new tree as before, and the
-clock report, flat timing and sign-off judge them on the routed levels.
+supports.
 
 Floorplan
 ---------

@@ -414,7 +414,7 @@ RTL.
      - ``CLOCK PASS``
    * - ``scripts/check_top_layer.tcl``
      - The chip's routed database, in place of sign-off's routing
-       ``top_layer`` item (``signoff/pending``).
+       ``top_layer`` item (``tb/pending``).
      - No wire of a signal or clock net lies above TopMetal1.
 
 The flat bench, the chip's scan shift simulation and sign-off's gate

@@ -82,12 +82,25 @@ limit.
      - 7.26
      - 2.634
      - 114
-   * - Plan: buf_8 root, buf_4 clusters, then each buffer that drives clock
-       pins alone made buf_4 (``clock_leaf_sizing``), with repair
+   * - buf_8 root, buf_4 clusters, then each buffer that drives clock pins
+       alone made buf_4, with repair
      - 180 buf_8, 433 buf_4
      - 2.63
      - 7.31
      - 2.499
+     - 114
+   * - As above, with the partition's balancing step (window 0.30 ns)
+     - 183 buf_8, 433 buf_4, 2 delay gates
+     - 2.65
+     - 7.33
+     - 2.499
+     - 114
+   * - Plan: as above, with only buffers that drive registers alone and
+       carry at most 40 fF made buf_4 (``clock_leaf_sizing``)
+     - 220 buf_8, 397 buf_4, 2 delay gates
+     - 2.69
+     - 7.37
+     - 2.504
      - 114
 
 The tree builder builds the root and every branch level of a net's tree from
@@ -99,8 +112,18 @@ registers each. The plan gives them ``sg13g2_buf_4``. A tree of
 0.6 ns later, and upsizing its loaded buffers won back less than half of
 that. Leaves of ``sg13g2_buf_2`` break the 150 ps clock-pin slew limit.
 
+The smaller tree spread the partition's registers and SRAMs below the
+regional gate from 0.364 ns (release 2.0's tree, earliest 2.115 ns at the
+readout port) to 0.418 ns (earliest 2.081 ns), which would have put the
+chip's domain skew, 0.764 ns in release 2.0 with a partition's earliest
+register, at about 0.80 ns. The balancing step delays the early subtrees
+below the regional gate and brought the spread to 0.279 ns (earliest
+2.225 ns) with six delay cells.
+Buffers into clock gates and SRAMs, and those with more than 40 fF of load,
+keep the root master in the plan, which costs 0.04 mW.
+
 After the repair that follows the tree, the plan's worst setup slack read
-+0.14 ns and its worst hold slack +0.08 ns (release 2.0's tree: +0.21 and
++0.14 ns and its worst hold slack +0.10 ns (release 2.0's tree: +0.21 and
 +0.10 ns).
 
 Top

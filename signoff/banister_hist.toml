@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [[goal]]
-# the chip's power over the workload at the typical corner, pads into the board's 10 pF included: release 2.0 gave 67.07 mW, with four partitions at 10.5 mW and the top's tree at 2.3 mW (specification, section Clock structure)
+# the chip's power over the workload at the typical corner, pads into the board's 10 pF included: release 2.0 gave 67.07 mW, with four partitions at 10.5 mW and the top's clock network at 3.06 mW (specification, section Clock structure)
 figure = "power_mw"
 max = 52.0
 

@@ -17,7 +17,7 @@ set passes 12
 # routed top, with Metal3 and Metal4 0.57 to 0.92 ns.
 set_wire_rc -clock -layers {Metal3 Metal4}
 
-source [file join [file dirname [info script]] clock_delay.tcl]
+source [file join [file dirname [info script]] .. common clock_delay.tcl]
 
 # Find the readout gate's two cells, the roots of the region's tree
 set roots {}

@@ -103,6 +103,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/check_place.tcl
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_LEAF_MAX_LOAD = 40
 export CTS_LEAF_SIZING = 0
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8

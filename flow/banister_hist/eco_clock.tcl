@@ -36,7 +36,7 @@ read_spef $::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
-source [file join [file dirname [info script]] clock_delay.tcl]
+source [file join [file dirname [info script]] .. common clock_delay.tcl]
 
 # Find the readout gate's two cells, the roots of the region's tree
 set roots {}

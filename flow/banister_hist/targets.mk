@@ -24,13 +24,13 @@ top_hash_floorplan := $(call hash,flow/banister_hist/floorplan.tcl \
 top_hash_place := $(call hash,flow/banister_hist/post_global_place.tcl flow/banister_hist/scan_chains.tcl flow/banister_hist/place_repair.tcl \
 	flow/common/check_place.tcl,$(top_hash_floorplan))
 top_hash_cts := $(call hash,flow/banister_hist/clock_trunk.tcl flow/banister_hist/post_cts.tcl flow/common/clock_tree.tcl \
-	flow/banister_hist/clock_balance.tcl flow/banister_hist/clock_delay.tcl \
+	flow/banister_hist/clock_balance.tcl flow/common/clock_delay.tcl \
 	flow/banister_hist/hold_repair.tcl,$(top_hash_place))
 top_hash_route := $(call hash,flow/banister_hist/route_setup.tcl flow/banister_hist/partition_antennas.tcl \
 	flow/common/route_layers.tcl,$(top_hash_cts))
 top_hash_eco := $(call hash,flow/banister_hist/eco_repair.tcl flow/banister_hist/eco_route.tcl \
 	flow/banister_hist/eco_nets.tcl flow/banister_hist/eco_antennas.tcl flow/banister_hist/eco_clock.tcl \
-	flow/banister_hist/clock_delay.tcl scripts/extract_spef.tcl constraints/banister_hist.shift.sdc,$(top_hash_route) \
+	flow/common/clock_delay.tcl scripts/extract_spef.tcl constraints/banister_hist.shift.sdc,$(top_hash_route) \
 	$(TOP_ECO_MARGINS) $(TOP_ECO_MARGINS_LATER) rounds $(TOP_ECO_ROUNDS))
 # The final stage merges the partition's filled GDS (flow/common/gds.mk)
 top_hash_final := $(call hash,scripts/gds_fill.py,$(top_hash_eco) $(call PARTITION_STAMP,final))

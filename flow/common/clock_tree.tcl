@@ -43,19 +43,25 @@ proc clock_tree_args {} {
     -dont_use_dummy_load]
 }
 
-# A tree buffer that drives only clock pins of registers, latches, clock gates and SRAMs takes the
-# leaf master when it is larger: the tree builder sizes the last level of a small net's tree, which
-# has no sink clusters, with the root master. Tree buffers are the tree builder's clkbuf_* cells,
-# found by name in the database; every other buffer keeps its size. Returns the count.
+# A tree buffer that drives only the clock pins of registers and latches takes the leaf master when
+# it is larger and its load stays within CTS_LEAF_MAX_LOAD fF: the tree builder sizes the last level
+# of a small net's tree, which has no sink clusters, with the root master. Buffers into clock gates
+# and SRAMs keep their size, since the gates' subtrees and the SRAMs' hold checks were balanced on
+# it. The load is the pins' capacitance and the net's half perimeter as Metal3 (0.183 fF/um) with
+# a fifth more for its Steiner tree. Tree buffers are the tree builder's clkbuf_* cells, found by
+# name in the database. Returns the count.
 proc clock_leaf_sizing {} {
   if {[clock_tree_setting CTS_LEAF_SIZING] == 0} {
     puts "Clock tree: CTS_LEAF_SIZING is 0, tree buffers keep the tree builder's sizes"
     return 0
   }
   set leaf [clock_tree_master [clock_tree_setting CTS_LEAF_BUFFER]]
+  set limit [clock_tree_setting CTS_LEAF_MAX_LOAD]
   set leaf_area [expr {[$leaf getWidth] * [$leaf getHeight]}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set resized 0
   set kept 0
+  set heavy 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {(^|/)clkbuf_} [$inst getName]]} continue
     set master [$inst getMaster]
@@ -67,24 +73,45 @@ proc clock_leaf_sizing {} {
       if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
     }
     if {$out eq "NULL"} continue
-    set sinks_only 1
+
+    # Loads: register and latch clock pins only
+    set registers_only 1
+    set pin_load 0.0
+    set xs {}
+    set ys {}
     foreach iterm [$out getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
       if {![$iterm isInputSignal]} continue
       set load [[[$iterm getInst] getMaster] getName]
-      if {[string match sg13g2_buf* $load] || [string match sg13g2_inv* $load] || \
-          [string match sg13g2_dly* $load]} {
-        set sinks_only 0
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {CLK GATE_N} || [string match sg13g2_slgcp* $load] || [string match sg13g2_lgcp* $load]} {
+        set registers_only 0
         break
       }
+      set lib_pin [lindex [get_lib_pins -quiet $load/$pin] 0]
+      if {$lib_pin eq ""} {
+        error "Clock tree: no Liberty pin $load/$pin"
+      }
+      set pin_load [expr {$pin_load + [get_property $lib_pin capacitance]}]
     }
-    if {$sinks_only} {
-      $inst swapMaster $leaf
-      incr resized
-    } else {
+    if {!$registers_only} {
       incr kept
+      continue
     }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load_ff [expr {$pin_load * 1000.0 + 0.183 * 1.2 * $span}]
+    if {$load_ff > $limit} {
+      incr heavy
+      continue
+    }
+    $inst swapMaster $leaf
+    incr resized
   }
-  puts "Clock tree: $resized tree buffers that drive clock pins alone resized to [$leaf getName], $kept larger ones kept"
+  puts "Clock tree: $resized tree buffers that drive registers alone resized to [$leaf getName],\
+    $heavy kept for a load over $limit fF, $kept kept for clock gate, SRAM or buffer loads"
   return $resized
 }
 

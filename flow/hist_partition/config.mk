@@ -87,13 +87,14 @@ export CAP_MARGIN = 10
 export PRE_CTS_TCL = $(COMMON_FLOW)/clock_tree.tcl
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_LEAF_MAX_LOAD = 40
 export CTS_LEAF_SIZING = 1
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(PARTITION_FLOW)/post_cts.tcl
 # A hold margin of 0.05 ns left an SRAM write-data pin 4 ps short at sign-off's fast corner
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -7,6 +7,9 @@ read_sdc $::env(FLOW_SDC)
 
 # Tree buffers that drive clock pins alone take the leaf master (flow/common/clock_tree.tcl)
 clock_leaf_sizing
+
+# Balance the gated subtrees
+source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize what moved
