@@ -417,8 +417,11 @@ RTL.
        ``top_layer`` item (``tb/pending``).
      - No wire of a signal or clock net lies above TopMetal1.
 
-The flat bench, the chip's scan shift simulation and sign-off's gate
-simulation have not been run on release 2.0's netlists yet.
+The flat bench (``workload`` and ``test_mode`` on the flat routed netlists),
+the chip's scan shift simulation and sign-off's gate simulation ran on
+release 2.0's netlists in its clean run (``runs/release-2.0.rst``) and
+passed: 2 of 2 flat runs with every output phase checked, and 8 of 8 scan
+shift checks.
 
 The ``scan_out`` checks came with release 1.1. On release 1.0's netlists,
 whose ``scan_out`` follows the chain ends, the flat ``workload`` run failed

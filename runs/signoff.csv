@@ -18,24 +18,6 @@ banister_hist,setup_slack_ns,0.095134
 banister_hist,synth_cells,3455
 banister_hist,timed_endpoints,4806
 banister_hist,wire_length_um,1.39351e+06
-banister_hist_eco,bench_cycles,36761
-banister_hist_eco,bench_dense_end_ns,43130
-banister_hist_eco,bench_dense_start_ns,21940
-banister_hist_eco,bench_hits_per_kcycle,2099
-banister_hist_eco,bench_link_ceiling_hits_per_kcycle,2099
-banister_hist_eco,cell_area_um2,125903
-banister_hist_eco,core_area_um2,1.29857e+07
-banister_hist_eco,die_area_um2,1.90532e+07
-banister_hist_eco,excepted_endpoints,1257
-banister_hist_eco,exceptions,18
-banister_hist_eco,hold_slack_ns,0.10755
-banister_hist_eco,max_delays_ns,8.695
-banister_hist_eco,period_ns,8.695
-banister_hist_eco,power_mw,67.3038
-banister_hist_eco,setup_slack_ns,0.130431
-banister_hist_eco,synth_cells,3471
-banister_hist_eco,timed_endpoints,4816
-banister_hist_eco,wire_length_um,1.29838e+06
 hist_partition,bench_cycles,36761
 hist_partition,bench_dense_end_ns,43130
 hist_partition,bench_dense_start_ns,21940

@@ -53,3 +53,5 @@ layout-pictures:
 	klayout -n sg13g2 -zz -r scripts/layout_picture.py -rd gds=$(TOP)/results/banister_hist.gds \
 	  -rd picture=$(BUILD)/pictures/banister_hist-readout.png -rd size=1200 \
 	  -rd layers="10/0 30/0 50/0" -rd window="400 100 2300 1800"
+	DATABASE=$(PARTITION)/results/6_final.odb PICTURE=$(BUILD)/pictures/hist_partition-clock-tree.png \
+	  openroad -no_init -no_splash -exit scripts/clock_tree_picture.tcl
