@@ -7,6 +7,9 @@ read_sdc $::env(FLOW_SDC)
 
 # Tree buffers that drive clock pins alone take the leaf master (flow/common/clock_tree.tcl)
 clock_leaf_sizing
+
+# Keep every tree buffer within the fanout limit
+clock_fanout_repair
 estimate_parasitics -placement
 
 # Balance the readout region's subtrees

@@ -115,5 +115,62 @@ proc clock_leaf_sizing {} {
   return $resized
 }
 
+# With clusters 100 um across, the tree builder joins up to 16 clusters of a gated net straight to
+# the net's root buffer, above the Liberty fanout limit. Such a buffer gets clones beside itself on
+# its input net, each taking at most CTS_CLUSTER_SIZE of its loads, grouped by position, so that
+# no level is added. Returns the count of clones.
+proc clock_fanout_repair {} {
+  set limit [clock_tree_setting CTS_CLUSTER_SIZE]
+  set block [ord::get_db_block]
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)clkbuf_} [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+
+    # Order the loads along the wider side of their box and cut them into groups
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name "[$inst getName]_clone$group"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$clone findITerm A] connect [$input getNet]
+      [$clone findITerm X] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    puts "Clock tree: [$inst getName] drove [llength $loads] loads, now [expr {$groups - 1}] clones share them"
+  }
+  puts "Clock tree: $clones clones for the fanout limit of $limit"
+  return $clones
+}
+
 set ::env(CTS_ARGS) [clock_tree_args]
 puts "Clock tree: $::env(CTS_ARGS)"

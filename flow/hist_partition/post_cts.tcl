@@ -8,6 +8,9 @@ read_sdc $::env(FLOW_SDC)
 # Tree buffers that drive clock pins alone take the leaf master (flow/common/clock_tree.tcl)
 clock_leaf_sizing
 
+# Keep every tree buffer within the fanout limit
+clock_fanout_repair
+
 # Balance the gated subtrees
 source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement

@@ -139,7 +139,7 @@ the fill and the seal ring after the final stage. The project's own checks:
 Each was seen to fail on a bad input (a missing or cut SPEF, a partition left as a black box, a
 chain cut or a reset bypass removed in a netlist copy, a reset removed, a layer limit of Metal5).
 The last stands in for sign-off's routing `top_layer` item, which is open with a reason that
-starts with 'tool:' in `signoff/pending`: sign-off counts the kit's bond pads, drawn on
+starts with 'tool:' in `tb/pending`: sign-off counts the kit's bond pads, drawn on
 TopMetal2, as signal routing of the 106 chip ports, while no wire of the chip runs above
 TopMetal1. Other targets:
 `make gds-hist_partition`, `make abstract-hist_partition`, `make fill-hist_partition`,
@@ -159,11 +159,11 @@ integration notes. `make pinout` writes that pinout again after an intended chan
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/` and `top/` units |
-| `tb/` | chip testbench and reference model |
+| `tb/` | chip testbench and reference model, which the lock holds unchanged, and the list of open sign-off items (`tb/pending`) |
 | `tests/` | unit benches of the crossbar and banks and of the status counters, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
 | `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture, pinout, hand-off views |
-| `signoff/` | limits, sign-off configurations, pending list |
+| `signoff/` | limits and sign-off configurations |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and records |
