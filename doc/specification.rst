@@ -554,6 +554,10 @@ trunk buffers. Release 2.1 sizes each level for its load
   clock pins and carries at most 40 fF then takes the leaf master. Buffers
   into clock gates and SRAMs keep their size, since the gates' subtrees and
   the SRAMs' hold checks were balanced on it.
+* With clusters 100 um across, the tree builder joins up to 16 cluster
+  buffers of a gated net straight to its root buffer, above the Liberty
+  fanout limit of 8. Such a buffer gets clones beside itself on its input
+  net, each with at most 8 of its loads, so that no level is added.
 * A balancing step in the partition (``flow/hist_partition/clock_balance.tcl``,
   with the top's method in ``flow/common/clock_delay.tcl``) then delays the
   early subtrees below the regional gate until every register and SRAM lies

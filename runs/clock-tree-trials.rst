@@ -170,6 +170,21 @@ target. The top keeps ``sg13g2_buf_16`` at its branch levels and the tree
 builder's sizes at its last level, since the smaller trees put the region's
 latest sink 0.17 to 0.70 ns later.
 
+Fanout
+------
+
+No trial checked the tree buffers' fanout. With clusters 100 um across,
+five root buffers of the partition (the gated nets of the two tree
+decoders' hit registers and one of the record splitter's) drove 16 cluster
+buffers each, against the Liberty fanout limit of 8. The first release 2.1
+run (``5204e83``) showed it at the partition's sign-off, whose electrical
+check failed on those five pins, and was stopped. ``clock_fanout_repair``
+(``flow/common/clock_tree.tcl``) now clones such a buffer on its input net,
+each clone with at most 8 of its loads. On the same placed partition the
+trial with it read 7.40 mW (2.72 mW of clock network), the same latest sink
+(2.504 ns) and spread (0.279 ns), and no buffer over the limit. The stopped
+run's routed partition had read 7.245 mW in sign-off's power check.
+
 Not run
 -------
 
