@@ -75,6 +75,18 @@ foreach pin $ends {
   incr mended
 }
 puts "ECO: $mended delay cells for hold"
+
+# Repair hold in scan shift too, on the shift constraints. There every input is timed against the
+# core clock at the registers' mean arrival, and the rx capture registers take that clock late,
+# through the rx clock mux: sign-off read rx_data[13] at -0.003 ns with the functional repair alone.
+# Setup in shift has 20 ns to spare.
+read_sdc [file join [file dirname $::env(FLOW_SDC)] hist_partition.shift.sdc]
+set_propagated_clock [all_clocks]
+puts "ECO: shift mode before repair"
+report_worst_slack -min
+repair_timing -hold -hold_margin $margin -verbose
+puts "ECO: shift mode after repair"
+report_worst_slack -min
 puts "ECO: after repair"
 report_worst_slack -min
 report_worst_slack -max
@@ -120,7 +132,19 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::e
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Repair antennas on the new routes, as the flow's detailed route stage does: a hold cell far from
+# its driver took a Metal4 route of ratio 705 against 200
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+  incr rounds
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  error "ECO: antenna violations remain after $rounds rounds of repair"
+}
+puts "ECO: antennas clean after $rounds rounds of repair"
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
