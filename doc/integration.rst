@@ -353,6 +353,13 @@ patterns are made for the chip.
 Releases
 --------
 
+Release 2.1 changes only the clock trees inside both levels, to cut their
+power (the chip's was 67.07 mW in release 2.0, and a partition's 10.51 mW).
+The RTL, the pins, the pinout, the die and every pin's timing budget are
+those of release 2.0, and you need to change nothing. Its build runs are
+recorded in ``runs/release-2.1-build.rst``. Until a clean ``make signoff``
+of its commit has run, release 2.0 is the release to integrate.
+
 Release 2.0 changes the chip's output stage and is built from its RTL. For
 you as the integrator:
 

@@ -468,21 +468,26 @@ skew band per region serves. The clock report counts them all in the
 insertion, the region skew and the domain skew, and gives ``out_clk`` at its
 pin as a figure:
 
-===============================================  ======  ======
-Sinks (release 2.0)                              Slow    Fast
-===============================================  ======  ======
-Every sink, latest (a lockup latch, falling      5.757   2.445
+===============================================  ===============  ===============
+Sinks                                            Release 2.0      Release 2.1
+                                                 slow / fast      slow / fast
+===============================================  ===============  ===============
+Every sink, latest (a lockup latch, falling      5.757 / 2.445    5.638 / 2.384
 edge of the pad)
-Registers and SRAMs on the pad's rising edge,    5.173   2.203
+Registers and SRAMs on the pad's rising edge,    5.173 / 2.203    5.065 / 2.142
 latest
-Readout region skew, rising edge                 0.351   0.137
-Domain skew, rising edge                         0.764   0.259
-Lockup latches, falling edge, skew (4 sinks)     0.146   0.047
-out_clk at its pin, into 10 pF                   11.736  4.852
-===============================================  ======  ======
+Readout region skew, rising edge                 0.351 / 0.137    0.261 / 0.131
+Partition skew, rising edge                      0.377 / 0.175    0.275 / 0.151
+Domain skew, rising edge                         0.764 / 0.259    0.648 / 0.252
+Trunk spread at the regional gates               0.220 / 0.148    0.250 / 0.148
+Lockup latches, falling edge, skew (4 sinks)     0.146 / 0.047    0.197 / 0.095
+out_clk at its pin, into 10 pF                   11.736 / 4.852   11.656 / 4.817
+===============================================  ===============  ===============
 
 The figures (ns, from the core_clk edge at the pad, with 5% OCV) come from
-the release 2.0 clean run. The four lockup latches of the top's chains open on the
+the release 2.0 clean run and from run 2 of the release 2.1 build
+(``runs/release-2.1-build.rst``), whose partitions carry the previous ECO
+of the partition. The four lockup latches of the top's chains open on the
 falling edge of their clock, which the input pad passes later than the
 rising one, and so they are the latest sinks. In releases 1.0 and 1.1 the
 same count gives 7.348 ns at the output registers on ``out_div_clk`` and

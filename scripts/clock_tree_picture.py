@@ -46,7 +46,7 @@ for index, kind in enumerate(layers):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{index + 1}/0"
     properties.name = kind
-    colour = style.get(kind, 0x000000)
+    colour = style.get(kind, 0x3f007d if "dlygate" in kind else 0x000000)
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 0
@@ -58,5 +58,5 @@ view.zoom_fit()
 view.save_image(picture, 1600, 1130)
 
 for kind in layers:
-    print(f"{kind}: #{style.get(kind, 0):06x}")
+    print(f"{kind}: #{style.get(kind, 0x3f007d if 'dlygate' in kind else 0):06x}")
 print(f"Picture written to {picture}")

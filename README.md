@@ -16,18 +16,29 @@ SRAMs.
 
 ## Status
 
+`main` holds release 2.1, whose clock trees are sized for their load at both levels in place of
+the kit's largest buffer throughout, with no dummy loads, a balancing step in the partition and
+the tree buffers kept within the Liberty fanout of 8 (the specification's section "Clock
+structure"). Its three build runs ([release 2.1 build](runs/release-2.1-build.rst)) gave the
+partition 7.263 mW of power at sign-off against 10.506 mW in release 2.0 (goal 7.0 mW, open in
+`tb/pending`), every other check of the partition passing on the final partition ECO, and a chip
+on the previous partition ECO with every own check passing: insertion 5.638 ns, domain skew
+0.648 ns, flat setup +0.115 ns and hold +0.038 ns. A clean `make signoff` of the final commit has
+not run yet, so release 2.0 stays the last release signed off from a clean checkout. The testbench
+under `tb/` is held unchanged by the lock.
+
 Release 2.0 clocks every register of the chip from the rising edge of `core_clk`: the 17 output
 registers take the readout region's clock with an enable on the edges at which `out_clk` falls,
 in place of the divided clock from a falling-edge register of releases 1.0 and 1.1, so that every
 register and SRAM lies within the 5.9 ns insertion limit. The `scan_out` gates of release 1.1 are
-part of the pad ring's RTL. `main` builds release 2.0 only.
+part of the pad ring's RTL.
 
 `make signoff`, run in a clean clone of commit `e638b40` with an empty build
 folder ([release 2.0 clean run](runs/release-2.0.rst)), gave:
 
 - `hist_partition`: `SIGNOFF PASS` (28 passed), with the figures of release 1.0's partition.
 - `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing). The one open item is the `top_layer`
-  row of `signoff/pending`, whose reason starts with 'tool:': sign-off counts the kit's bond pads,
+  row of the pending list, whose reason starts with 'tool:': sign-off counts the kit's bond pads,
   drawn on TopMetal2, as routing of the 106 chip ports, while no signal or clock wire of the chip
   runs above TopMetal1. The chip is therefore not signed off.
 - The project's own checks, all passing: flat timing (`FLAT PASS`), the per-region clock report
@@ -35,8 +46,7 @@ folder ([release 2.0 clean run](runs/release-2.0.rst)), gave:
   the four-state reset simulation (211 passed), the testbench on the flat routed netlists
   (2 passed) and the top-layer check (`TOPLAYER PASS`).
 
-`make views` then collected the hand-off views (30 files, `CLOCK PASS`). Later commits change
-documents, run records and the layout pictures' target only.
+`make views` then collected the hand-off views (30 files, `CLOCK PASS`).
 
 Earlier releases, each rebuilt by `make signoff` in a clean clone of its commit:
 
