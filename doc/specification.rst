@@ -655,6 +655,14 @@ planned as in release 2.0. The rx trees take the same settings. Their
 insertion and skew (limits 3.5 and 0.5 ns) come from the clock report of
 the routed levels, since no trial measured them.
 
+The release 2.1 build (``runs/release-2.1-build.rst``) measured, against
+the plan: insertion 5.638 ns (plan 5.76), partition skew 0.275 ns (0.30),
+domain skew 0.648 ns (0.70), trunk spread 0.250 ns (0.22), clock-pin slew
+72.8 ps in the partition and 112.4 ps in the top (130), partition setup
++0.118 ns (+0.24) and hold +0.035 ns (+0.015), partition power 7.263 mW
+(7.3) and chip power 53.579 mW (53.8). The trunk spread and the partition's
+setup came out worse than planned, and both stay within their limits.
+
 The plan expects to miss both power goals, the partition's by about 0.3 mW
 and the chip's by about 1.8 mW, since the chip holds four partitions and its
 pads take 20.5 mW that the tree does not change. What stays after the tree
@@ -817,21 +825,22 @@ pins while their repeaters stand 800 um east, and the north lane had no
 rows at 15 um, so P1's diodes went to the east lane. Both detours added
 up to 1.6 mm to a route.
 
-Global routing on one placement of the chip, slow corner, with the
-repeaters in place and taken out by ``scripts/pad_load_report.tcl``
-(estimates, before the clock tree, with the partition's views from its tree
-stage):
+``scripts/pad_load_report.tcl`` on the top of run 2 of the release 2.1
+build (``runs/release-2.1-build.rst``), slow corner: its placed database
+routed globally, with the repeaters in place and taken out, and its routed
+database with its extraction:
 
-==============================================  =========  ==============
-Rx pad nets (72)                                Without    With repeaters
-==============================================  =========  ==============
-Largest load on a pad's ``p2c``                 444.7 fF   22.8 fF
-Largest slew at a pad's ``p2c``                 1.138 ns   0.202 ns
-Largest load on a repeater output (limit 2.4    -          434.9 fF
-pF)
-Largest slew at a partition rx pin (limit 2.5   2.510 ns   1.876 ns
-ns)
-==============================================  =========  ==============
+==============================================  =========  ==============  ==============
+Rx pad nets (72)                                Without    With repeaters  With repeaters,
+                                                (placed)   (placed)        routed
+==============================================  =========  ==============  ==============
+Largest load on a pad's ``p2c``                 447.8 fF   22.8 fF         14.6 fF
+Largest slew at a pad's ``p2c``                 1.081 ns   0.202 ns        0.191 ns
+Largest load on a repeater output (limit        -          437.7 fF        453.5 fF
+2.4 pF)
+Largest slew at a partition rx pin (limit       2.630 ns   1.975 ns        0.811 ns
+2.5 ns)
+==============================================  =========  ==============  ==============
 
 Closure after routing
 ---------------------
@@ -974,7 +983,11 @@ Sizes as built
 
 The figures below come from the fifth clean run (commit ``c99b6b0``,
 `fifth clean run <../runs/fifth-clean-run.rst>`_), with DECODERS at 2, the
-one-entry bank stage of DR-17 and the partition placed at a density of 0.70.
+one-entry bank stage of DR-17 and the partition placed at a density of 0.70,
+and the layout figures of release 2.1 from its build (runs 2 and 3 of
+`release 2.1 build <../runs/release-2.1-build.rst>`_), whose smaller clock
+trees took 203 cells out of the partition and 219 out of the top against
+release 2.0.
 The requirements (section Function) and the plan give the same estimates,
 which the Estimate column repeats. A cell here is a standard cell. Fill
 cells, the pad ring and the SRAMs are not counted as cells.
@@ -997,25 +1010,25 @@ cells, the pad ring and the SRAMs are not counted as cells.
      - 
      - ``runs/signoff.csv``, ``runs/partition-rebuild.rst``
    * - Partition, placed cells after routing
-     - 25,432
+     - 25,229 (release 2.1; 25,432 in release 1.0)
      - 16,000
-     - ``runs/fifth-clean-run.rst``
+     - ``runs/release-2.1-build.rst``
    * - Partition, standard-cell area
-     - 0.366 mm²
+     - 0.345 mm² (release 2.1; 0.366 mm² in release 1.0)
      - 0.320 mm²
-     - ``runs/signoff.csv``
+     - ``runs/release-2.1-build.rst``
    * - Top, synthesized cells of its own, with the pad cells
-     - 3,467
+     - 3,455 (releases 2.0 and 2.1; 3,467 in release 1.0)
      - 11,000
      - ``runs/signoff.csv``
    * - Top, placed cells of its own after routing
-     - 6,740
+     - 6,481 (release 2.1; 6,740 in release 1.0)
      - 11,000
-     - ``runs/fifth-clean-run.rst``
+     - ``runs/release-2.1-build.rst``
    * - Chip, placed cells
-     - 108,468 (4 x 25,432 + 6,740)
+     - 107,397 (4 x 25,229 + 6,481, release 2.1)
      - 75,000
-     - ``runs/fifth-clean-run.rst``
+     - ``runs/release-2.1-build.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
      - 18 (4 in each partition, 2 in the top), 2.712 mm²
      - 18

@@ -423,6 +423,11 @@ release 2.0's netlists in its clean run (``runs/release-2.0.rst``) and
 passed: 2 of 2 flat runs with every output phase checked, and 8 of 8 scan
 shift checks.
 
+The partition's ECO stops when an antenna violation remains after its
+repair. ``check_antennas``, which that stop reads, found the one net of the
+routed partition of run 2 of the release 2.1 build
+(``runs/release-2.1-build.rst``), whose ECO had no such stop.
+
 The ``scan_out`` checks came with release 1.1. On release 1.0's netlists,
 whose ``scan_out`` follows the chain ends, the flat ``workload`` run failed
 the testbench's check (13,626 cycles, with 134 to 154 toggles a bit) and the

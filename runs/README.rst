@@ -458,3 +458,48 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 19.05 mm² die
+   * - `Clock tree trials <clock-tree-trials.rst>`_
+     - partition and top, release 2.1
+     - release 2.0's placed databases, working trees before ``ae205f6`` and
+       ``5204e83``
+     - clock tree and its repair: partition 10.60 to 7.37 mW estimated,
+       latest leaf 2.478 to 2.504 ns, spread 0.364 to 0.279 ns
+     - +0.14 (partition, after the tree)
+     - 
+     - +0.10 (partition, after the tree)
+     - 
+     - 
+     - 
+   * - `Release 2.1 build <release-2.1-build.rst>`_, run 2
+     - partition
+     - ``59fa5c5``
+     - make signoff from an empty folder: whole sign-off (FAIL: an antenna
+       at an ECO hold cell, shift hold -0.003 ns; power goal open)
+     - +0.118 (sign-off)
+     - 0
+     - -0.003 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 55% used
+   * - `Release 2.1 build <release-2.1-build.rst>`_, run 2
+     - top, release 2.1
+     - ``59fa5c5``
+     - own checks (all pass), whole sign-off (FAIL: the partition's verdict;
+       OPEN: the 'tool:' routing row and the power goal)
+     - +0.117 (sign-off); +0.115 (flat)
+     - 0
+     - +0.065 (sign-off); +0.038 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die
+   * - `Release 2.1 build <release-2.1-build.rst>`_, run 3
+     - partition
+     - ``5c4c7c0`` on run 2's routed partition
+     - ECO, final, fill, abstract, whole sign-off (every check but the
+       power goal, open, and the record, compared with release 2.0)
+     - +0.118 (sign-off)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 55% used

@@ -201,6 +201,74 @@ review DR-32 read. No run separated that cause from others. The readout region's
 sink is the SPI port's shift register, 0.108 ns earlier than in release
 2.0, and the lockup latches follow it.
 
+Sign-off
+--------
+
+Partition, run 3 (``signoff run`` without ``--record``)::
+
+    OPEN  goals        1 of 2 items passed
+            fail power_mw: 7.2631 (at most 7) [open: ...]
+    FAIL  record       17 of 20 items passed
+            fail cell_area_um2: 3.4451e+05, recorded as 3.661e+05 (within 7.32e+03)
+            fail power_mw: 7.2631, recorded as 10.506 (within 0.21)
+            fail setup_slack_ns: 0.11816, recorded as 0.31112 (within 0.174)
+    SIGNOFF FAIL hist_partition (not signed off): 27 passed; failed: record; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Chip, run 2, on run 2's partition::
+
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 106 nets above TopMetal1: core_clk on TopMetal2 at 360.000 105.000 um, ...
+    FAIL  levels       0 of 1 items passed
+            fail hist_partition: .../signoff/hist_partition/report.json says FAIL
+    OPEN  goals        2 of 3 items passed
+            fail power_mw: 53.579 (at most 52) [open: ...]
+    SIGNOFF FAIL banister_hist (not signed off): 26 passed; failed: levels; open: routing, goals; not applicable: lock, frozen, rebuilt, faults, record
+
+The chip's ``levels`` item reads the partition's verdict of the same build,
+which was run 2's. Every other item passed, the clock, electrical, DRC and
+LVS checks among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1 (run 2)
+   * - Chip power, typical corner, workload (mW)
+     - 67.073
+     - 53.579 (goal 52.0)
+   * - Partitions, four (mW)
+     - 42.025
+     - 29.040
+   * - Output pads (mW)
+     - 20.482
+     - 20.482
+   * - Top's clock network (mW)
+     - 3.061
+     - 2.568
+   * - Top's sequential and combinational (mW)
+     - 0.576, 0.784
+     - 0.577, 0.768
+   * - Top's SRAMs (mW)
+     - 0.146
+     - 0.145
+   * - Setup, functional, slow (ns)
+     - +0.095
+     - +0.117
+   * - Hold, fast (ns)
+     - +0.080
+     - +0.065
+   * - Worst clock-pin slew, typical (ps)
+     - 86.0
+     - 112.4
+   * - Top cells, synthesized and placed
+     - 3,455 and 6,700
+     - 3,455 and 6,481
+   * - Cells of every level counted by sign-off
+     - 77,080
+     - 77,080
+
 Own checks (run 2)
 ------------------
 

@@ -21,7 +21,7 @@ the kit's largest buffer throughout, with no dummy loads, a balancing step in th
 the tree buffers kept within the Liberty fanout of 8 (the specification's section "Clock
 structure"). Its three build runs ([release 2.1 build](runs/release-2.1-build.rst)) gave the
 partition 7.263 mW of power at sign-off against 10.506 mW in release 2.0 (goal 7.0 mW, open in
-`tb/pending`), every other check of the partition passing on the final partition ECO, and a chip
+`tb/pending`) and the chip 53.579 mW against 67.073 mW (goal 52.0 mW, open), every other check of the partition passing on the final partition ECO, and a chip
 on the previous partition ECO with every own check passing: insertion 5.638 ns, domain skew
 0.648 ns, flat setup +0.115 ns and hold +0.038 ns. A clean `make signoff` of the final commit has
 not run yet, so release 2.0 stays the last release signed off from a clean checkout. The testbench
@@ -86,13 +86,15 @@ specification's section "Clock structure").
 | Chip die area, pad-limited square | at most 19,054,000 um² | 19,053,225 um² (4365 um square) | [runs/signoff.csv](runs/signoff.csv) |
 | Top cells of its own | about 11,000 | 3,455 synthesized, 6,700 placed after routing | release 2.0 |
 | Chip cells, and SRAMs | about 75,000, and 18 | 77,080 cells of every level counted by sign-off, and 18 | release 2.0 |
-| Chip power, sign-off | | 67.073 mW (67.304 mW in release 1.0) | release 2.0 |
+| Partition power, sign-off, workload at the typical corner | at most 7.0 mW (goal) | open: 7.263 mW (10.506 mW in release 2.0) | release 2.1 build, run 3 |
+| Chip power, sign-off, workload at the typical corner | at most 52.0 mW (goal) | open: 53.579 mW (67.073 mW in release 2.0, 67.304 mW in release 1.0) | release 2.1 build, run 2 |
 | Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | release 2.0 |
 | Exceptions on `scan_out` in the functional constraints | none | none (19 exceptions, one of them the output port's multicycle hold) | release 2.0 |
-| Sign-off, release 2.0 | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.0 |
-| Sign-off, releases 1.0 and 1.1 | SIGNOFF PASS, or OPEN on the 'tool:' routing row alone | partition PASS; both chips OPEN on the 'tool:' routing row alone | fifth and sixth clean runs |
+| Sign-off, release 2.1 | SIGNOFF PASS at both levels | not yet from a clean run: the final partition passes every check but the power goal (open) and the record against release 2.0's figures; the chip was signed off only on the previous partition ECO (FAIL on that partition's verdict) | release 2.1 build |
+| Sign-off, release 2.0, commit `e638b40` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.0 |
+| Sign-off, release 1.0 (commit `c99b6b0`) and release 1.1 (commit `1f02e79`) | SIGNOFF PASS, or OPEN on the 'tool:' routing row alone | partition PASS; both chips OPEN on the 'tool:' routing row alone | fifth and sixth clean runs |
 
-"release 2.0" is the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
+"release 2.1 build" is [runs/release-2.1-build.rst](runs/release-2.1-build.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
 [runs/fifth-clean-run.rst](runs/fifth-clean-run.rst) and "sixth clean run"
 [runs/sixth-clean-run.rst](runs/sixth-clean-run.rst). The clock figures come from the project's
 own clock report on the flat chip with extracted parasitics, at the slow corner unless the cell
