@@ -100,10 +100,15 @@ module counter_bank (
     end
   end
 
+  // Each stage's operation registers load only with a valid operation, so that synthesis puts
+  // them behind a clock gate: an idle bank's pipeline holds, and its clock stops. Every later use
+  // of a stage's operation is qualified by that stage's valid flag.
   always_ff @(posedge clk) begin
-    issue_clear <= entry_clear;
-    issue_word  <= entry_word;
-    issue_tot   <= entry_tot;
+    if (entry_valid) begin
+      issue_clear <= entry_clear;
+      issue_word  <= entry_word;
+      issue_tot   <= entry_tot;
+    end
   end
 
   // Read stage (R) compares with the two older operations in flight
@@ -116,9 +121,11 @@ module counter_bank (
   end
 
   always_ff @(posedge clk) begin
-    read_clear <= issue_clear;
-    read_word  <= issue_word;
-    read_tot   <= issue_tot;
+    if (issue_valid) begin
+      read_clear <= issue_clear;
+      read_word  <= issue_word;
+      read_tot   <= issue_tot;
+    end
   end
 
   // Modify stage (M) takes the newest copy of the word
@@ -136,10 +143,12 @@ module counter_bank (
 
   // Register the read data at the macro, since its clock-to-output leaves little of the period
   always_ff @(posedge clk) begin
-    modify_clear <= read_clear;
-    modify_word  <= read_word;
-    modify_tot   <= read_tot;
-    sram_data    <= read_data;
+    if (read_valid) begin
+      modify_clear <= read_clear;
+      modify_word  <= read_word;
+      modify_tot   <= read_tot;
+      sram_data    <= read_data;
+    end
   end
 
   always_comb begin
@@ -176,10 +185,19 @@ module counter_bank (
     end
   end
 
+  // The newest result loads with a valid modify stage, the one before it with a valid recent
+  // stage: use_recent and use_older select them only when those stages held a valid operation
   always_ff @(posedge clk) begin
-    recent_word <= modify_word;
-    recent_data <= result;
-    older_data  <= recent_data;
+    if (modify_valid) begin
+      recent_word <= modify_word;
+      recent_data <= result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (recent_valid) begin
+      older_data <= recent_data;
+    end
   end
 
   // Write port
