@@ -98,6 +98,10 @@ export POST_CTS_TCL = $(PARTITION_FLOW)/post_cts.tcl
 # A hold margin of 0.05 ns left an SRAM write-data pin 4 ps short at sign-off's fast corner
 export HOLD_SLACK_MARGIN = 0.1
 
+# Skip the flow's stage reports. The core inputs count from a sink at the mean clock arrival, which
+# can lie behind a clock gate that an input enables, and the timer's filtered path search then never ends.
+export SKIP_REPORT_METRICS = 1
+
 # Routing on Metal2 to Metal5, fill without decap
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
