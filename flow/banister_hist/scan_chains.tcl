@@ -77,6 +77,23 @@ foreach tie_output [$tie_master getMTerms] {
   }
 }
 
+# Clock the lockup latches from the readout region's free branch. On the last flop's net, a latch
+# behind a gate took its falling edge up to 0.5 ns after one on the free branch, above the region's
+# skew limit. Every gate passes the clock while shifting, so the latches still hold for half a cycle.
+set free_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *u_readout_gate*u_free* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend free_gates $inst
+  }
+}
+if {[llength $free_gates] != 1} {
+  error "Scan chains: [llength $free_gates] free readout gates (u_readout_gate*u_free*, sg13g2_slgcp_1) found, not one"
+}
+set free_clock [[[lindex $free_gates 0] findITerm GCLK] getNet]
+if {$free_clock eq "NULL"} {
+  error "Scan chains: the free readout gate drives no net"
+}
+
 set count [llength $flops]
 set quarter [expr {($count + 3) / 4}]
 foreach entry $partitions quarter_index {0 1 2 3} {
@@ -111,7 +128,7 @@ foreach entry $partitions quarter_index {0 1 2 3} {
   set tie_net [odb::dbNet_create $block scan_lockup_high_$quarter_index]
   [$tie findITerm [$tie_output getName]] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
+  [$latch findITerm GATE_N] connect $free_clock
   [$latch findITerm D] connect $previous
   foreach cell [list $latch $tie] {
     $cell setLocation {*}[$inst getLocation]
@@ -119,5 +136,5 @@ foreach entry $partitions quarter_index {0 1 2 3} {
   }
   $scan_in disconnect
   $scan_in connect [output_net [$latch findITerm Q] scan_lockup_out_$quarter_index]
-  puts "Scan chain into [$partition getName]: [llength $segment] flops of the top, then a lockup latch"
+  puts "Scan chain into [$partition getName]: [llength $segment] flops of the top, then a lockup latch on [$free_clock getName]"
 }
