@@ -193,6 +193,7 @@ unit:
 	BUILD_DIR=$(abspath $(BUILD))/unit/crossbar_bank tests/run_crossbar_bank.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/status_counters tests/run_status_counters.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/phase_check tests/run_phase_check.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/bank_equiv tests/run_bank_equiv.sh
 
 # What CI runs on every landing: the bench, its mutants and coverage at both levels, the unit
 # testbenches and the output phase check, the partition through placement with its floorplan check
