@@ -20,7 +20,11 @@ before the ECO was built. DR-31 comes from reading release 2.0's output
 stage, whose registers take the rising edge of ``core_clk``, before its RTL
 was written. DR-32 comes from reading release 2.1's clock tree plan (the
 specification, section "Clock structure") before its runs, with the trials
-at the tree that it cites.
+at the tree that it cites. DR-33 to DR-37 come from reading the counter
+banks' clock gating of release 2.1, one group of registers each, before its
+clean run, with a sequential equivalence proof of the gated bank against the
+ungated one and the unit bench on mutants of each enable. DR-38 comes from
+the clock report of the first clean run of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +507,82 @@ at the tree that it cites.
        figures at both corners; sign-off's timing in both modes at every
        corner and its clock-pin slew; flat timing; the scan shift
        simulation on the final netlists.
+   * - DR-33 The issue stage's held address reaches the SRAM.
+     - ``issue_clear``, ``issue_word`` and ``issue_tot`` (14 registers a
+       bank) now load only with ``entry_valid``. ``issue_word`` is the
+       SRAM's read address, so a stale word stands at the macro while the
+       stage is empty. The macro samples the address only with its read
+       enable, which is ``issue_valid``, so no read takes it. The gate's
+       enable is the ``entry_valid`` register, with over 5 ns of setup at
+       the gate.
+     - low
+     - None needed.
+     - ``tests/run_bank_equiv.sh`` (every output and the SRAM pins while
+       enabled, after one reset cycle). Unit bench, seeds 1 to 6. Sign-off's
+       bench and mutants at both levels in the release 2.1 clean run.
+   * - DR-34 The read stage's held word still feeds the forwarding compare.
+     - ``read_clear``, ``read_word`` and ``read_tot`` load only with
+       ``issue_valid``. The compares that set ``use_recent`` and
+       ``use_older`` read ``read_word`` every cycle, so an empty read stage
+       can set ``use_recent`` from a held word. That flag is read only in
+       the modify stage, which is then empty, and ``base`` reaches no
+       output, SRAM write or forwarding register without ``modify_valid``.
+       The comment above the issue stage says that every later use is
+       qualified by the stage's valid flag, which is true of the outputs
+       and not of this compare.
+     - low
+     - None in the logic. The comment stays as it is in the released
+       commit.
+     - ``tests/run_bank_equiv.sh``. Unit bench cases with the same word
+       back to back, two apart and three in a row.
+   * - DR-35 The read data register now hangs below a gate with the modify stage.
+     - ``modify_*`` and ``sram_data`` (46 registers) load only with
+       ``read_valid``. ``sram_data`` samples the macro's read data, the
+       bank's tightest path (about 1.3 ns of the period is the macro's
+       clock to output). Below the new gate its clock pin was up to
+       0.067 ns ahead of the macro's clock at the tree, which comes off that
+       path. Write data and address are used only with the write enable.
+     - medium
+     - None in the logic. Setup on the read path is judged by sign-off at
+       the slow corner.
+     - Release 2.1 clean run: the partition's setup slack at sign-off.
+       ``tests/run_bank_equiv.sh``.
+   * - DR-36 The newest result must be loaded exactly when it can be forwarded.
+     - ``recent_word`` and ``recent_data`` (41 registers) load only with
+       ``modify_valid``. ``use_recent`` is set only when the modify stage
+       held a valid operation in the cycle before, which is the cycle in
+       which these registers load. Cases worked: the same word in three
+       operations in a row, a read-and-clear between two hits, and a count
+       at saturation.
+     - low
+     - None needed.
+     - ``tests/run_bank_equiv.sh``. Unit bench saturation and read-and-clear
+       phases.
+   * - DR-37 The older result must stay one operation behind the newest.
+     - ``older_data`` (32 registers) loads only with ``recent_valid``.
+       ``use_older`` requires ``recent_valid`` in the cycle before, so
+       ``older_data`` holds the result of the operation two ahead whenever
+       it is selected. Loading it with ``read_valid`` instead gives the same
+       outputs (equivalent), and with ``modify_valid`` it does not. Each
+       enable stuck at 1 restores the ungated bank, so those mutants are
+       equivalent and no bench can kill them.
+     - low
+     - None needed.
+     - ``tests/run_bank_equiv.sh``, whose own bad bank loads
+       ``older_data`` with ``modify_valid`` and is refuted. Sign-off's
+       mutant check at both levels in the release 2.1 clean run.
+   * - DR-38 The lockup latches spread over two branches of the readout region.
+     - Each lockup latch took the clock net of its segment's last flop. Two
+       such nets lay behind the readout gate and two on its free branch, and
+       a falling edge arrives about 0.5 ns after the rising one, so the
+       first clean run of release 2.1 read the latches at 5.167 to
+       5.672 ns, a falling-edge skew of 0.505 ns against the region's
+       0.5 ns.
+     - medium
+     - All four latches take the readout region's free branch
+       (``readout_free_clk``) in ``flow/banister_hist/scan_chains.tcl``.
+       Every gate passes the clock while shifting, so each latch still
+       holds its flop's data for half a cycle.
+     - Release 2.1 clean run: the clock report's falling-edge skew and
+       insertion in the top region, the scan shift simulation, and hold in
+       the shift mode at the fast corner.

@@ -218,6 +218,18 @@ back into that register is the only one-cycle loop, and it is what lets one
 pixel take an increment in every cycle. A read-and-clear returns its base
 value to the readout port and writes zero.
 
+From release 2.1 the operation registers of stages I, R and M, the
+registered read data and both forwarding registers load only when the stage
+that feeds them holds a valid operation. Synthesis then puts each of these
+five groups behind a clock gate, whose enable is the valid register of the
+stage before, so an idle bank's pipeline stops its clock. The entry register
+stays ungated, because its enable would be the crossbar's grant, a
+combinational path. A held register is read only while its stage is valid,
+so the bank's outputs and SRAM accesses are those of the ungated bank
+(``tests/run_bank_equiv.sh`` proves it, and DR-33 to DR-37 give the cases).
+In the workload a bank's stages are valid in about 5% of the time, and the
+gated groups had taken 1.7 mW of a partition's 7.263 mW.
+
 The SRAM's read data goes straight into registers because its clock-to-output
 leaves little of the period:
 
@@ -370,7 +382,11 @@ enable of every clock gate, so that the gates pass the clock while shifting.
 
 There are four scan chains. Chip chain k runs through a quarter of the top's
 registers and then through partition k's chain. A lockup latch
-(sg13g2_dllrq_1) follows wherever a chain changes clock tree.
+(sg13g2_dllrq_1) follows wherever a chain changes clock tree. The four
+latches between the top's segments and the partitions take their clock from
+the readout region's free branch, whatever branch their segment's last flop
+is on, so that their falling edges stay within the region's skew limit
+(DR-38).
 
 Each chain's end passes an AND with ``test_mode``
 (``u_pad_ring.u_scan_out_gate0`` to ``3``, sg13g2_and2_1, instantiated in the

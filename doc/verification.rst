@@ -308,8 +308,9 @@ Unit testbenches and the phase check
 ------------------------------------
 
 Two testbenches under ``tests/`` drive single units where the chip's pins
-cannot reach them in a run of sign-off length. ``make unit`` runs both and
-the phase check, and ``make ci`` runs ``make unit``. Each script reports its
+cannot reach them in a run of sign-off length. ``make unit`` runs both, the
+phase check and the counter bank gating proof, and ``make ci`` runs ``make
+unit``. Each script reports its
 steps and ends with a summary line of checks passed and failed, and a
 missing file or tool or a failed build fails it.
 
@@ -348,6 +349,18 @@ missing file or tool or a failed build fails it.
        one line or a simulation does not start. On release 2.0 the sources
        passed with 17013 changes checked, and the moved copy missed 17013 of
        17013.
+   * - ``tests/run_bank_equiv.sh``
+     - The counter bank of the checkout, whose pipeline registers load only
+       with a valid stage (release 2.1), against the ungated bank of the
+       release 2.1 build (``tests/counter_bank_reference.sv``). sby proves
+       with ``abc pdr``, from one reset cycle and any inputs after it, with
+       both banks on one SRAM read port, that every output, the read and
+       write enables, and the addresses and write data while enabled are
+       equal, and ``rsp_data`` from the first response on.
+     - The proof passes, and the same proof on a copy that loads
+       ``older_data`` with ``modify_valid`` fails. The script fails if the
+       SRAM instance or the edit matches nothing, if sby is missing, or if
+       either proof ends without a result.
 
 Not covered
 -----------

@@ -15,6 +15,7 @@ style = {
     "tree_sg13g2_buf_8": 0xe6550d,
     "tree_sg13g2_buf_16": 0xa50f15,
     "dummy_load": 0x000000,
+    "lockup_latch": 0x0570b0,
 }
 
 layout = pya.Layout()
@@ -52,6 +53,8 @@ for index, kind in enumerate(layers):
     properties.dither_pattern = 0
     if kind.startswith("tree_") or kind in ("clock_gate", "dummy_load"):
         properties.width = 4
+    if kind == "lockup_latch":
+        properties.width = 12
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
     set kind dummy_load
   } elseif {[regexp {(^|/)(clkbuf|delaybuf|clock_balance|trunk)} $name]} {
     set kind "tree_$master"
+  } elseif {[string match scan_lockup_* $name] && [string match sg13g2_dll* $master]} {
+    set kind lockup_latch
   } elseif {[regexp {sdf|dfr|dll} $master]} {
     set kind register
   } else {
