@@ -72,6 +72,14 @@ spread by 0.505 ns. Run 2 of the build read 0.197 ns, with its latches'
 flops on nearer nets. The latest latch also set the insertion, 5.672 ns of
 5.9. The fix (DR-38) puts all four latches on the free branch.
 
+.. image:: img/release-2.1-first-clean-run-top-clock-tree.png
+   :alt: The top's clock tree of this run: partitions and SRAMs in blue, tree buffers by size, clock gates purple, the four lockup latches as large blue squares, clock nets green
+
+The top's clock tree of this run (``scripts/clock_tree_picture.tcl`` on the
+routed top). Two latches stand at P0's scan input on the north side of the
+top's region and two beside the channel between P2 and P3, each on the net
+of a flop near it.
+
 Power
 -----
 
