@@ -76,9 +76,10 @@ flops on nearer nets. The latest latch also set the insertion, 5.672 ns of
    :alt: The top's clock tree of this run: partitions and SRAMs in blue, tree buffers by size, clock gates purple, the four lockup latches as large blue squares, clock nets green
 
 The top's clock tree of this run (``scripts/clock_tree_picture.tcl`` on the
-routed top). Two latches stand at P0's scan input on the north side of the
-top's region and two beside the channel between P2 and P3, each on the net
-of a flop near it.
+routed top). One latch stands below P0, two at the west of the top's
+region and one at the mouth of the channel between P2 and P3, where
+``scan_lockup_0`` took the latest edge. Each was placed at its segment's
+last flop and took that flop's net.
 
 Power
 -----
