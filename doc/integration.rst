@@ -133,9 +133,9 @@ jitter term of their own. The setup uncertainty, 3% of each period, is the
 whole allowance for the period jitter of your clock sources. No period of
 ``core_clk`` may therefore be shorter than 8.695 - 0.261 = 8.434 ns, and no
 period of an rx clock shorter than 9.700 ns. If your source jitters more,
-lower its frequency by the excess. Flat timing found +0.094 ns of setup slack
-beyond the uncertainty (functional mode, slow corner,
-``runs/release-2.0.rst``). Do not count on it for jitter, because it is
+lower its frequency by the excess. Sign-off found +0.094 ns of setup slack
+beyond the uncertainty in the partition and flat timing +0.112 ns across
+the chip (functional mode, slow corner, ``runs/release-2.1.rst``). Do not count on it for jitter, because it is
 the slack of one routed database at one corner.
 
 The constraints take ``core_clk`` with a 50% duty cycle. Every register of
@@ -278,9 +278,9 @@ Because ``out_clk`` leaves through the same pad type into the same load as the
 data, these budgets include the pad delays. Route the 18 traces with matched
 lengths. A load above 10 pF slows the pads beyond what sign-off timed.
 Sign-off met setup and hold with these budgets at every corner (slack
-check, 39 of 39 items, ``runs/release-2.0.rst``). Flat timing of that chip
-gives at least +1.663 ns of setup on every output at the slow corner and
-+1.213 ns at the fast corner, and at least +4.572 ns of hold.
+check, 39 of 39 items, ``runs/release-2.1.rst``). Flat timing of that chip
+gives at least +1.521 ns of setup on every output at the slow corner and
++1.196 ns at the fast corner, and at least +4.726 ns of hold.
 
 A record is four beats, most significant first, each with ``out_valid``
 high. The first valid beat after ``READOUT.START`` begins a record, and you
@@ -353,12 +353,18 @@ patterns are made for the chip.
 Releases
 --------
 
-Release 2.1 changes only the clock trees inside both levels, to cut their
-power (the chip's was 67.07 mW in release 2.0, and a partition's 10.51 mW).
-The RTL, the pins, the pinout, the die and every pin's timing budget are
-those of release 2.0, and you need to change nothing. Its build runs are
-recorded in ``runs/release-2.1-build.rst``. Until a clean ``make signoff``
-of its commit has run, release 2.0 is the release to integrate.
+Release 2.1 (commit ``758979f``) cuts the chip's power from 67.07 to
+47.53 mW at the workload (a partition's from 10.51 to 5.63 mW). Its clock
+trees are sized for their load at both levels, the counter banks' pipeline
+registers stop their clock while a bank is idle, and the lockup latches of
+the scan chains take the readout region's free branch. The pins, the
+pinout, the die and every pin's timing budget are those of release 2.0, and
+the bank's outputs are those of release 2.0 at every cycle, so you need to
+change nothing. Its clean run is recorded in ``runs/release-2.1.rst``: the
+partition is signed off, and the chip is open on the 'tool:' routing row
+alone, as in release 2.0. The insertion delay at the lockup latches stands
+0.075 ns below its limit of 5.9 ns, so an ECO of the readout region's clock
+has little room.
 
 Release 2.0 changes the chip's output stage and is built from its RTL. For
 you as the integrator:
@@ -388,7 +394,7 @@ Known limitations
 ``make signoff`` from a clean checkout gives the partition ``SIGNOFF PASS``
 and the chip ``SIGNOFF OPEN`` on one item only, the routing check's
 ``top_layer``, whose reason starts with 'tool:' (see "Open sign-off items").
-Every own check of the project passes (the run record "Release 2.0 clean
+Every own check of the project passes (the run record "Release 2.1 clean
 run"). These limitations apply:
 
 .. list-table::
@@ -400,16 +406,16 @@ run"). These limitations apply:
      - Source
    * - Core clock frequency at the slow corner
      - 115 MHz is met at every corner. The thinnest margins: setup +0.094 ns
-       in flat timing across the hierarchy (functional mode, 1.08 V, 125 C),
-       hold +0.011 ns at the fast corner.
-     - ``runs/release-2.0.rst``
+       in the partition's sign-off (an input budget, functional mode, 1.08 V,
+       125 C), hold +0.016 ns in the partition at the fast corner.
+     - ``runs/release-2.1.rst``
    * - Clock tree margins
-     - The domain skew is 0.764 ns against 0.8 ns, the trunk spread at the
-       regional gates 0.220 ns against 0.3 ns, and the latest sink, a scan
-       lockup latch at its falling edge, 5.757 ns against 5.9 ns, at the slow
-       corner. Nothing is needed on the board; a later ECO of the clock has
-       little room.
-     - ``runs/release-2.0.rst``
+     - The latest sink, a scan lockup latch at its falling edge, is at
+       5.825 ns against 5.9 ns, the domain skew 0.581 ns against 0.8 ns and
+       the trunk spread at the regional gates 0.219 ns against 0.3 ns, at the
+       slow corner. Nothing is needed on the board; a later ECO of the clock
+       has little room.
+     - ``runs/release-2.1.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
@@ -447,9 +453,9 @@ check, or the project's script. One row is open.
      - What it means for you
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
-     - ``runs/release-2.0.rst``
+     - ``runs/release-2.1.rst``
      - Nothing. No signal or clock wire runs above TopMetal1
-       (``scripts/check_top_layer.tcl``: 0 of 6,494 routed nets), and the
+       (``scripts/check_top_layer.tcl``: 0 of 6,358 routed nets), and the
        check counts the bond pads as routing.
 
 Hand-off views

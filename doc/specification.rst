@@ -488,24 +488,24 @@ pin as a figure:
 Sinks                                            Release 2.0      Release 2.1
                                                  slow / fast      slow / fast
 ===============================================  ===============  ===============
-Every sink, latest (a lockup latch, falling      5.757 / 2.445    5.638 / 2.384
+Every sink, latest (a lockup latch, falling      5.757 / 2.445    5.825 / 2.463
 edge of the pad)
-Registers and SRAMs on the pad's rising edge,    5.173 / 2.203    5.065 / 2.142
+Registers and SRAMs on the pad's rising edge,    5.173 / 2.203    5.087 / 2.137
 latest
-Readout region skew, rising edge                 0.351 / 0.137    0.261 / 0.131
-Partition skew, rising edge                      0.377 / 0.175    0.275 / 0.151
-Domain skew, rising edge                         0.764 / 0.259    0.648 / 0.252
-Trunk spread at the regional gates               0.220 / 0.148    0.250 / 0.148
-Lockup latches, falling edge, skew (4 sinks)     0.146 / 0.047    0.197 / 0.095
-out_clk at its pin, into 10 pF                   11.736 / 4.852   11.656 / 4.817
+Readout region skew, rising edge                 0.351 / 0.137    0.320 / 0.125
+Partition skew, rising edge                      0.377 / 0.175    0.280 / 0.130
+Domain skew, rising edge                         0.764 / 0.259    0.581 / 0.220
+Trunk spread at the regional gates               0.220 / 0.148    0.219 / 0.121
+Lockup latches, falling edge, skew (4 sinks)     0.146 / 0.047    0.060 / 0.030
+out_clk at its pin, into 10 pF                   11.736 / 4.852   11.537 / 4.761
 ===============================================  ===============  ===============
 
 The figures (ns, from the core_clk edge at the pad, with 5% OCV) come from
-the release 2.0 clean run and from run 2 of the release 2.1 build
-(``runs/release-2.1-build.rst``), whose partitions carry the previous ECO
-of the partition. The four lockup latches of the top's chains open on the
-falling edge of their clock, which the input pad passes later than the
-rising one, and so they are the latest sinks. In releases 1.0 and 1.1 the
+the release 2.0 and release 2.1 clean runs (``runs/release-2.0.rst``,
+``runs/release-2.1.rst``). The four lockup latches of the top's chains open
+on the falling edge of their clock, which the input pad passes later than
+the rising one, and so they are the latest sinks. In release 2.1 they take
+the readout region's free branch and stand 0.075 ns below the limit. In releases 1.0 and 1.1 the
 same count gives 7.348 ns at the output registers on ``out_div_clk`` and
 5.989 ns at the falling-edge divider.
 
@@ -596,7 +596,8 @@ trunk buffers. Release 2.1 sizes each level for its load
      - Release 2.1 plan
    * - Partition sinks
      - 2,164 registers, 4 SRAMs, 61 clock gates
-     - unchanged
+     - unchanged (81 clock gates with the counter banks' gates of the
+       release)
    * - Partition tree buffers
      - 700 ``sg13g2_buf_16`` and 120 dummy loads
      - about 220 ``sg13g2_buf_8`` (root and branch levels, the tree
@@ -688,6 +689,19 @@ plan's costs insertion that the top does not have, unless the lockup latches
 are clocked ahead of the readout region's balancing. Clock gating of more
 register groups in the RTL is the next attempt that the power report
 supports.
+
+The trees alone left both goals missed (7.263 and 53.682 mW in the first
+clean run of release 2.1). Release 2.1 therefore gates the counter banks'
+pipeline registers (section "Counter bank pipeline"), the largest groups
+that sign-off's power by instance showed clocked while they hold. Its clean
+run (``runs/release-2.1.rst``) measured a partition at 5.630 mW and the chip
+at 47.533 mW, with insertion 5.825 ns, partition skew 0.280 ns, domain skew
+0.581 ns, trunk spread 0.219 ns, clock-pin slew 62.9 ps in the partition and
+89.3 ps in the top, and partition setup +0.094 ns and hold +0.016 ns. The
+banks' 20 gates added 97 ``sg13g2_buf_8`` (42 at the branch levels, 55 at
+the last) and 27 delay buffers to the partition's tree, and the lockup
+latches on the free branch 18 ``sg13g2_buf_16`` to the top's (counts of
+``scripts/tree_buffers.tcl``).
 
 Floorplan
 ---------
@@ -841,20 +855,20 @@ pins while their repeaters stand 800 um east, and the north lane had no
 rows at 15 um, so P1's diodes went to the east lane. Both detours added
 up to 1.6 mm to a route.
 
-``scripts/pad_load_report.tcl`` on the top of run 2 of the release 2.1
-build (``runs/release-2.1-build.rst``), slow corner: its placed database
-routed globally, with the repeaters in place and taken out, and its routed
-database with its extraction:
+``scripts/pad_load_report.tcl`` on the top of the release 2.1 clean run
+(``runs/release-2.1.rst``), slow corner: its placed database routed
+globally, with the repeaters in place and taken out, and its routed
+database with sign-off's extraction:
 
 ==============================================  =========  ==============  ==============
 Rx pad nets (72)                                Without    With repeaters  With repeaters,
                                                 (placed)   (placed)        routed
 ==============================================  =========  ==============  ==============
-Largest load on a pad's ``p2c``                 447.8 fF   22.8 fF         14.6 fF
-Largest slew at a pad's ``p2c``                 1.081 ns   0.202 ns        0.191 ns
-Largest load on a repeater output (limit        -          437.7 fF        453.5 fF
+Largest load on a pad's ``p2c``                 444.1 fF   22.8 fF         14.6 fF
+Largest slew at a pad's ``p2c``                 1.098 ns   0.202 ns        0.191 ns
+Largest load on a repeater output (limit        -          434.0 fF        533.8 fF
 2.4 pF)
-Largest slew at a partition rx pin (limit       2.630 ns   1.975 ns        0.811 ns
+Largest slew at a partition rx pin (limit       2.595 ns   1.947 ns        0.861 ns
 2.5 ns)
 ==============================================  =========  ==============  ==============
 
@@ -1000,10 +1014,11 @@ Sizes as built
 The figures below come from the fifth clean run (commit ``c99b6b0``,
 `fifth clean run <../runs/fifth-clean-run.rst>`_), with DECODERS at 2, the
 one-entry bank stage of DR-17 and the partition placed at a density of 0.70,
-and the layout figures of release 2.1 from its build (runs 2 and 3 of
-`release 2.1 build <../runs/release-2.1-build.rst>`_), whose smaller clock
-trees took 203 cells out of the partition and 219 out of the top against
-release 2.0.
+and the figures of release 2.1 from its clean run
+(`release 2.1 clean run <../runs/release-2.1.rst>`_). Its smaller clock trees
+took 203 cells out of the partition and 219 out of the top against release
+2.0 (`release 2.1 build <../runs/release-2.1-build.rst>`_), and the counter
+banks' gates put 362 back into the partition.
 The requirements (section Function) and the plan give the same estimates,
 which the Estimate column repeats. A cell here is a standard cell. Fill
 cells, the pad ring and the SRAMs are not counted as cells.
@@ -1022,29 +1037,30 @@ cells, the pad ring and the SRAMs are not counted as cells.
      - 16,000
      - ``runs/first-synthesis.rst``
    * - Partition, synthesized cells
-     - 19,991 (20,635 with the four-entry queues)
+     - 20,000 (release 2.1; 19,991 in release 1.0, 20,635 with the
+       four-entry queues)
      - 
      - ``runs/signoff.csv``, ``runs/partition-rebuild.rst``
    * - Partition, placed cells after routing
-     - 25,229 (release 2.1; 25,432 in release 1.0)
+     - 25,591 (release 2.1; 25,432 in release 1.0)
      - 16,000
-     - ``runs/release-2.1-build.rst``
+     - ``runs/release-2.1.rst``
    * - Partition, standard-cell area
-     - 0.345 mm² (release 2.1; 0.366 mm² in release 1.0)
+     - 0.350 mm² (release 2.1; 0.366 mm² in release 1.0)
      - 0.320 mm²
-     - ``runs/release-2.1-build.rst``
+     - ``runs/release-2.1.rst``
    * - Top, synthesized cells of its own, with the pad cells
      - 3,455 (releases 2.0 and 2.1; 3,467 in release 1.0)
      - 11,000
      - ``runs/signoff.csv``
    * - Top, placed cells of its own after routing
-     - 6,481 (release 2.1; 6,740 in release 1.0)
+     - 6,558 (release 2.1; 6,740 in release 1.0)
      - 11,000
-     - ``runs/release-2.1-build.rst``
+     - ``runs/release-2.1.rst``
    * - Chip, placed cells
-     - 107,397 (4 x 25,229 + 6,481, release 2.1)
+     - 108,922 (4 x 25,591 + 6,558, release 2.1)
      - 75,000
-     - ``runs/release-2.1-build.rst``
+     - ``runs/release-2.1.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
      - 18 (4 in each partition, 2 in the top), 2.712 mm²
      - 18

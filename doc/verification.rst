@@ -432,9 +432,10 @@ RTL.
 
 The flat bench (``workload`` and ``test_mode`` on the flat routed netlists),
 the chip's scan shift simulation and sign-off's gate simulation ran on
-release 2.0's netlists in its clean run (``runs/release-2.0.rst``) and
+release 2.1's netlists in its clean run (``runs/release-2.1.rst``) and
 passed: 2 of 2 flat runs with every output phase checked, and 8 of 8 scan
-shift checks.
+shift checks. They passed on release 2.0's netlists in its clean run as
+well.
 
 The partition's ECO stops when an antenna violation remains after its
 repair. ``check_antennas``, which that stop reads, found the one net of the
@@ -452,6 +453,16 @@ cycle, so a glitch inside a cycle is not seen.
 
 Mutants
 -------
+
+On release 2.1's RTL, in its clean run (``runs/release-2.1.rst``), the
+default draws of both levels passed the bar with the survivors of the table
+below: the chip's #6, #19 and #27 in the main draw and #96, #99 and #103 in
+the control draw (with #98 set aside by rule and redrawn), and the
+partition's #15 in the main draw and #95, #103 and #105 in the control
+draw. No mutant of the counter banks' new enables survived. The bank with
+every enable stuck at 1 is the ungated bank, which ``tests/run_bank_equiv.sh``
+proves equal to the gated one, so those mutants are equivalent and no test
+can catch them (DR-37).
 
 On release 2.0's RTL the sign-off mutant check (``signoff run --only
 mutants``, default draw) of the chip configuration caught 27 of 30 mutants in

@@ -503,3 +503,47 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 1.764 mm² die, 55% used
+   * - `Release 2.1 first clean run <release-2.1-first-clean-run.rst>`_
+     - partition
+     - ``2f87bdc``
+     - make signoff from an empty folder: whole sign-off (OPEN: the power
+       goal, 7.263 mW)
+     - +0.118 (sign-off)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 55% used
+   * - `Release 2.1 first clean run <release-2.1-first-clean-run.rst>`_
+     - top, release 2.1
+     - ``2f87bdc``
+     - own checks (CLOCK FAIL: lockup latches' falling-edge skew 0.505 ns),
+       whole sign-off (OPEN: the 'tool:' routing row, the partition's
+       verdict, the power goal at 53.682 mW)
+     - +0.082 (sign-off); +0.092 (flat)
+     - 0
+     - +0.074 (sign-off); +0.038 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die
+   * - `Release 2.1 clean run <release-2.1.rst>`_
+     - partition
+     - ``758979f``
+     - make signoff from an empty folder: whole sign-off (PASS, 5.630 mW)
+     - +0.094 (sign-off)
+     - 0
+     - +0.016 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 55% used
+   * - `Release 2.1 clean run <release-2.1.rst>`_
+     - top, release 2.1
+     - ``758979f``
+     - own checks (all pass), views, whole sign-off (OPEN: the 'tool:'
+       routing row alone; 47.533 mW)
+     - +0.139 (sign-off); +0.112 (flat)
+     - 0
+     - +0.038 (sign-off); +0.031 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die

@@ -4,7 +4,9 @@ Release 2.1 build
 Release 2.1 rebuilds both levels' clock trees for their load (the
 specification, section "Clock structure", subsection "Clock tree plan
 (release 2.1)"). This record holds the three runs that built it. None of
-them is a clean ``make signoff`` of the final commit, which is still to run.
+them is a clean ``make signoff``. The clean runs that followed are
+``runs/release-2.1-first-clean-run.rst`` (the trees of this build) and
+``runs/release-2.1.rst`` (the release, with the counter banks' gates).
 
 The runs
 --------
@@ -308,8 +310,8 @@ Largest slew at a partition rx pin              2.630 ns   1.975 ns        0.811
 Not run
 -------
 
-* A clean ``make signoff`` of the final commit. It takes about three and a
-  half hours and starts from an empty build folder.
-* ``make views`` on release 2.1.
+* A clean ``make signoff`` of the build's last commit. It ran afterwards
+  (``runs/release-2.1-first-clean-run.rst``), as did the release's
+  (``runs/release-2.1.rst``) with ``make views``.
 * The chip on run 3's partition. Its sign-off and own checks ran only on run
   2's.

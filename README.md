@@ -16,16 +16,33 @@ SRAMs.
 
 ## Status
 
-`main` holds release 2.1, whose clock trees are sized for their load at both levels in place of
-the kit's largest buffer throughout, with no dummy loads, a balancing step in the partition and
-the tree buffers kept within the Liberty fanout of 8 (the specification's section "Clock
-structure"). Its three build runs ([release 2.1 build](runs/release-2.1-build.rst)) gave the
-partition 7.263 mW of power at sign-off against 10.506 mW in release 2.0 (goal 7.0 mW, open in
-`tb/pending`) and the chip 53.579 mW against 67.073 mW (goal 52.0 mW, open), every other check of the partition passing on the final partition ECO, and a chip
-on the previous partition ECO with every own check passing: insertion 5.638 ns, domain skew
-0.648 ns, flat setup +0.115 ns and hold +0.038 ns. A clean `make signoff` of the final commit has
-not run yet, so release 2.0 stays the last release signed off from a clean checkout. The testbench
-under `tb/` is held unchanged by the lock.
+`main` holds release 2.1, commit `758979f`. Its clock trees are sized for their load at both
+levels in place of the kit's largest buffer throughout, with no dummy loads, a balancing step in
+the partition and the tree buffers kept within the Liberty fanout of 8 (the specification's
+section "Clock structure"). The counter banks' pipeline registers load only with a valid
+operation, so that synthesis gates their clocks, and the four lockup latches of the chip's scan
+chains take the readout region's free branch. The testbench under `tb/` is held unchanged by the
+lock.
+
+`make signoff`, run in a clean clone of commit `758979f` with an empty build folder
+([release 2.1 clean run](runs/release-2.1.rst)), gave:
+
+- `hist_partition`: `SIGNOFF PASS` (28 passed), with 5.630 mW of power against the goal of
+  7.0 mW (10.506 mW in release 2.0).
+- `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing), with 47.533 mW against the goal of
+  52.0 mW (67.073 mW in release 2.0). The one open item is the `top_layer` row of the pending
+  list, whose reason starts with 'tool:': sign-off counts the kit's bond pads, drawn on TopMetal2,
+  as routing of the 106 chip ports, while no signal or clock wire of the chip runs above
+  TopMetal1. The chip is therefore not signed off.
+- The project's own checks, all passing: flat timing (`FLAT PASS`), the per-region clock report
+  (`CLOCK PASS`), the scan shift simulation (8 passed), the four-state reset simulation (211
+  passed), the testbench on the flat routed netlists (2 passed) and the top-layer check
+  (`TOPLAYER PASS`).
+
+`make views` then collected the hand-off views (30 files, `CLOCK PASS`). The first clean run of release 2.1, of commit
+`2f87bdc` without the bank gates and with the latches on their flops' nets, missed the partition's
+power goal (7.263 mW) and the top region's falling-edge skew at the latches (0.505 ns against
+0.5, [first clean run](runs/release-2.1-first-clean-run.rst)).
 
 Release 2.0 clocks every register of the chip from the rising edge of `core_clk`: the 17 output
 registers take the readout region's clock with an enable on the edges at which `out_clk` falls,
@@ -33,8 +50,8 @@ in place of the divided clock from a falling-edge register of releases 1.0 and 1
 register and SRAM lies within the 5.9 ns insertion limit. The `scan_out` gates of release 1.1 are
 part of the pad ring's RTL.
 
-`make signoff`, run in a clean clone of commit `e638b40` with an empty build
-folder ([release 2.0 clean run](runs/release-2.0.rst)), gave:
+Release 2.0, commit `e638b40`: `make signoff` in a clean clone with an empty build folder
+([release 2.0 clean run](runs/release-2.0.rst)) gave:
 
 - `hist_partition`: `SIGNOFF PASS` (28 passed), with the figures of release 1.0's partition.
 - `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing). The one open item is the `top_layer`
@@ -64,37 +81,37 @@ specification's section "Clock structure").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core, rx and output clocks | 115, 100 and 57.5 MHz | met at every corner in both levels' sign-off | release 2.0 |
+| Core, rx and output clocks | 115, 100 and 57.5 MHz | met at every corner in both levels' sign-off | release 2.1 |
 | Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload`, [runs/signoff.csv](runs/signoff.csv) |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
-| Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.311 ns, hold +0.015 ns | release 2.0 |
-| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.095 ns (functional, slow), hold +0.080 ns (fast) | release 2.0 |
+| Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.094 ns, hold +0.016 ns | release 2.1 |
+| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.139 ns (functional, slow), hold +0.038 ns (fast) | release 2.1 |
 | The same, release 1.0 and release 1.1 | 0 ns | setup +0.128 and +0.130 ns, hold +0.108 ns | sixth clean run |
-| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.094 ns slow, hold +0.011 ns fast; shift: setup +2.330 ns slow, hold +0.011 ns fast | release 2.0 |
+| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.112 ns slow, hold +0.031 ns fast; shift: setup +2.138 ns slow, hold +0.031 ns fast | release 2.1 |
 | Setup uncertainty; hold uncertainty | 3% of each period; 50 ps | in the constraints of both modes; held by sign-off's sdc check | `constraints/` |
-| core_clk insertion delay, every register and SRAM at its active edge | at most 5.9 ns | 5.757 ns slow (a scan lockup latch, falling edge), 2.445 ns fast; 5.173 ns at the latest rising-edge sink | release 2.0 |
+| core_clk insertion delay, every register and SRAM at its active edge | at most 5.9 ns | 5.825 ns slow (a scan lockup latch, falling edge), 2.463 ns fast; 5.087 ns at the latest rising-edge sink | release 2.1 |
 | The same, release 1.0 and release 1.1 | at most 5.9 ns | missed: 7.348 ns at the output registers on `out_div_clk`, 5.989 ns at the falling-edge divider | sixth clean run, new clock report |
-| Trunk latency across the five regional gates | within 0.3 ns | spread 0.220 ns slow, 0.148 ns fast | release 2.0 |
-| core_clk skew within a region | 0.5 ns | partitions 0.377 ns, readout region 0.351 ns slow; 0.175 and 0.137 ns fast | release 2.0 |
-| core_clk skew across the domain | 0.8 ns | 0.764 ns slow, 0.259 ns fast | release 2.0 |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 3.090 ns and 0.074 ns slow | release 2.0 |
-| core_clk registers behind a regional gate | at least 90% | 94.585% | release 2.0 |
-| Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | release 2.0 |
-| Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | release 2.0 |
-| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +1.663 ns slow, +1.213 ns fast; hold +4.572 ns slow, +5.983 ns fast (flat, worst pin) | release 2.0 |
+| Trunk latency across the five regional gates | within 0.3 ns | spread 0.219 ns slow, 0.121 ns fast | release 2.1 |
+| core_clk skew within a region | 0.5 ns | partitions 0.280 ns, readout region 0.320 ns (rising edge) and 0.060 ns (the lockup latches, falling edge) slow; 0.130, 0.125 and 0.030 ns fast | release 2.1 |
+| core_clk skew across the domain | 0.8 ns | 0.581 ns slow, 0.220 ns fast | release 2.1 |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.958 ns and 0.204 ns slow | release 2.1 |
+| core_clk registers behind a regional gate | at least 90% | 94.560% | release 2.1 |
+| Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | release 2.1 |
+| Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | release 2.1 |
+| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +1.521 ns slow, +1.196 ns fast; hold +4.726 ns slow, +6.022 ns fast (flat, worst pin) | release 2.1 |
 | Partition die area, at 52% from the frozen RTL | at most 1,764,000 um² | 1,763,642 um² (1581.60 x 1115.10 um) | [runs/signoff.csv](runs/signoff.csv) |
 | Chip die area, pad-limited square | at most 19,054,000 um² | 19,053,225 um² (4365 um square) | [runs/signoff.csv](runs/signoff.csv) |
-| Top cells of its own | about 11,000 | 3,455 synthesized, 6,700 placed after routing | release 2.0 |
-| Chip cells, and SRAMs | about 75,000, and 18 | 77,080 cells of every level counted by sign-off, and 18 | release 2.0 |
-| Partition power, sign-off, workload at the typical corner | at most 7.0 mW (goal) | open: 7.263 mW (10.506 mW in release 2.0) | release 2.1 build, run 3 |
-| Chip power, sign-off, workload at the typical corner | at most 52.0 mW (goal) | open: 53.579 mW (67.073 mW in release 2.0, 67.304 mW in release 1.0) | release 2.1 build, run 2 |
-| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | release 2.0 |
-| Exceptions on `scan_out` in the functional constraints | none | none (19 exceptions, one of them the output port's multicycle hold) | release 2.0 |
-| Sign-off, release 2.1 | SIGNOFF PASS at both levels | not yet from a clean run: the final partition passes every check but the power goal (open) and the record against release 2.0's figures; the chip was signed off only on the previous partition ECO (FAIL on that partition's verdict) | release 2.1 build |
+| Top cells of its own | about 11,000 | 3,455 synthesized, 6,558 placed after routing | release 2.1 |
+| Chip cells, and SRAMs | about 75,000, and 18 | 77,116 cells of every level counted by sign-off, and 18 | release 2.1 |
+| Partition power, sign-off, workload at the typical corner | at most 7.0 mW (goal) | 5.630 mW (10.506 mW in release 2.0) | release 2.1 |
+| Chip power, sign-off, workload at the typical corner | at most 52.0 mW (goal) | 47.533 mW (67.073 mW in release 2.0, 67.304 mW in release 1.0) | release 2.1 |
+| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | release 2.1 |
+| Exceptions on `scan_out` in the functional constraints | none | none (19 exceptions, one of them the output port's multicycle hold) | release 2.1 |
+| Sign-off, release 2.1, commit `758979f` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.1 |
 | Sign-off, release 2.0, commit `e638b40` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.0 |
 | Sign-off, release 1.0 (commit `c99b6b0`) and release 1.1 (commit `1f02e79`) | SIGNOFF PASS, or OPEN on the 'tool:' routing row alone | partition PASS; both chips OPEN on the 'tool:' routing row alone | fifth and sixth clean runs |
 
-"release 2.1 build" is [runs/release-2.1-build.rst](runs/release-2.1-build.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
+"release 2.1" is the [release 2.1 clean run](runs/release-2.1.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
 [runs/fifth-clean-run.rst](runs/fifth-clean-run.rst) and "sixth clean run"
 [runs/sixth-clean-run.rst](runs/sixth-clean-run.rst). The clock figures come from the project's
 own clock report on the flat chip with extracted parasitics, at the slow corner unless the cell
@@ -108,6 +125,7 @@ The project needs these installed tools and reads the kit from `$PDK_ROOT`:
 - `signoff` (1.6d), the project's sign-off command, configured in `signoff/`
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD and Yosys (with `read_slang`)
 - Verilator 5 and Icarus Verilog 13
+- SymbiYosys (`sby`), for the counter banks' gating proof
 - KLayout, for the layout pictures, the fill and the seal ring
 - the IHP SG13G2 kit (`ihp-sg13g2` under `$PDK_ROOT`), including its SRAM and I/O libraries
 
@@ -118,7 +136,8 @@ make ci
 ```
 
 This runs the testbench, its mutants and coverage at both levels through `signoff`, the unit
-testbenches of the crossbar and banks and of the status counters (`make unit`), places the
+testbenches of the crossbar and banks and of the status counters with the counter banks' gating
+proof (`make unit`), places the
 partition (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), holds the placed partition to its floorplan and scan targets, and
 runs `signoff --early` on the placed partition and on the top's synthesized netlist. `.ci/run`
@@ -127,10 +146,10 @@ installs what it needs and calls it.
 `make signoff` rebuilds both levels from a clean checkout to their filled GDS, the chip's with its
 seal ring, and runs `signoff` on each and the project's own checks, which `signoff` does not
 make. The partition's sign-off runs while the top is built, and the own checks beside the chip's
-sign-off, each with its log in the build folder. The release 2.0 clean run took 3 hours 34
-minutes on 12 threads, with a CI run beside its first half hour: 44 minutes for the partition,
-72 more for the chip to its sealed GDS (45 of them in eight ECO rounds), and 97 more for the
-chip's sign-off ([release 2.0 clean run](runs/release-2.0.rst)). `SIGNOFF_FLAGS=--record` renews
+sign-off, each with its log in the build folder. The release 2.1 clean run took 2 hours 4
+minutes on 12 threads, with another clean run and a CI run beside its first hour: 27 minutes for
+the partition, 31 more for the chip to its sealed GDS (five ECO rounds), and 66 more for the
+chip's sign-off, most of it the DRC decks ([release 2.1 clean run](runs/release-2.1.rst)). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the figures.
 Each level's routing ends in an ECO stage
 on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`) that routes only the nets it
@@ -172,7 +191,7 @@ integration notes. `make pinout` writes that pinout again after an intended chan
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/` and `top/` units |
 | `tb/` | chip testbench and reference model, which the lock holds unchanged, and the list of open sign-off items (`tb/pending`) |
-| `tests/` | unit benches of the crossbar and banks and of the status counters, four-state reset check, scan shift simulation |
+| `tests/` | unit benches of the crossbar and banks and of the status counters, the counter banks' gating proof, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
 | `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture, pinout, hand-off views |
