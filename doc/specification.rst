@@ -222,7 +222,10 @@ From release 2.1 the operation registers of stages I, R and M, the
 registered read data and both forwarding registers load only when the stage
 that feeds them holds a valid operation. Synthesis then puts each of these
 five groups behind a clock gate, whose enable is the valid register of the
-stage before, so an idle bank's pipeline stops its clock. The entry register
+stage before, so an idle bank's pipeline stops its clock. The gates come
+from the synthesis script's clock gate pass, as every gate below the
+regional gates does, with the cell and test enable of the ``clock_gate``
+wrapper (sg13g2_slgcp_1, ``scan_en``), so the RTL holds no clock logic. The entry register
 stays ungated, because its enable would be the crossbar's grant, a
 combinational path. A held register is read only while its stage is valid,
 so the bank's outputs and SRAM accesses are those of the ungated bank

@@ -31,6 +31,25 @@ build's (``entry_word[7]``) it took 3 s. Sign-off and the project's own
 scripts run no such search, and the partition's timing views are written
 from a search without start points (``write_timing_model``, 2 s).
 
+How the gating was judged
+-------------------------
+
+The groups were chosen from sign-off's power by instance and its workload
+activity in the first clean run (``scripts/register_hold.py``), as the
+largest that hold their value in most clocked cycles. The tree-stage power
+estimate (``scripts/tree_power.tcl``) takes each pin's activity from an
+earlier workload run, and no earlier run had the new gates, so it would
+have given their subtrees the ungated clock's activity. The attempt was
+therefore judged on a partition built to the tree in a scratch clone
+(latest sink 2.580 ns against 2.506, setup +0.33 ns after the tree's
+repair) and on an estimate from the activity: the gated groups' 1.70 mW,
+clocked in about 8% of the cycles that they had been, would save about
+1.5 mW a partition. The pending rows of both power goals were taken out on
+that estimate before this run, and sign-off's power in this run then
+judged it. A review by reading of the change (DR-33 to DR-37) ran
+beside that build, with the sequential proof that became
+``tests/run_bank_equiv.sh``.
+
 Sign-off
 --------
 
