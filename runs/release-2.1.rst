@@ -23,13 +23,16 @@ The partition's flow also skips its stage reports (``SKIP_REPORT_METRICS``).
 With the new gates, the sink at the mean clock arrival that the core inputs
 count from became an rx FIFO entry, whose clock gate an input enables. The
 flow's report of paths from the registers then did not end: its global
-route step had run 12 minutes in OpenSTA's filtered arrival search when it
-was stopped, and the same search from any single register or input port of
-the tree's database did not end within 90 s, while the search without a
-start point took 3 s. With the reference pin set by hand to the release 2.1
-build's (``entry_word[7]``) it took 3 s. Sign-off and the project's own
-scripts run no such search, and the partition's timing views are written
-from a search without start points (``write_timing_model``, 2 s).
+route step had spent over 40 minutes in OpenSTA's filtered arrival search
+when it was stopped. On the tree's database, the same report from all
+registers, from one bank register, from one other register or from the
+``rx_frame`` input did not end within 90 to 150 s, while the report without
+a start point took 3 s. With the reference pin set by hand to the release
+2.1 build's (``entry_word[7]``) the report from all registers took 3 s. In
+this run sign-off's timing, the views (``write_timing_model``) and the
+project's scripts all finished. The one project script that starts a
+report at a point, the pinout of ``make views``, reads the top's
+constraints, which have no such reference pin.
 
 How the gating was judged
 -------------------------
@@ -186,7 +189,7 @@ Top cells, synthesized; placed                         3,455; 6,540     3,455; 6
 The clock figures come from the project's clock report on the flat chip
 with extracted parasitics, the output port's from flat timing (worst pin).
 The latches now sit on the free branch at 5.764 to 5.825 ns. They stand
-0.75 to 0.81 ns after the free branch's rising-edge sinks, since the pad
+0.75 to 0.81 ns after the free branch's latest rising-edge sink, since the pad
 passes the falling edge later, and the latest of them sets the insertion,
 0.075 ns below the limit of 5.9 ns. The first clean run's latest latch had
 0.228 ns. The free branch's sinks came out 0.16 to 0.22 ns later than in
@@ -197,7 +200,7 @@ follow.
    :alt: Release 2.1 top clock tree: partitions and SRAMs in blue, tree buffers by size, clock gates purple, the four lockup latches as large blue squares on the readout region's free branch, clock nets green
 
 The top's clock tree (``scripts/clock_tree_picture.tcl`` on the routed
-top), with the lockup latches at the places of the first clean run and
+top), with the lockup latches near their places of the first clean run and
 their nets now drawn from the free branch.
 
 Pad nets
@@ -267,8 +270,8 @@ Partition: synthesis 02:49, placement 02:55, tree 02:56, detailed route
 03:07, ECO 03:13, views 03:16. Chip: synthesis 03:16, placement and tree
 03:20, detailed route 03:27, ECO 03:44 (five rounds), seal ring and fill
 03:47. The chip's sign-off and the own checks then ran beside each other
-until 04:53. The first clean run of release 2.1 and a CI rehearsal ran
-beside the partition's stages.
+until 04:53. The end of the first clean run of release 2.1 ran beside the
+partition's stages, and a CI rehearsal beside the chip's.
 
 Not checked
 -----------
