@@ -16,7 +16,9 @@ SRAMs.
 
 ## Status
 
-`main` holds release 2.1, commit `758979f`. Its clock trees are sized for their load at both
+`main` holds release 2.1, built from commit `758979f`. The commits after it add the run records,
+documents, the counter banks' gating proof and picture scripts, and change nothing that the build
+reads. Release 2.1's clock trees are sized for their load at both
 levels in place of the kit's largest buffer throughout, with no dummy loads, a balancing step in
 the partition and the tree buffers kept within the Liberty fanout of 8 (the specification's
 section "Clock structure"). The counter banks' pipeline registers load only with a valid
