@@ -17,8 +17,9 @@ SRAMs.
 ## Status
 
 `main` holds release 2.1, built from commit `758979f`. The commits after it add the run records,
-documents, the counter banks' gating proof and picture scripts, and change nothing that the build
-reads. Release 2.1's clock trees are sized for their load at both
+documents, the counter banks' gating proof, report and picture scripts, the sign-off figures of its
+run (`runs/signoff.csv`) and the wording of the 'tool:' pending row, and change no RTL,
+constraint or flow setting. Release 2.1's clock trees are sized for their load at both
 levels in place of the kit's largest buffer throughout, with no dummy loads, a balancing step in
 the partition and the tree buffers kept within the Liberty fanout of 8 (the specification's
 section "Clock structure"). The counter banks' pipeline registers load only with a valid
