@@ -83,7 +83,7 @@
       "+test=framing",
       "+test=spi",
       "+test=test_mode",
-      "+test=hit_maps"
+      "+test=hit_maps", "+test=soft_reset"
     ]
   },
   "spec": "doc/interface.rst",

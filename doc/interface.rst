@@ -412,15 +412,19 @@ Resets
        once its ``READY`` is set.
    * - ``CONTROL.PORT_RESET[i]`` set
      - port i input path
-     - Port i's capture logic, FIFOs, record splitter and tree decoders are
-       held in reset for as long as the bit is set, in both the rx and the
-       core clock domain. The event in progress is discarded without a
-       ``DROPS`` count, and records already decoded are histogrammed. Bank
-       contents, counters and readout are unaffected. After the bit is
-       cleared, the port accepts the first header that follows its return to
-       ready (within 8 ``rx_clk`` cycles).
+     - Port i's FIFOs, record splitter and tree decoders, and the rx side's
+       choice to keep an event, are held in reset for as long as the bit is
+       set, in both the rx and the core clock domain. The port's count of
+       the payload words of the event on the link keeps running, from the
+       header's W, so the event in progress and every event whose header
+       arrives while the bit is set are discarded up to their last payload
+       word, also past the release, without a ``DROPS`` count. Records
+       already decoded are histogrammed. Bank contents, counters and readout
+       are unaffected. After the bit is cleared, the port accepts the first
+       header that follows its return to ready (within 8 ``rx_clk`` cycles).
 
-A reset of the rx clock domain alone comes only from ``PORT_RESET``. The
+A reset of the rx clock domain alone comes only from ``PORT_RESET``, and
+only ``rst_n`` resets the count of payload words. The
 output clock domain has no reset of its own and follows ``rst_n``. While any
 part of a port is in reset the port accepts no word, and the readout path
 accepts no request before the banks are clear.

@@ -412,17 +412,25 @@ Reset network                  Made from                                 Scope
 =============================  ========================================  ===========================
 region core reset              ``core_rst_n``, registered twice in the   every core register of the
                                region                                    region
-partition rx reset             ``rst_n`` and the port's ``PORT_RESET``,  capture logic and FIFO
-                               synchronized into ``rx_clk``              write side
+partition rx reset             ``rst_n`` and the port's ``PORT_RESET``,  ready and enable
+                               synchronized into ``rx_clk``              synchronizers, event keep
+                                                                         flag, FIFO write side and
+                                                                         drop count
+partition rx count reset       ``rst_n`` alone, synchronized into        link word capture and the
+                               ``rx_clk``                                count of payload words
 input path reset               the core reset and ``PORT_RESET``         FIFO read side, splitter
                                                                          and decoders
 =============================  ========================================  ===========================
 
 A port's soft reset (``CONTROL.PORT_RESET``) resets its rx and core input
-path alone. It drops the event in progress and keeps the bank contents. After
-a reset of either side, the FIFO write side stays closed until a core-ready
-flag has crossed into the rx domain, and it opens at the next header. No port
-accepts a word while the logic behind it is in reset.
+path alone, except the count of payload words. That count follows every
+header and its W words through the soft reset, so that no word of an event
+is taken as a header after the release: the event in progress, and each
+event whose header arrives during the soft reset, is dropped up to its last
+word. The soft reset keeps the bank contents. After a reset of either side,
+the FIFO write side stays closed until a core-ready flag has crossed into the
+rx domain, and it opens at the next header. No port accepts a word while the
+logic behind it is in reset.
 
 When ``test_mode`` is high, a ``reset_mux`` at the root of every reset network
 (each region's core reset, each rx reset, each input path reset) selects the

@@ -97,9 +97,9 @@ reason = "a FIFO word is read only after the write pointer that covers it has cr
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_port_reset"]
-to = ["u_rx_port.u_rx_reset_sync.*"]
+to = ["u_rx_port.u_rx_reset_sync.*", "u_rx_port.u_rx_count_reset_sync.*"]
 modes = ["func"]
-reason = "the chip reset pin and the port soft reset assert the rx reset at once and release it through the rx reset synchronizer"
+reason = "the chip reset pin and the port soft reset assert the rx reset at once and release it through the rx reset synchronizer; the chip reset pin alone asserts the reset of the link word and the event's word count and releases it through a second synchronizer on rx_clk"
 
 [[crossing]]
 scheme = "other"

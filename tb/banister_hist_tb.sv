@@ -2044,6 +2044,108 @@ module banister_hist_tb;
       readout_exact("hit_maps");
     endtask
 
+    // Soft resets against the event framing and the stopped region clock, on port 0. An event of 255 words
+    // whose payload word 246 has frame high and reads as a header of one record, followed by that record:
+    // the port must count its payload words through a soft reset, so that the look-alike is never a header.
+    static function link_event look_alike_event(int port, output link_event inner);
+      record_t record;
+      link_event event_out;
+      record.region = window_register[port] + 10'd62;
+      record.hits = 16'h0100;
+      record.tots = 64'h0;
+      record.tots[8*4 +: 4] = 4'd9;
+      inner = build_event('{record}, -1, 4'h0, 0, random);
+      if (inner.words.size() != 3 || inner.words[0] != 17'h1_0102) begin
+        $display("ERROR look-alike record takes %0d words with header %h, expected 3 and 1_0102", inner.words.size(),
+                 inner.words[0]);
+      end
+      event_out = build_event('{}, 255, 4'h0, 0, random);
+      for (int index = 0; index < 3; index++) begin
+        event_out.words[1 + 246 + index] = inner.words[index];
+      end
+      return event_out;
+    endfunction
+
+    static task automatic test_soft_reset();
+      link_event long_event;
+      link_event inner;
+      link_event event_out;
+      realtime start;
+      realtime expected_commit;
+      realtime set_commit;
+      realtime lead;
+      logic [15:0] status;
+      // a write's 24th rising edge comes 47 half periods after it starts
+      configure(10'd0, 10'd0, 10'd0, 10'd0, 4'h1);
+      wait_core(100);
+
+      note("soft_reset: PORT_RESET[0] set 100 ns after the header of a 255-word event, cleared 2.1 us later");
+      long_event = look_alike_event(0, inner);
+      start = $realtime;
+      expected_commit = start + 47.0 * spi.half_period;
+      link_hold(0, expected_commit - 110.0);
+      link_push(0, long_event);
+      model[0].count_event();
+      register_write(REG_CONTROL, 16'h0011);
+      set_commit = spi.commit_time;
+      register_write(REG_CONTROL, 16'h0001);
+      lead = set_commit - long_event.header_time;
+      if (lead < 95.0 || lead > 115.0) begin
+        fatal($sformatf("soft_reset: the reset's 24th edge came %0.1f ns after the header, not about 100", lead));
+      end
+      note($sformatf("soft_reset: set %0.1f ns after the header, cleared at payload word %0d", lead,
+                     int'((spi.commit_time - long_event.header_time) / RX_PERIOD_NS) - 1));
+      wait_links_idle(300);
+      check_counters("soft_reset: reset inside the event");
+      readout_exact("soft_reset: reset inside the event");
+
+      note("soft_reset: the header of a 255-word event 100 ns after PORT_RESET[0] is set, cleared 2.1 us later");
+      long_event = look_alike_event(0, inner);
+      start = $realtime;
+      expected_commit = start + 47.0 * spi.half_period;
+      link_hold(0, expected_commit + 90.0);
+      link_push(0, long_event);
+      register_write(REG_CONTROL, 16'h0011);
+      set_commit = spi.commit_time;
+      register_write(REG_CONTROL, 16'h0001);
+      lead = long_event.header_time - set_commit;
+      if (lead < 85.0 || lead > 105.0) begin
+        fatal($sformatf("soft_reset: the header came %0.1f ns after the reset's 24th edge, not about 100", lead));
+      end
+      note($sformatf("soft_reset: header %0.1f ns after the set, cleared at payload word %0d", lead,
+                     int'((spi.commit_time - long_event.header_time) / RX_PERIOD_NS) - 1));
+      wait_links_idle(300);
+      check_counters("soft_reset: header in the reset");
+      readout_exact("soft_reset: header in the reset");
+
+      // the port takes whole events again
+      event_out = random_event(0, 3, 16);
+      model[0].add_event(event_out, -1);
+      link_push(0, event_out);
+      wait_links_idle(300);
+
+      // a soft reset while the partition's clock is stopped, after words have passed its FIFO: the design's
+      // assertions stay on
+      note("soft_reset: PORT_RESET[0] with the partition's clock stopped");
+      register_expect(REG_GATE_ENABLE, GATE_RESET, 16'h001F, "soft_reset: gating allowed");
+      for (int round = 0; round < 2; round++) begin
+        event_out = build_event('{inner.records[0]}, -1, 4'h0, 0, random);
+        model[0].add_event(event_out, -1);
+        link_push(0, event_out);
+        wait_links_idle(100);
+        expect_status(9'h001, 9'h011, "soft_reset: port 0 ready and its clock stopped before the reset");
+        register_write(REG_CONTROL, 16'h001F);
+        register_write(REG_CONTROL, 16'h000F);
+        wait_core(100);
+      end
+      event_out = build_event('{inner.records[0]}, -1, 4'h0, 0, random);
+      model[0].add_event(event_out, -1);
+      link_push(0, event_out);
+      wait_links_idle(300);
+      check_counters("soft_reset: reset with the clock stopped");
+      readout_exact("soft_reset: reset with the clock stopped");
+    endtask
+
     // Verdict, read here rather than in the run block, whose own writes Verilator may assume still hold
     static task automatic finish_run();
       int total;
@@ -2161,6 +2263,7 @@ module banister_hist_tb;
       "spi": steps::test_spi();
       "test_mode": steps::test_test_mode();
       "hit_maps": steps::test_hit_maps();
+      "soft_reset": steps::test_soft_reset();
       default: steps::fatal({"unknown test ", test_name});
     endcase
 

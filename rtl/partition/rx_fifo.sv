@@ -91,8 +91,11 @@ module rx_fifo (
       ((write_gray ^ $past(write_gray)) & ((write_gray ^ $past(write_gray)) - 4'd1)) == 4'd0
   );
 
+  // The read pointer moves on the gated clock, which can stop across a reset; sampled on the free
+  // clock, which runs through the reset, the check compares the pointer after the reset with its
+  // reset value and never with its value before the reset, and still sees every edge of read_clk
   read_gray_step : assert property (
-    @(posedge read_clk) disable iff (!read_rst_n)
+    @(posedge sync_clk) disable iff (!read_rst_n)
       ((read_gray ^ $past(read_gray)) & ((read_gray ^ $past(read_gray)) - 4'd1)) == 4'd0
   );
 

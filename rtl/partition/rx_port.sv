@@ -28,6 +28,7 @@ module rx_port (
   logic        rx_reset_request_n;
   logic        rx_reset_source_n;
   logic        rx_rst_n;
+  logic        rx_count_rst_n;
 
   logic [15:0] capture_data;
   logic        capture_frame;
@@ -79,9 +80,18 @@ module rx_port (
     .rst_n_out (rx_rst_n)
   );
 
+  // The chip reset alone, released on rx_clk, for the link word and the count of the event's
+  // words, which run through a soft reset so that the rest of an event is never read as headers
+  reset_sync u_rx_count_reset_sync (
+    .clk       (rx_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rx_count_rst_n)
+  );
+
   // Capture the link word
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
+  always_ff @(posedge rx_clk or negedge rx_count_rst_n) begin
+    if (!rx_count_rst_n) begin
       capture_data  <= '0;
       capture_frame <= 1'b0;
     end else begin
@@ -113,17 +123,24 @@ module rx_port (
   assign drop_word   = word_wanted && target_full;
   assign fifo_word   = {is_header, capture_data};
 
+  // The count of the event's words, on the chip reset alone: during a soft reset it follows
+  // every header and its payload, and the port discards them since keep_event is held low
+  always_ff @(posedge rx_clk or negedge rx_count_rst_n) begin
+    if (!rx_count_rst_n) begin
+      payload_left <= '0;
+    end else if (is_header) begin
+      payload_left <= capture_data[7:0];
+    end else if (payload_left != 8'd0) begin
+      payload_left <= payload_left - 8'd1;
+    end
+  end
+
+  // Keep or ignore the event, and the write side's parity, on the soft reset too
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      payload_left <= '0;
       keep_event   <= 1'b0;
       write_parity <= 1'b0;
     end else begin
-      if (is_header) begin
-        payload_left <= capture_data[7:0];
-      end else if (payload_left != 8'd0) begin
-        payload_left <= payload_left - 8'd1;
-      end
       if (is_header) begin
         keep_event <= write_word;
       end else if (drop_word) begin
