@@ -45,7 +45,9 @@ Power-up and reset
    keep ``rst_n`` low until both are within their ranges.
 2. Start ``core_clk`` and the rx clocks of the ports that you use, then
    release ``rst_n``. The release may be asynchronous, because the chip
-   synchronizes it.
+   synchronizes it. Each link must restart at an event boundary with
+   ``rst_n``: an event in progress when ``rst_n`` rises must carry no frame
+   bit in the rest of its payload.
 3. Wait for ``STATUS.READY`` to read 0xF. The chip first writes zero to all
    16 histogram banks, which takes at most 600 core cycles (5.2 us, the
    Banister-HIST interface, section "Histograms"). Headers that arrive
@@ -93,8 +95,9 @@ interface, sections "Resets" and "SPI register port"):
      - After the release
    * - ``out_clk``
      - low
-     - toggles at half the core clock from the edge on which the regions
-       leave reset
+     - toggles at half the core clock; first rises on the fifth
+       ``core_clk`` edge after ``rst_n`` rises (the sixth when the
+       synchronizer resolves late)
    * - ``out_valid``, ``out_data``
      - low and zero
      - low and zero until a readout sends a record
@@ -242,9 +245,19 @@ Running a scan step
    0 once every partition is idle. Otherwise wait 1 us, which is ample for
    the 16 words and the few records that a port can hold.
 6. Write 1 to ``READOUT.START`` (0x03) and capture the output port until the
-   trailer. A readout takes 142 us for empty histograms and up to 570 us
-   when every pixel has hits (the Banister-HIST specification, section
-   "Readout"). ``READOUT.BUSY`` falls after the trailer's last beat.
+   trailer. From the 24th rising edge of the ``START`` write to the
+   trailer's last beat, an empty readout takes 20,497 core cycles
+   (178.2 us) with the reset value of ``GATE_ENABLE`` and 18,448 core cycles
+   (160.4 us) with ``GATE_ENABLE`` 0, and a readout of 8192 non-zero words
+   takes 65,561 to 65,562 core cycles (570.1 us), as measured in the
+   testbench on the RTL. A partition answers 7 core cycles after it accepts
+   a read-and-clear, and the engine sends the next one to that partition 9
+   cycles after the last, or 10 when the partition's clock stops between
+   them, so the 2048 words of each partition take 18,432 or up to 20,480
+   core cycles. Every non-zero word adds a record of 8 core cycles at the
+   output port, 65,536 for all 8192 (the Banister-HIST specification,
+   section "Readout"). ``READOUT.BUSY`` falls after the trailer's last
+   beat.
 7. Read ``EVENTS{i}``, ``DROPS{i}`` and ``SKIPS{i}``. ``DROPS`` must be 0 for
    a complete step, and the trailer's record count must equal the number of
    pixel records that you captured.
@@ -293,8 +306,10 @@ Clock gating
 
 Each partition and the readout region has its own clock gate.
 ``GATE_ENABLE`` (0x02) resets to 0x1F, which allows all five regions to stop
-their clocks when idle. Gating costs no data and no transfer, and a request
-to a stopped region waits two core cycles. Clear a bit to keep that region's
+their clocks when idle. Gating costs no data and no transfer. A
+read-and-clear to a partition whose clock is stopped is accepted on the
+second core edge after ``ro_req_valid`` rises, one cycle later than with its
+clock running. Clear a bit to keep that region's
 clock running, for example to measure power without gating. The status
 counters and the SPI front end run on an ungated clock and work with any
 setting. ``STATUS`` bits [8:4] show which region clocks run. Bit 8 (the

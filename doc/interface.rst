@@ -173,7 +173,8 @@ header normally.
 
 If an event's W words hold fewer than R complete records, the complete ones
 are histogrammed and the rest of the event is discarded. Words beyond the
-last record are discarded as padding.
+last record are discarded as padding. A record that is not complete is not
+counted in ``SKIPS``.
 
 Event counting
 ~~~~~~~~~~~~~~
@@ -182,8 +183,8 @@ Event counting
 only when it is enabled (``CONTROL.PORT_ENABLE``), out of reset and ready
 (``STATUS.READY``). A header that arrives otherwise is ignored together with
 its payload, and is not counted anywhere. A change of ``PORT_ENABLE`` takes
-effect within 400 ns of the SPI transfer that writes it, at the next header,
-so the event in progress is completed.
+effect within 400 ns of the 24th rising edge of the transfer that writes it,
+at the next header, so the event in progress is completed.
 
 Throughput
 ~~~~~~~~~~
@@ -304,8 +305,9 @@ sampled by ``core_clk`` through synchronizers, so ``spi_sclk`` may run up to
 A transfer is 24 bits while ``spi_cs_n`` is low: a write bit (1 for write, 0
 for read), a 7-bit register address and 16 data bits, each MSB first. A read
 returns the register's value, captured after the eighth rising edge, on
-``spi_miso`` during the last 16 bits. A write takes effect after the 24th
-rising edge. A transfer that ends before 24 bits has no effect.
+``spi_miso`` during the last 16 bits. A write takes effect within 6 core
+cycles of the 24th rising edge. A transfer that ends before 24 bits has no
+effect.
 ``spi_cs_n`` must stay high for at least 100 ns between transfers, and
 ``spi_miso`` goes low at most 3 core cycles after ``spi_cs_n`` rises and
 stays low while ``spi_cs_n`` is high. The port accepts a transfer that starts
@@ -315,7 +317,7 @@ Registers
 ~~~~~~~~~
 
 Unmapped addresses read zero, and writes to them or to read-only registers are
-ignored.
+ignored. Bits outside the fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +351,7 @@ ignored.
      - ``STATUS``
      - R
      - 
-     - [3:0] ``READY`` per port, [8:4] clock running per region (partitions 0 to 3, readout region)
+     - [3:0] ``READY`` per port: the banks are clear and the port's core side is out of reset; it does not wait for ``rx_clk``. [8:4] clock running per region (partitions 0 to 3, readout region)
    * - 0x05
      - ``SCAN_STEP``
      - RW
@@ -382,7 +384,10 @@ clearing write, the counter reads 1 afterwards. The counters run on an
 ungated clock, so they count whatever the gate enables.
 
 A ``WINDOW`` write takes effect for the records that the port parses after
-the write. Records of an event may fall on either side of it.
+the write. Records of events that start 400 ns after the 24th rising edge of
+a ``WINDOW`` write use the new window, and records of events whose last word
+arrived 600 core cycles before that edge use the old one. Records of an event
+between the two may fall on either side of it.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -392,8 +397,9 @@ FIFO) has its own clock gate. With its ``GATE_ENABLE`` bit set, a region's
 clock stops when the region is idle and restarts on a wake request: words in
 its input FIFO, a readout request or, for the readout region, an SPI transfer
 or a busy readout. With the bit clear, the region's clock always runs. Gating
-costs no data and no transfer. A request to a stopped region waits two core
-cycles for its clock.
+costs no data and no transfer. A read-and-clear to a partition whose clock is
+stopped is accepted on the second core edge after ``ro_req_valid`` rises, one
+cycle later than with its clock running.
 
 Resets
 ------
@@ -409,7 +415,9 @@ Resets
      - All registers take their reset values, ``out_clk`` stops low and
        ``out_valid`` is low. After release, every region leaves reset on the
        same core cycle, the banks are cleared, and each port accepts headers
-       once its ``READY`` is set.
+       once its ``READY`` is set. Each link must restart at an event boundary
+       with ``rst_n``: an event in progress when ``rst_n`` rises must carry
+       no frame bit in the rest of its payload.
    * - ``CONTROL.PORT_RESET[i]`` set
      - port i input path
      - Port i's FIFOs, record splitter and tree decoders, and the rx side's
@@ -420,8 +428,9 @@ Resets
        arrives while the bit is set are discarded up to their last payload
        word, also past the release, without a ``DROPS`` count. Records
        already decoded are histogrammed. Bank contents, counters and readout
-       are unaffected. After the bit is cleared, the port accepts the first
-       header that follows its return to ready (within 8 ``rx_clk`` cycles).
+       are unaffected. After the bit is cleared, the port accepts every
+       header that starts 8 ``rx_clk`` cycles after the write that clears
+       the bit has taken effect.
 
 A reset of the rx clock domain alone comes only from ``PORT_RESET``, and
 only ``rst_n`` resets the count of payload words. The
@@ -453,7 +462,7 @@ Requests that meet
    * - a port soft reset during an event
      - the rest of the event is discarded
    * - a readout request to a partition whose clock is stopped
-     - accepted two cycles later, when its clock runs
+     - accepted on the second core edge after ``ro_req_valid`` rises, one cycle later than with its clock running
    * - a clearing write and an event on one counter
      - the counter reads 1
    * - ``READOUT.START`` while busy
@@ -500,7 +509,7 @@ All pins are in the ``core_clk`` domain except those marked otherwise.
      - the partition's clock is stopped
    * - ``sts_ready``
      - out
-     - the banks are clear and the port is out of reset
+     - the banks are clear and the port's core side is out of reset; it does not wait for ``rx_clk``
    * - ``sts_event``, ``sts_drop``, ``sts_skip``
      - out
      - one-cycle pulses: a header accepted, an event dropped, a record skipped

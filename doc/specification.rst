@@ -271,13 +271,21 @@ Readout
 
 A readout reads and clears 2048 words per partition. The engine keeps one
 read-and-clear in flight per partition, which lets the responses go
-untagged, and interleaves the four partitions. With about eight core cycles
-from request to response, the scan of all 8192 words takes about
-2048 x 8 = 16,384 core cycles (142 us). The output port sends a record as
-four beats of ``out_clk`` at 57.5 MHz, which is 8 core cycles a record. A
-readout therefore takes between 142 us for empty histograms and
-(8192 + 1) x 8 = 65,544 core cycles (570 us) when every word is non-zero.
-The 512-record FIFO lets the scan run ahead of the output port.
+untagged, and interleaves the four partitions. A partition answers 7 core
+cycles after it accepts a read-and-clear, and the engine sends the next one
+to that partition 9 cycles after the last, or 10 when the partition's clock
+stops between them. The scan of all 8192 words therefore takes
+2048 x 9 = 18,432 core cycles with the partitions' clocks running and up to
+2048 x 10 = 20,480 with gating allowed. The output port sends a record as
+four beats of ``out_clk`` at 57.5 MHz, which is 8 core cycles a record, so
+8192 non-zero words take 8192 x 8 = 65,536 core cycles at the port. The
+512-record FIFO lets the scan run ahead of the output port. Measured from
+the 24th rising edge of the ``START`` write to the trailer's last beat, in
+the testbench on the RTL (runs ``gating``, ``soft_reset`` and
+``readout_traffic``): an empty readout takes 20,497 core cycles (178.2 us)
+with the reset value of ``GATE_ENABLE`` and 18,448 core cycles (160.4 us)
+with ``GATE_ENABLE`` 0, and a readout of 8192 non-zero words takes 65,561 to
+65,562 core cycles (570.1 us).
 
 Clocks
 ------
@@ -532,7 +540,9 @@ counts as idle only while its one-cycle status pulse registers (``sts_event``,
 Every ready or pop that a gated region answers is ANDed with the region's
 registered enable, so no transfer completes on an edge that the gate
 suppresses. The rx FIFO's core-side read pointers are on the gated clock for
-the same reason. A request to a stopped region waits two core cycles.
+the same reason. A read-and-clear to a partition whose clock is stopped is
+accepted on the second core edge after ``ro_req_valid`` rises, one cycle
+later than with its clock running.
 
 A region's ungated registers hang on a branch through an always-enabled
 sg13g2_slgcp_1 beside the regional gate, which clock tree synthesis balances

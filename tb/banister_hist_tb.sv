@@ -142,6 +142,7 @@ module banister_hist_tb;
   // Readout state
   logic [15:0] readout_step;
   int          readout_records;
+  realtime     readout_start_edge;
   int          collect_last_index[PORTS];
 
   // Clocks
@@ -636,6 +637,7 @@ module banister_hist_tb;
       readout_step = step_register;
       monitor.open_readout();
       register_write(REG_READOUT, 16'h0001);
+      readout_start_edge = spi.commit_time;
     endtask
 
     // Check one readout record: format, order within its port, and the trailer's fields. Returns 1 for a pixel
@@ -717,7 +719,8 @@ module banister_hist_tb;
       readout_start();
       register_expect(REG_READOUT, 16'h0001, 16'h0001, {what, ": READOUT.BUSY after START"});
       readout_collect(what);
-      note($sformatf("%s: readout of %0d records in %0d core cycles", what, readout_records, core_cycles - start));
+      note($sformatf("%s: readout of %0d records in %0d core cycles, %0.1f from the 24th rising edge of START to the trailer's last beat",
+                     what, readout_records, core_cycles - start, (monitor.last_word_time - readout_start_edge) / period_ns));
       register_expect(REG_READOUT, 16'h0000, 16'h0001, {what, ": READOUT.BUSY after the trailer"});
     endtask
 
@@ -1313,6 +1316,10 @@ module banister_hist_tb;
       wait_links_idle(600);
       readout_exact("gating: readout with gating disabled");
       check_counters("gating: with gating disabled");
+      readout_exact("gating: empty readout with gating disabled");
+      if (readout_records != 0) begin
+        error($sformatf("gating: the empty readout sent %0d pixel records", readout_records));
+      end
       expect_status(9'h1F0, 9'h1F0, "gating: clocks still running");
       register_expect(REG_GATE_ENABLE, 16'h0000, 16'h001F, "gating: GATE_ENABLE read back");
 
@@ -1409,6 +1416,27 @@ module banister_hist_tb;
                         last_cycles[0], last_cycles[1]));
       end
       check_counters("readout_traffic: readouts on both out_clk phases");
+
+      // every pixel of every port non-zero: 128 full records a port, one for each region of the window
+      note("readout_traffic: a readout of 8192 non-zero words");
+      for (int port = 0; port < PORTS; port++) begin
+        for (int first = 0; first < REGIONS_IN_WINDOW; first += 8) begin
+          record_t records[$];
+          for (int region = first; region < first + 8; region++) begin
+            records.push_back(make_record(window_register[port] + 10'(region), 16'hFFFF));
+          end
+          event_out = build_event(records, -1, 4'h0, 0, random);
+          model[port].add_event(event_out, -1);
+          link_push(port, event_out);
+        end
+      end
+      wait_links_idle(600);
+      readout_exact("readout_traffic: every pixel non-zero");
+      if (readout_records != PORTS * PIXELS) begin
+        error($sformatf("readout_traffic: %0d pixel records in the full readout, expected %0d", readout_records,
+                        PORTS * PIXELS));
+      end
+      check_counters("readout_traffic: after the full readout");
     endtask
 
     // Saturation at 4095 with the sum frozen, the same pixel back to back
