@@ -197,10 +197,11 @@ unit:
 
 # What CI runs on every landing: the bench, its mutants and coverage at both levels, the unit
 # testbenches and the output phase check, the partition through placement with its floorplan check
-# and early sign-off, and the top's early sign-off on its synthesized netlist, read with the
-# partition's views from its clock tree
-.PHONY: ci ci-bench ci-early-banister_hist
-ci: ci-bench unit place-hist_partition check-floorplan early-hist_partition ci-early-banister_hist
+# and early sign-off, the top's early sign-off on its synthesized netlist, read with the
+# partition's views from its clock tree, and the top's floorplan with its check of the channels
+.PHONY: ci ci-bench ci-early-banister_hist ci-floorplan-banister_hist
+ci: ci-bench unit place-hist_partition check-floorplan early-hist_partition ci-early-banister_hist \
+	ci-floorplan-banister_hist
 
 ci-bench:
 	signoff run signoff/hist_partition.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
@@ -212,6 +213,9 @@ ci-early-banister_hist:
 	$(MAKE) --no-print-directory ABSTRACT_SOURCE=4_cts synth-banister_hist
 	signoff run signoff/banister_hist.toml -j $(NUM_CORES) \
 	  --early $(BUILD)/banister_hist/results/1_2_yosys.v --out $(BUILD)/signoff-early/banister_hist
+
+ci-floorplan-banister_hist: ci-early-banister_hist
+	$(MAKE) --no-print-directory ABSTRACT_SOURCE=4_cts check-floorplan-banister_hist
 
 # Chip top targets, kept with its flow
 -include flow/banister_hist/targets.mk

@@ -771,8 +771,11 @@ partition under the top. With the counter banks' one-entry stage (see
 Counter banks) the same outline holds the cells at a lower utilization.
 
 The partitions keep a 90.6 um lane from the core's north edge and from its
-east edge for port routes, and the plain channels between them are 50 um
-wide, the most that the requirements allow. Each lane is one TopMetal1 strap
+east edge for port routes, and the plain channels between them are at most
+50 um wide, the most that the requirements allow. Each partition's corner is
+rounded to the row grid (3.78 um) and the vertical track grid (0.48 um)
+towards the partition that it faces, so that no channel grows past 50 um:
+P0/P1 is 49.92 um, and P1/P2 and P2/P3 are 49.14 um. Each lane is one TopMetal1 strap
 pitch (75.6 um) wider than the 15 um that the routes alone need, so that it
 keeps rows for the pads' repeaters and for the diodes of the partitions'
 rx pins (see Pad repeaters) beyond the 25 um halo that clears the channels,
@@ -780,22 +783,22 @@ with a strap over them, and so that the partitions keep their place against
 the straps. Two partitions and a channel across the north edge need
 2 x 1581.6 + 50 = 3213 um of the core's 3605 um, and three partitions and
 two channels down the east edge need 3 x 1115.1 + 100 = 3445 um, which
-leaves a 62 um strip below P3 for its rx routes. The partitions sit as
+leaves a 69.8 um strip below P3 for its rx routes. The partitions sit as
 follows (lower left corner in die coordinates, from the floorplan log):
 
 =========  ================  ===========  ========================================
 Partition  Lower left (um)   Orientation  Placement
 =========  ================  ===========  ========================================
-P0         680.64, 2778.30   R0           along the north edge, 50 um west of P1
+P0         681.12, 2778.30   R0           along the north edge, 49.92 um west of P1
 P1         2312.64, 2778.30  R0           northeast corner
-P2         2312.64, 1610.28  R0           below P1, along the east edge
-P3         2312.64, 442.26   MX           below P2, near the core's south edge
+P2         2312.64, 1614.06  R0           49.14 um below P1, along the east edge
+P3         2312.64, 449.82   MX           49.14 um below P2, near the core's south edge
 =========  ================  ===========  ========================================
 
 P2 and P3 face each other and share the channel between them for their
-clock, readout and status pins, about 140 signals. A 50 um horizontal
-channel holds about 238 tracks on Metal3 and Metal5 (119 each at the 0.42 um
-pitch). At 40 um the routes along it came out long enough in a trial run to
+clock, readout and status pins, about 140 signals. The 49.14 um
+horizontal channel holds about 234 tracks on Metal3 and Metal5 (117 each at
+the 0.42 um pitch). At 40 um the routes along it came out long enough in a trial run to
 load their drivers with up to 1.1 pF, so the channels were widened. P1's south pins and P2's rx routes share the channel between P1 and
 P2, which rx2's repeaters reach across. P3's rx routes run along the strip below
 it, near the south end of rx3's pads. The top's own logic fills the

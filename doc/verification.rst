@@ -23,7 +23,8 @@ A run is selected with ``+test=NAME`` and takes the core clock period from
 ``+period_ns``. ``+seed=N`` changes the random streams, which come from the
 model's own generator, so every simulator start of a run sends the same
 words. A run prints its progress, ``FIGURE`` lines and, last, ``BENCH PASS``
-or ``BENCH FAIL``. A watchdog stops a run after 3 ms of simulated time.
+or ``BENCH FAIL``. Each readout prints its records and its core cycles from
+the 24th rising edge of the ``START`` write to the trailer's last beat. A watchdog stops a run after 3 ms of simulated time.
 
 Stimulus
 --------
@@ -150,7 +151,7 @@ Runs
      - One event into each stopped partition with nothing else to wake it,
        then sparse events after idle gaps of 20 to 300 words with every gate
        enabled, a readout after 2000 idle cycles, then ``GATE_ENABLE`` 0x0A
-       and 0x00 with more sparse events and a readout.
+       and 0x00 with more sparse events, a readout and an empty readout.
      - DR-2, DR-15
      - ``EVENTS`` counts the single events 600 core cycles after their last
        word, before any readout. Readouts and counters equal the model.
@@ -161,7 +162,8 @@ Runs
        runs until its trailer, then a second readout after the traffic.
        Then one sparse histogram, four records per port, is sent and read
        out twice, with ``START`` 2 ns after a rising and then after a
-       falling edge of ``out_clk``.
+       falling edge of ``out_clk``. Last, 128 full records a port, one on
+       each region of the window, and a readout of all 8192 words.
      - DR-8
      - Each pixel's counts and ToT sums over the first two readouts add up
        to the model's. The last two readouts equal the model, and their
@@ -170,7 +172,8 @@ Runs
        and 20723 core cycles). Nothing from ``START`` to the record FIFO
        depends on ``out_clk``, so the records enter the FIFO on opposite
        phases of ``out_clk`` in the two readouts, and the output stage must
-       take both.
+       take both. The full readout equals the model with 8192 pixel
+       records.
    * - ``saturation``
      - 4200 hits at link rate on one pixel (port 0), on each of two pixels
        of one bank in turn (port 1), on a pair of pixels in two banks that
@@ -229,6 +232,23 @@ Runs
        decoder takes it while the first one is busy.
      - 
      - The readout and counters equal the model.
+   * - ``soft_reset``
+     - Port 0 alone. An event of 255 payload words whose payload word 246
+       has ``frame`` high and reads as a header of one record (0x0102),
+       followed by that record's two words. First ``PORT_RESET[0]`` is set
+       by a write whose 24th rising edge comes 100 ns after the event's
+       header and cleared by the next write, near payload word 226. Then the
+       same event with its header 100 ns after the set, cleared near payload
+       word 206. Then a whole event. Then twice: an event of one hit,
+       ``STATUS`` showing the partition's clock stopped, and ``CONTROL``
+       written with 0x1F and 0x0F, with the gates enabled; then one more
+       event.
+     - 
+     - ``EVENTS0`` and each readout equal the model exactly: the first
+       event counted once and the second not at all, with an empty
+       histogram after each, since the rest of an event is discarded
+       through the release. No assertion fails, ``read_gray_step`` among
+       them, across the soft resets with the clock stopped.
 
 Outcomes that the specification leaves open
 -------------------------------------------
@@ -425,6 +445,12 @@ RTL.
    * - ``scripts/clock_report.sh``
      - The clock targets of the specification at both corners.
      - ``CLOCK PASS``
+   * - ``scripts/check_chip_floorplan.tcl``
+     - The chip's floorplan (``make check-floorplan-banister_hist``, in CI
+       on the floorplan built with the partition's views from its clock
+       tree).
+     - ``CHIPFLOOR PASS``: each channel between partitions, P0/P1, P1/P2
+       and P2/P3, is at most 50 um wide.
    * - ``scripts/check_top_layer.tcl``
      - The chip's routed database, in place of sign-off's routing
        ``top_layer`` item (``tb/pending``).

@@ -18,13 +18,19 @@ set north_lane 90.6
 set east_lane 90.6
 set channel 50.0
 
-# Snap x to the vertical tracks (0.48 um) and y to the rows, so that block pins land on track
-proc snap_x {x} {
-  return [expr {floor($x / 0.48) * 0.48}]
+# Snap x to the vertical tracks (0.48 um) and y to the rows, so that block pins land on track: down
+# by default, and up with up 1, for a block whose position is measured down or west from its
+# neighbour, so that the channel between them never grows past the width asked for
+proc snap_x {x {up 0}} {
+  set steps [expr {$x / 0.48}]
+  set steps [expr {$up ? ceil($steps - 1e-6) : floor($steps)}]
+  return [expr {$steps * 0.48}]
 }
 
-proc snap_y {y} {
-  return [expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height) * $::row_height}]
+proc snap_y {y {up 0}} {
+  set steps [expr {($y - $::core_bottom) / $::row_height}]
+  set steps [expr {$up ? ceil($steps - 1e-6) : floor($steps)}]
+  return [expr {$::core_bottom + $steps * $::row_height}]
 }
 
 proc place_block {inst x y orient} {
@@ -71,11 +77,11 @@ set height [ord::dbu_to_microns [$partition_master getHeight]]
 # P1 in the northeast corner, P0 west of it along the north edge
 set p1_x [snap_x [expr {$core_right - $east_lane - $width}]]
 set p1_y [snap_y [expr {$core_top - $north_lane - $height}]]
-set p0_x [snap_x [expr {$p1_x - $channel - $width}]]
+set p0_x [snap_x [expr {$p1_x - $channel - $width}] 1]
 
 # P2 and P3 stacked below P1 along the east edge
-set p2_y [snap_y [expr {$p1_y - $channel - $height}]]
-set p3_y [snap_y [expr {$p2_y - $channel - $height}]]
+set p2_y [snap_y [expr {$p1_y - $channel - $height}] 1]
+set p3_y [snap_y [expr {$p2_y - $channel - $height}] 1]
 
 if {$p0_x < $core_left || $p3_y < $::core_bottom} {
   error "partitions of $width x $height um do not fit in the core"

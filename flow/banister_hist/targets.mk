@@ -183,6 +183,13 @@ picture-banister_hist: place-banister_hist
 clean-banister_hist:
 	rm -rf $(TOP)
 
+# The channels between the partitions on the chip's floorplan
+.PHONY: check-floorplan-banister_hist
+check-floorplan-banister_hist: floorplan-banister_hist
+	DATABASE=$(TOP)/results/2_floorplan.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(TOP)/logs/check_chip_floorplan.log scripts/check_chip_floorplan.tcl
+	grep -q '^CHIPFLOOR PASS' $(TOP)/logs/check_chip_floorplan.log
+
 # Constraints in every mode, on the placed top
 early-banister_hist: place-banister_hist
 	signoff run signoff/banister_hist.toml -j $(NUM_CORES) \
