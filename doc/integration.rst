@@ -136,9 +136,9 @@ jitter term of their own. The setup uncertainty, 3% of each period, is the
 whole allowance for the period jitter of your clock sources. No period of
 ``core_clk`` may therefore be shorter than 8.695 - 0.261 = 8.434 ns, and no
 period of an rx clock shorter than 9.700 ns. If your source jitters more,
-lower its frequency by the excess. Sign-off found +0.094 ns of setup slack
-beyond the uncertainty in the partition and flat timing +0.112 ns across
-the chip (functional mode, slow corner, ``runs/release-2.1.rst``). Do not count on it for jitter, because it is
+lower its frequency by the excess. Sign-off found +0.040 ns of setup slack
+beyond the uncertainty in the partition and flat timing +0.039 ns across
+the chip (functional mode, slow corner, ``runs/release-2.2.rst``). Do not count on it for jitter, because it is
 the slack of one routed database at one corner.
 
 The constraints take ``core_clk`` with a 50% duty cycle. Every register of
@@ -291,9 +291,9 @@ Because ``out_clk`` leaves through the same pad type into the same load as the
 data, these budgets include the pad delays. Route the 18 traces with matched
 lengths. A load above 10 pF slows the pads beyond what sign-off timed.
 Sign-off met setup and hold with these budgets at every corner (slack
-check, 39 of 39 items, ``runs/release-2.1.rst``). Flat timing of that chip
-gives at least +1.521 ns of setup on every output at the slow corner and
-+1.196 ns at the fast corner, and at least +4.726 ns of hold.
+check, 39 of 39 items, ``runs/release-2.2.rst``). Flat timing of that chip
+gives at least +1.744 ns of setup on every output at the slow corner and
++1.277 ns at the fast corner, and at least +4.544 ns of hold.
 
 A record is four beats, most significant first, each with ``out_valid``
 high. The first valid beat after ``READOUT.START`` begins a record, and you
@@ -368,6 +368,19 @@ patterns are made for the chip.
 Releases
 --------
 
+Release 2.2 (commit ``4e4d483``) mends three faults of release 2.1. A port
+soft reset no longer lets the rest of an event, or of an event whose header
+arrives during the reset, start events after the release (the
+Banister-HIST interface, section "Resets"). The rx FIFO's read pointer
+assertion holds across a soft reset. The channels between the partitions
+are at most 50 um (49.92 and 49.14 um), so P0 sits 0.48 um further east and
+P2 and P3 3.78 and 7.56 um further north. The pins, the pinout, the die and
+every pin's timing budget are those of release 2.1. Its clean run is
+recorded in ``runs/release-2.2.rst``: the partition is signed off, and the
+chip is open on the 'tool:' routing row alone. The insertion delay at the
+lockup latches stands 0.017 ns below its limit of 5.9 ns, so an ECO of the
+readout region's clock has almost no room.
+
 Release 2.1 (commit ``758979f``) cuts the chip's power from 67.07 to
 47.53 mW at the workload (a partition's from 10.51 to 5.63 mW). Its clock
 trees are sized for their load at both levels, the counter banks' pipeline
@@ -409,7 +422,7 @@ Known limitations
 ``make signoff`` from a clean checkout gives the partition ``SIGNOFF PASS``
 and the chip ``SIGNOFF OPEN`` on one item only, the routing check's
 ``top_layer``, whose reason starts with 'tool:' (see "Open sign-off items").
-Every own check of the project passes (the run record "Release 2.1 clean
+Every own check of the project passes (the run record "Release 2.2 clean
 run"). These limitations apply:
 
 .. list-table::
@@ -420,17 +433,18 @@ run"). These limitations apply:
      - Figure
      - Source
    * - Core clock frequency at the slow corner
-     - 115 MHz is met at every corner. The thinnest margins: setup +0.094 ns
-       in the partition's sign-off (an input budget, functional mode, 1.08 V,
-       125 C), hold +0.016 ns in the partition at the fast corner.
-     - ``runs/release-2.1.rst``
+     - 115 MHz is met at every corner. The thinnest margins: setup +0.040 ns
+       in the partition's sign-off (a counter bank's forwarding loop,
+       functional mode, 1.08 V, 125 C), hold +0.032 ns in the partition at
+       the fast corner.
+     - ``runs/release-2.2.rst``
    * - Clock tree margins
      - The latest sink, a scan lockup latch at its falling edge, is at
-       5.825 ns against 5.9 ns, the domain skew 0.581 ns against 0.8 ns and
-       the trunk spread at the regional gates 0.219 ns against 0.3 ns, at the
+       5.883 ns against 5.9 ns, the domain skew 0.504 ns against 0.8 ns and
+       the trunk spread at the regional gates 0.242 ns against 0.3 ns, at the
        slow corner. Nothing is needed on the board; a later ECO of the clock
-       has little room.
-     - ``runs/release-2.1.rst``
+       has almost no room.
+     - ``runs/release-2.2.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
@@ -444,6 +458,14 @@ run"). These limitations apply:
    * - ``scan_out`` in functional use
      - Held at 0. Read it only while shifting.
      - ``rtl/top/pad_ring.sv``
+   * - A header on the first two ``rx_clk`` edges of a port's release
+     - The rx side leaves its ``rst_n`` reset on the second ``rx{i}_clk``
+       edge after ``rst_n`` rises, or after the rx clock starts when it
+       starts later. The words on those edges are not captured, so a header
+       among them is missed, and a word with ``frame`` high in its payload
+       then starts an event. Start a
+       link's first event on its third ``rx_clk`` edge or later.
+     - ``rtl/partition/rx_port.sv``
    * - Scan capture
      - Not timed, not simulated, no patterns (see "Scan test").
      - ``constraints/banister_hist.shift.sdc``
@@ -468,7 +490,7 @@ check, or the project's script. One row is open.
      - What it means for you
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
-     - ``runs/release-2.1.rst``
+     - ``runs/release-2.2.rst``
      - Nothing. No signal or clock wire runs above TopMetal1
        (``scripts/check_top_layer.tcl``: 0 of 6,358 routed nets), and the
        check counts the bond pads as routing.

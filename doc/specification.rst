@@ -504,27 +504,27 @@ insertion, the region skew and the domain skew, and gives ``out_clk`` at its
 pin as a figure:
 
 ===============================================  ===============  ===============
-Sinks                                            Release 2.0      Release 2.1
+Sinks                                            Release 2.1      Release 2.2
                                                  slow / fast      slow / fast
 ===============================================  ===============  ===============
-Every sink, latest (a lockup latch, falling      5.757 / 2.445    5.825 / 2.463
+Every sink, latest (a lockup latch, falling      5.825 / 2.463    5.883 / 2.488
 edge of the pad)
-Registers and SRAMs on the pad's rising edge,    5.173 / 2.203    5.087 / 2.137
+Registers and SRAMs on the pad's rising edge,    5.087 / 2.137    5.184 / 2.194
 latest
-Readout region skew, rising edge                 0.351 / 0.137    0.320 / 0.125
-Partition skew, rising edge                      0.377 / 0.175    0.280 / 0.130
-Domain skew, rising edge                         0.764 / 0.259    0.581 / 0.220
-Trunk spread at the regional gates               0.220 / 0.148    0.219 / 0.121
-Lockup latches, falling edge, skew (4 sinks)     0.146 / 0.047    0.060 / 0.030
-out_clk at its pin, into 10 pF                   11.736 / 4.852   11.537 / 4.761
+Readout region skew, rising edge                 0.320 / 0.125    0.325 / 0.135
+Partition skew, rising edge                      0.280 / 0.130    0.333 / 0.157
+Domain skew, rising edge                         0.581 / 0.220    0.504 / 0.195
+Trunk spread at the regional gates               0.219 / 0.121    0.242 / 0.123
+Lockup latches, falling edge, skew (4 sinks)     0.060 / 0.030    0.039 / 0.018
+out_clk at its pin, into 10 pF                   11.537 / 4.761   11.683 / 4.829
 ===============================================  ===============  ===============
 
 The figures (ns, from the core_clk edge at the pad, with 5% OCV) come from
-the release 2.0 and release 2.1 clean runs (``runs/release-2.0.rst``,
-``runs/release-2.1.rst``). The four lockup latches of the top's chains open
+the release 2.1 and release 2.2 clean runs (``runs/release-2.1.rst``,
+``runs/release-2.2.rst``). The four lockup latches of the top's chains open
 on the falling edge of their clock, which the input pad passes later than
-the rising one, and so they are the latest sinks. In release 2.1 they take
-the readout region's free branch and stand 0.075 ns below the limit. In releases 1.0 and 1.1 the
+the rising one, and so they are the latest sinks. They take the readout
+region's free branch and stand 0.017 ns below the limit. In releases 1.0 and 1.1 the
 same count gives 7.348 ns at the output registers on ``out_div_clk`` and
 5.989 ns at the falling-edge divider.
 
@@ -722,7 +722,8 @@ at 47.533 mW, with insertion 5.825 ns, partition skew 0.280 ns, domain skew
 banks' 20 gates added 97 ``sg13g2_buf_8`` (42 at the branch levels, 55 at
 the last) and 27 delay buffers to the partition's tree, and the lockup
 latches on the free branch 18 ``sg13g2_buf_16`` to the top's (counts of
-``scripts/tree_buffers.tcl``).
+``scripts/tree_buffers.tcl``). Release 2.2's clean run (``runs/release-2.2.rst``)
+measured 5.701 mW a partition and 47.684 mW for the chip.
 
 Floorplan
 ---------
@@ -879,8 +880,8 @@ pins while their repeaters stand 800 um east, and the north lane had no
 rows at 15 um, so P1's diodes went to the east lane. Both detours added
 up to 1.6 mm to a route.
 
-``scripts/pad_load_report.tcl`` on the top of the release 2.1 clean run
-(``runs/release-2.1.rst``), slow corner: its placed database routed
+``scripts/pad_load_report.tcl`` on the top of the release 2.2 clean run
+(``runs/release-2.2.rst``), slow corner: its placed database routed
 globally, with the repeaters in place and taken out, and its routed
 database with sign-off's extraction:
 
@@ -888,11 +889,11 @@ database with sign-off's extraction:
 Rx pad nets (72)                                Without    With repeaters  With repeaters,
                                                 (placed)   (placed)        routed
 ==============================================  =========  ==============  ==============
-Largest load on a pad's ``p2c``                 444.1 fF   22.8 fF         14.6 fF
-Largest slew at a pad's ``p2c``                 1.098 ns   0.202 ns        0.191 ns
-Largest load on a repeater output (limit        -          434.0 fF        533.8 fF
+Largest load on a pad's ``p2c``                 427.2 fF   22.8 fF         14.6 fF
+Largest slew at a pad's ``p2c``                 1.041 ns   0.202 ns        0.191 ns
+Largest load on a repeater output (limit        -          417.1 fF        523.6 fF
 2.4 pF)
-Largest slew at a partition rx pin (limit       2.595 ns   1.947 ns        0.861 ns
+Largest slew at a partition rx pin (limit       2.428 ns   1.815 ns        0.855 ns
 2.5 ns)
 ==============================================  =========  ==============  ==============
 
@@ -1038,11 +1039,11 @@ Sizes as built
 The figures below come from the fifth clean run (commit ``c99b6b0``,
 `fifth clean run <../runs/fifth-clean-run.rst>`_), with DECODERS at 2, the
 one-entry bank stage of DR-17 and the partition placed at a density of 0.70,
-and the figures of release 2.1 from its clean run
-(`release 2.1 clean run <../runs/release-2.1.rst>`_). Its smaller clock trees
-took 203 cells out of the partition and 219 out of the top against release
-2.0 (`release 2.1 build <../runs/release-2.1-build.rst>`_), and the counter
-banks' gates put 362 back into the partition.
+and the figures of release 2.2 from its clean run
+(`release 2.2 clean run <../runs/release-2.2.rst>`_). Release 2.1's smaller
+clock trees took 203 cells out of the partition and 219 out of the top
+against release 2.0 (`release 2.1 build <../runs/release-2.1-build.rst>`_),
+and the counter banks' gates put 362 back into the partition.
 The requirements (section Function) and the plan give the same estimates,
 which the Estimate column repeats. A cell here is a standard cell. Fill
 cells, the pad ring and the SRAMs are not counted as cells.
@@ -1061,30 +1062,30 @@ cells, the pad ring and the SRAMs are not counted as cells.
      - 16,000
      - ``runs/first-synthesis.rst``
    * - Partition, synthesized cells
-     - 20,000 (release 2.1; 19,991 in release 1.0, 20,635 with the
+     - 20,229 (release 2.2; 20,000 in release 2.1, 19,991 in release 1.0, 20,635 with the
        four-entry queues)
      - 
      - ``runs/signoff.csv``, ``runs/partition-rebuild.rst``
    * - Partition, placed cells after routing
-     - 25,591 (release 2.1; 25,432 in release 1.0)
+     - 26,099 (release 2.2; 25,591 in release 2.1, 25,432 in release 1.0)
      - 16,000
-     - ``runs/release-2.1.rst``
+     - ``runs/release-2.2.rst``
    * - Partition, standard-cell area
-     - 0.350 mm² (release 2.1; 0.366 mm² in release 1.0)
+     - 0.355 mm² (release 2.2; 0.366 mm² in release 1.0)
      - 0.320 mm²
-     - ``runs/release-2.1.rst``
+     - ``runs/release-2.2.rst``
    * - Top, synthesized cells of its own, with the pad cells
-     - 3,455 (releases 2.0 and 2.1; 3,467 in release 1.0)
+     - 3,455 (releases 2.0 to 2.2; 3,467 in release 1.0)
      - 11,000
      - ``runs/signoff.csv``
    * - Top, placed cells of its own after routing
-     - 6,558 (release 2.1; 6,740 in release 1.0)
+     - 6,613 (release 2.2; 6,740 in release 1.0)
      - 11,000
-     - ``runs/release-2.1.rst``
+     - ``runs/release-2.2.rst``
    * - Chip, placed cells
-     - 108,922 (4 x 25,591 + 6,558, release 2.1)
+     - 111,009 (4 x 26,099 + 6,613, release 2.2)
      - 75,000
-     - ``runs/release-2.1.rst``
+     - ``runs/release-2.2.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
      - 18 (4 in each partition, 2 in the top), 2.712 mm²
      - 18

@@ -458,10 +458,10 @@ RTL.
 
 The flat bench (``workload`` and ``test_mode`` on the flat routed netlists),
 the chip's scan shift simulation and sign-off's gate simulation ran on
-release 2.1's netlists in its clean run (``runs/release-2.1.rst``) and
+release 2.2's netlists in its clean run (``runs/release-2.2.rst``) and
 passed: 2 of 2 flat runs with every output phase checked, and 8 of 8 scan
-shift checks. They passed on release 2.0's netlists in its clean run as
-well.
+shift checks. They passed on the netlists of releases 2.0 and 2.1 in their
+clean runs as well.
 
 The partition's ECO stops when an antenna violation remains after its
 repair. ``check_antennas``, which that stop reads, found the one net of the
@@ -480,12 +480,12 @@ cycle, so a glitch inside a cycle is not seen.
 Mutants
 -------
 
-On release 2.1's RTL, in its clean run (``runs/release-2.1.rst``), the
+On release 2.2's RTL, in its clean run (``runs/release-2.2.rst``), the
 default draws of both levels passed the bar with the survivors of the table
-below: the chip's #6, #19 and #27 in the main draw and #96, #99 and #103 in
+below: the chip's #6, #18 and #27 in the main draw and #96, #99 and #103 in
 the control draw (with #98 set aside by rule and redrawn), and the
-partition's #15 in the main draw and #95, #103 and #105 in the control
-draw. No mutant of the counter banks' new enables survived. The bank with
+partition's #13 in the main draw and #95, #103 and #105 in the control
+draw. No mutant of the counter banks' enables survived. The bank with
 every enable stuck at 1 is the ungated bank, which ``tests/run_bank_equiv.sh``
 proves equal to the gated one, so those mutants are equivalent and no test
 can catch them (DR-37).
@@ -507,9 +507,9 @@ with its other survivors in units that release 2.0 does not change (the
 record splitter, a reset mux, the ``scan_en`` pad, the status counters and a
 reset synchronizer). They have not been worked on.
 
-These mutants survive in the default draws (the chip's on release 2.0, the
-partition's from its last run), and no test at the pins reaches them within
-the time limit of the runs:
+These mutants survive in the default draws of release 2.2, and no test at
+the pins reaches them within the time limit of the runs, or, for the
+partition's #13, within what the interface allows a link to send:
 
 .. list-table::
    :header-rows: 1
@@ -547,10 +547,21 @@ the time limit of the runs:
      - it is used only with two flags that reset to 0, and is written again
        on the first edge after reset
    * - partition
-     - the second stage of the rx reset synchronizer without its reset
-     - the rx side then enters reset one ``rx_clk`` edge later. The port's
-       core side is in reset by then, and its FIFO write pointer is reset on
-       that edge, so no word written on it reaches the core.
+     - the first stage of the synchronizer that releases the link word
+       capture and the count of payload words, stuck at 1
+     - the count then leaves reset one ``rx_clk`` edge earlier than the rest
+       of the rx side. It shows only for a header that arrives on the second
+       ``rx_clk`` edge after the port's release from ``rst_n``, whose
+       payload holds a word with ``frame`` high: the design, still in
+       reset on that edge, misses the header and takes that word as a
+       header, and the mutant captures the header and counts its payload.
+       After ``rst_n`` the banks clear for 512 or more core cycles, longer
+       than an event of 255 words, so the two differ at the pins only when
+       the rx clock starts after ``READY``. The mutant then keeps the
+       interface's rule that a header which arrives before the port is out
+       of reset is ignored with its payload, and the design does not: a test
+       of that case would fail on the design. No such run is in the bench;
+       the case is a known limitation in the Banister-HIST integration notes.
    * - partition
      - bank 2's ``op_ready`` stuck at 1
      - no header and no readout request is accepted before the banks are

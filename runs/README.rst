@@ -547,3 +547,24 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 19.05 mm² die
+   * - `Release 2.2 clean run <release-2.2.rst>`_
+     - partition
+     - ``4e4d483``
+     - make signoff from an empty folder: whole sign-off (PASS, 5.701 mW)
+     - +0.040 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 55% used
+   * - `Release 2.2 clean run <release-2.2.rst>`_
+     - top, release 2.2
+     - ``4e4d483``
+     - own checks (all pass), views, whole sign-off (OPEN: the 'tool:'
+       routing row alone; 47.684 mW); channels 49.92 and 49.14 um
+     - +0.240 (sign-off); +0.039 (flat)
+     - 0
+     - +0.058 (sign-off); +0.032 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die

@@ -16,36 +16,38 @@ SRAMs.
 
 ## Status
 
-`main` holds release 2.1, built from commit `758979f`. The commits after it add the run records,
-documents, the counter banks' gating proof, report and picture scripts, the sign-off figures of its
-run (`runs/signoff.csv`) and the wording of the 'tool:' pending row, and change no RTL,
-constraint or flow setting. Release 2.1's clock trees are sized for their load at both
-levels in place of the kit's largest buffer throughout, with no dummy loads, a balancing step in
-the partition and the tree buffers kept within the Liberty fanout of 8 (the specification's
-section "Clock structure"). The counter banks' pipeline registers load only with a valid
-operation, so that synthesis gates their clocks, and the four lockup latches of the chip's scan
-chains take the readout region's free branch. The testbench under `tb/` is held unchanged by the
-lock.
+`main` holds release 2.2, built from commit `4e4d483`. The commits after it add the run record,
+documents, the sign-off figures of its run (`runs/signoff.csv`), the layout pictures and the
+wording of the 'tool:' pending row, and change no RTL, testbench, constraint or flow setting. Release 2.2 mends three faults of release 2.1: a
+port soft reset now keeps the port's count of payload words running, so that the rest of an event
+is never taken as headers after the release; the rx FIFO's read pointer assertion samples the free
+clock and holds across a soft reset; and the channels between the partitions are at most 50 um
+(49.92, 49.14 and 49.14 um), checked on the chip's floorplan in CI. The testbench gained the run
+`soft_reset`, an empty readout with gating disabled and a readout of all 8192 words. The lock
+holds the sign-off limits and the pending list; the testbench under `tb/` is the project's own.
 
-`make signoff`, run in a clean clone of commit `758979f` with an empty build folder
-([release 2.1 clean run](runs/release-2.1.rst)), gave:
+`make signoff`, run in a clean clone of commit `4e4d483` with an empty build folder
+([release 2.2 clean run](runs/release-2.2.rst)), gave:
 
-- `hist_partition`: `SIGNOFF PASS` (28 passed), with 5.630 mW of power against the goal of
-  7.0 mW (10.506 mW in release 2.0).
-- `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing), with 47.533 mW against the goal of
-  52.0 mW (67.073 mW in release 2.0). The one open item is the `top_layer` row of the pending
-  list, whose reason starts with 'tool:': sign-off counts the kit's bond pads, drawn on TopMetal2,
-  as routing of the 106 chip ports, while no signal or clock wire of the chip runs above
-  TopMetal1. The chip is therefore not signed off.
+- `hist_partition`: `SIGNOFF PASS` (28 passed), with 5.701 mW of power against the goal of
+  7.0 mW.
+- `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing), with 47.684 mW against the goal of
+  52.0 mW. The one open item is the `top_layer` row of the pending list, whose reason starts with
+  'tool:': sign-off counts the kit's bond pads, drawn on TopMetal2, as routing of the 106 chip
+  ports, while no signal or clock wire of the chip runs above TopMetal1. The chip is therefore not
+  signed off.
 - The project's own checks, all passing: flat timing (`FLAT PASS`), the per-region clock report
   (`CLOCK PASS`), the scan shift simulation (8 passed), the four-state reset simulation (211
   passed), the testbench on the flat routed netlists (2 passed) and the top-layer check
   (`TOPLAYER PASS`).
 
-`make views` then collected the hand-off views (30 files, `CLOCK PASS`). The first clean run of release 2.1, of commit
-`2f87bdc` without the bank gates and with the latches on their flops' nets, missed the partition's
-power goal (7.263 mW) and the top region's falling-edge skew at the latches (0.505 ns against
-0.5, [first clean run](runs/release-2.1-first-clean-run.rst)).
+`make views` then collected the hand-off views (30 files, `CLOCK PASS`, the pinout unchanged).
+
+Release 2.1, commit `758979f`: `make signoff` in a clean clone ([release 2.1 clean
+run](runs/release-2.1.rst)) gave the partition `SIGNOFF PASS` (5.630 mW) and the chip `SIGNOFF
+OPEN` on the 'tool:' routing row alone (47.533 mW), with every own check passing. It sized the
+clock trees for their load, gated the counter banks' pipeline registers and put the scan chains'
+lockup latches on the readout region's free branch.
 
 Release 2.0 clocks every register of the chip from the rising edge of `core_clk`: the 17 output
 registers take the readout region's clock with an enable on the edges at which `out_clk` falls,
@@ -84,37 +86,39 @@ specification's section "Clock structure").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core, rx and output clocks | 115, 100 and 57.5 MHz | met at every corner in both levels' sign-off | release 2.1 |
+| Core, rx and output clocks | 115, 100 and 57.5 MHz | met at every corner in both levels' sign-off | release 2.2 |
 | Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload`, [runs/signoff.csv](runs/signoff.csv) |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
-| Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.094 ns, hold +0.016 ns | release 2.1 |
-| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.139 ns (functional, slow), hold +0.038 ns (fast) | release 2.1 |
+| Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.040 ns, hold +0.032 ns | release 2.2 |
+| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.240 ns (functional, slow), hold +0.058 ns (fast) | release 2.2 |
 | The same, release 1.0 and release 1.1 | 0 ns | setup +0.128 and +0.130 ns, hold +0.108 ns | sixth clean run |
-| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.112 ns slow, hold +0.031 ns fast; shift: setup +2.138 ns slow, hold +0.031 ns fast | release 2.1 |
+| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.039 ns slow, hold +0.032 ns fast; shift: setup +2.313 ns slow, hold +0.032 ns fast | release 2.2 |
 | Setup uncertainty; hold uncertainty | 3% of each period; 50 ps | in the constraints of both modes; held by sign-off's sdc check | `constraints/` |
-| core_clk insertion delay, every register and SRAM at its active edge | at most 5.9 ns | 5.825 ns slow (a scan lockup latch, falling edge), 2.463 ns fast; 5.087 ns at the latest rising-edge sink | release 2.1 |
+| core_clk insertion delay, every register and SRAM at its active edge | at most 5.9 ns | 5.883 ns slow (a scan lockup latch, falling edge), 2.488 ns fast; 5.184 ns at the latest rising-edge sink | release 2.2 |
 | The same, release 1.0 and release 1.1 | at most 5.9 ns | missed: 7.348 ns at the output registers on `out_div_clk`, 5.989 ns at the falling-edge divider | sixth clean run, new clock report |
-| Trunk latency across the five regional gates | within 0.3 ns | spread 0.219 ns slow, 0.121 ns fast | release 2.1 |
-| core_clk skew within a region | 0.5 ns | partitions 0.280 ns, readout region 0.320 ns (rising edge) and 0.060 ns (the lockup latches, falling edge) slow; 0.130, 0.125 and 0.030 ns fast | release 2.1 |
-| core_clk skew across the domain | 0.8 ns | 0.581 ns slow, 0.220 ns fast | release 2.1 |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.958 ns and 0.204 ns slow | release 2.1 |
-| core_clk registers behind a regional gate | at least 90% | 94.560% | release 2.1 |
-| Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | release 2.1 |
-| Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | release 2.1 |
-| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +1.521 ns slow, +1.196 ns fast; hold +4.726 ns slow, +6.022 ns fast (flat, worst pin) | release 2.1 |
+| Trunk latency across the five regional gates | within 0.3 ns | spread 0.242 ns slow, 0.123 ns fast | release 2.2 |
+| core_clk skew within a region | 0.5 ns | partitions 0.333 ns, readout region 0.325 ns (rising edge) and 0.039 ns (the lockup latches, falling edge) slow; 0.157, 0.135 and 0.018 ns fast | release 2.2 |
+| core_clk skew across the domain | 0.8 ns | 0.504 ns slow, 0.195 ns fast | release 2.2 |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.696 ns and 0.156 ns slow | release 2.2 |
+| core_clk registers behind a regional gate | at least 90% | 94.560% | release 2.2 |
+| Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | release 2.2 |
+| Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | release 2.2 |
+| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +1.744 ns slow, +1.277 ns fast; hold +4.544 ns slow, +5.940 ns fast (flat, worst pin) | release 2.2 |
 | Partition die area, at 52% from the frozen RTL | at most 1,764,000 um² | 1,763,642 um² (1581.60 x 1115.10 um) | [runs/signoff.csv](runs/signoff.csv) |
 | Chip die area, pad-limited square | at most 19,054,000 um² | 19,053,225 um² (4365 um square) | [runs/signoff.csv](runs/signoff.csv) |
-| Top cells of its own | about 11,000 | 3,455 synthesized, 6,558 placed after routing | release 2.1 |
-| Chip cells, and SRAMs | about 75,000, and 18 | 77,116 cells of every level counted by sign-off, and 18 | release 2.1 |
-| Partition power, sign-off, workload at the typical corner | at most 7.0 mW (goal) | 5.630 mW (10.506 mW in release 2.0) | release 2.1 |
-| Chip power, sign-off, workload at the typical corner | at most 52.0 mW (goal) | 47.533 mW (67.073 mW in release 2.0, 67.304 mW in release 1.0) | release 2.1 |
-| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | release 2.1 |
-| Exceptions on `scan_out` in the functional constraints | none | none (19 exceptions, one of them the output port's multicycle hold) | release 2.1 |
+| Top cells of its own | about 11,000 | 3,455 synthesized, 6,613 placed after routing | release 2.2 |
+| Chip cells, and SRAMs | about 75,000, and 18 | 78,036 cells of every level counted by sign-off, and 18 | release 2.2 |
+| Partition power, sign-off, workload at the typical corner | at most 7.0 mW (goal) | 5.701 mW (5.630 mW in release 2.1, 10.506 mW in release 2.0) | release 2.2 |
+| Chip power, sign-off, workload at the typical corner | at most 52.0 mW (goal) | 47.684 mW (47.533 mW in release 2.1, 67.073 mW in release 2.0) | release 2.2 |
+| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | release 2.2 |
+| Exceptions on `scan_out` in the functional constraints | none | none (19 exceptions, one of them the output port's multicycle hold) | release 2.2 |
+| Channels between the partitions | at most 50 um | 49.92 um (P0/P1), 49.14 um (P1/P2, P2/P3) | release 2.2, `scripts/check_chip_floorplan.tcl` |
+| Sign-off, release 2.2, commit `4e4d483` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.2 |
 | Sign-off, release 2.1, commit `758979f` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.1 |
 | Sign-off, release 2.0, commit `e638b40` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.0 |
 | Sign-off, release 1.0 (commit `c99b6b0`) and release 1.1 (commit `1f02e79`) | SIGNOFF PASS, or OPEN on the 'tool:' routing row alone | partition PASS; both chips OPEN on the 'tool:' routing row alone | fifth and sixth clean runs |
 
-"release 2.1" is the [release 2.1 clean run](runs/release-2.1.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
+"release 2.2" is the [release 2.2 clean run](runs/release-2.2.rst), "release 2.1" the [release 2.1 clean run](runs/release-2.1.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
 [runs/fifth-clean-run.rst](runs/fifth-clean-run.rst) and "sixth clean run"
 [runs/sixth-clean-run.rst](runs/sixth-clean-run.rst). The clock figures come from the project's
 own clock report on the flat chip with extracted parasitics, at the slow corner unless the cell
@@ -143,16 +147,19 @@ testbenches of the crossbar and banks and of the status counters with the counte
 proof (`make unit`), places the
 partition (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), holds the placed partition to its floorplan and scan targets, and
-runs `signoff --early` on the placed partition and on the top's synthesized netlist. `.ci/run`
-installs what it needs and calls it.
+runs `signoff --early` on the placed partition and on the top's synthesized netlist, and builds
+the top's floorplan and checks that no channel between partitions is wider than 50 um (`make
+check-floorplan-banister_hist`). `.ci/run` installs what it needs and calls it; a rehearsal of it
+in a clean clone with an empty home took 14 min 39 s on release 2.2's commit.
 
 `make signoff` rebuilds both levels from a clean checkout to their filled GDS, the chip's with its
 seal ring, and runs `signoff` on each and the project's own checks, which `signoff` does not
 make. The partition's sign-off runs while the top is built, and the own checks beside the chip's
-sign-off, each with its log in the build folder. The release 2.1 clean run took 2 hours 4
-minutes on 12 threads, with another clean run and a CI run beside its first hour: 27 minutes for
-the partition, 31 more for the chip to its sealed GDS (five ECO rounds), and 66 more for the
-chip's sign-off, most of it the DRC decks ([release 2.1 clean run](runs/release-2.1.rst)). `SIGNOFF_FLAGS=--record` renews
+sign-off, each with its log in the build folder. The release 2.2 clean run took 1 hour 54
+minutes on 12 threads, with the same commit's working build, a CI run and the record's reports
+beside it: 27 minutes for the partition, 29 more for the chip to its sealed GDS (four ECO rounds),
+and 58 more for the chip's sign-off, most of it the DRC decks ([release 2.2 clean
+run](runs/release-2.2.rst)). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the figures.
 Each level's routing ends in an ECO stage
 on extracted parasitics (`eco-hist_partition`, `eco-banister_hist`) that routes only the nets it
@@ -169,16 +176,18 @@ the fill and the seal ring after the final stage. The project's own checks:
 | Four-state reset simulation in Icarus, no control output unknown after reset | `tests/run_reset_x.sh` |
 | No signal or clock wire of the chip above TopMetal1 | `scripts/check_top_layer.tcl` |
 | Chip testbench on the flat routed netlists, with the output phase and scan output checks | `tests/run_flat_bench.sh` |
+| Channels between the partitions at most 50 um on the chip's floorplan (also in CI) | `scripts/check_chip_floorplan.tcl` |
 
 Each was seen to fail on a bad input (a missing or cut SPEF, a partition left as a black box, a
-chain cut or a reset bypass removed in a netlist copy, a reset removed, a layer limit of Metal5).
-The last stands in for sign-off's routing `top_layer` item, which is open with a reason that
+chain cut or a reset bypass removed in a netlist copy, a reset removed, a layer limit of Metal5,
+release 2.1's floorplan with channels of 50.40 and 52.92 um).
+The top-layer check stands in for sign-off's routing `top_layer` item, which is open with a reason that
 starts with 'tool:' in `tb/pending`: sign-off counts the kit's bond pads, drawn on
 TopMetal2, as signal routing of the 106 chip ports, while no wire of the chip runs above
 TopMetal1. Other targets:
 `make gds-hist_partition`, `make abstract-hist_partition`, `make fill-hist_partition`,
 `make gds-banister_hist`, `make seal-banister_hist`, `make bench`, `make unit`,
-`make early`, `make check-floorplan`, `make own-checks`, and `make layout-pictures`, which draws
+`make early`, `make check-floorplan`, `make check-floorplan-banister_hist`, `make own-checks`, and `make layout-pictures`, which draws
 both levels' final GDS into `build/pictures` for the run records. `NUM_CORES` (8) sets the threads of every
 run, and a stage is redone only when the content of its inputs changes.
 
@@ -197,7 +206,7 @@ integration notes. `make pinout` writes that pinout again after an intended chan
 | `tests/` | unit benches of the crossbar and banks and of the status counters, the counter banks' gating proof, four-state reset check, scan shift simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level, shared scripts in `common/` |
-| `scripts/` | floorplan check, flat timing, clock report, parasitics extraction, layout picture, pinout, hand-off views |
+| `scripts/` | floorplan checks of both levels, flat timing, clock report, parasitics extraction, layout picture, pinout, hand-off views |
 | `signoff/` | limits and sign-off configurations |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and records |
