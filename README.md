@@ -24,7 +24,9 @@ is never taken as headers after the release; the rx FIFO's read pointer assertio
 clock and holds across a soft reset; and the channels between the partitions are at most 50 um
 (49.92, 49.14 and 49.14 um), checked on the chip's floorplan in CI. The testbench gained the run
 `soft_reset`, an empty readout with gating disabled and a readout of all 8192 words. The lock
-holds the sign-off limits and the pending list; the testbench under `tb/` is the project's own.
+holds the sign-off limits and the pending list; the testbench under `tb/` is the project's own. Release
+2.2 is a new layout of both levels from its RTL; it uses no ECO script or patch of an earlier
+release; the flow's own ECO stage on the routed chip ran four rounds.
 
 `make signoff`, run in a clean clone of commit `4e4d483` with an empty build folder
 ([release 2.2 clean run](runs/release-2.2.rst)), gave:
