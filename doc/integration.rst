@@ -81,7 +81,9 @@ Banister-HIST specification, section "Resets"):
 Each synchronizer can take one edge more when its first register samples
 the release while it changes. A port whose rx clock starts after the release
 stays in reset until that clock has given two edges, so you can start the rx
-clocks in any order against ``rst_n``.
+clocks in any order against ``rst_n``. A link must not start its first event
+before the fourth edge of its rx clock after the release, counted from the
+clock's start when it starts later (see "Known limitations").
 
 The pins behave as follows during and after reset (the Banister-HIST
 interface, sections "Resets" and "SPI register port"):
@@ -458,13 +460,14 @@ run"). These limitations apply:
    * - ``scan_out`` in functional use
      - Held at 0. Read it only while shifting.
      - ``rtl/top/pad_ring.sv``
-   * - A header on the first two ``rx_clk`` edges of a port's release
+   * - A header on the first three ``rx_clk`` edges of a port's release
      - The rx side leaves its ``rst_n`` reset on the second ``rx{i}_clk``
        edge after ``rst_n`` rises, or after the rx clock starts when it
-       starts later. The words on those edges are not captured, so a header
-       among them is missed, and a word with ``frame`` high in its payload
-       then starts an event. Start a
-       link's first event on its third ``rx_clk`` edge or later.
+       starts later. A header on the first two edges is not captured, so it
+       is missed, and a word with ``frame`` high in its payload then starts
+       an event. A header on the third edge comes before the port's ready
+       flag has crossed, and is ignored with its payload. Start a link's
+       first event on its fourth ``rx_clk`` edge or later.
      - ``rtl/partition/rx_port.sv``
    * - Scan capture
      - Not timed, not simulated, no patterns (see "Scan test").

@@ -415,7 +415,9 @@ Resets
      - All registers take their reset values, ``out_clk`` stops low and
        ``out_valid`` is low. After release, every region leaves reset on the
        same core cycle, the banks are cleared, and each port accepts headers
-       once its ``READY`` is set. Each link must restart at an event boundary
+       once its ``READY`` is set. A link must start its first event on the
+       fourth ``rx_clk`` edge after ``rst_n`` rises, or after its rx clock
+       starts when that is later. Each link must restart at an event boundary
        with ``rst_n``: an event in progress when ``rst_n`` rises must carry
        no frame bit in the rest of its payload.
    * - ``CONTROL.PORT_RESET[i]`` set

@@ -133,7 +133,10 @@ Runs
      - Each port's ``PORT_RESET`` in turn, set and cleared in mid-traffic,
        then ``rst_n`` during a readout with traffic on every port and a
        header in the first ``rx_clk`` cycle after the release, then a readout
-       after a second ``rst_n``.
+       after a second ``rst_n``. That header comes before the fourth
+       ``rx_clk`` edge, which the interface asks a link's first event to
+       wait for, and before ``READY``; its payload has no word with
+       ``frame`` high, and the run checks that it is not counted.
      - DR-6, DR-14
      - See the outcomes below. The first readout after the second ``rst_n``
        holds only the trailer.
@@ -557,11 +560,12 @@ partition's #13, within what the interface allows a link to send:
        header, and the mutant captures the header and counts its payload.
        After ``rst_n`` the banks clear for 512 or more core cycles, longer
        than an event of 255 words, so the two differ at the pins only when
-       the rx clock starts after ``READY``. The mutant then keeps the
-       interface's rule that a header which arrives before the port is out
-       of reset is ignored with its payload, and the design does not: a test
-       of that case would fail on the design. No such run is in the bench;
-       the case is a known limitation in the Banister-HIST integration notes.
+       the rx clock starts after ``READY``. A header on that edge is input
+       that a link must not send: the Banister-HIST interface (section
+       "Resets") asks a link to start its first event on the fourth
+       ``rx_clk`` edge after ``rst_n`` rises, or after its rx clock starts
+       when that is later, and the Banister-HIST integration notes list the
+       case under "Known limitations".
    * - partition
      - bank 2's ``op_ready`` stuck at 1
      - no header and no readout request is accepted before the banks are
