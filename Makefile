@@ -265,9 +265,10 @@ signoff-banister_hist:
 # the final netlists, the four-state reset simulation, the chip testbench's functional runs on the
 # flat routed netlists, and the highest layer of the chip's signal wires, which stands in for
 # sign-off's routing top_layer item
-OWN_VIEWS = TOP_ODB=$(abspath $(TOP))/results/6_final.odb TOP_NETLIST=$(abspath $(TOP))/results/6_final.v \
-	TOP_SPEF_DIR=$(abspath $(TOP))/spef PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb \
-	PARTITION_NETLIST=$(abspath $(PARTITION))/results/6_final.v PARTITION_SPEF_DIR=$(abspath $(PARTITION))/spef
+# Flat timing and the clock report write each level's netlist, with its antenna diodes, from the
+# database that they extract.
+OWN_VIEWS = TOP_ODB=$(abspath $(TOP))/results/6_final.odb TOP_SPEF_DIR=$(abspath $(TOP))/spef \
+	PARTITION_ODB=$(abspath $(PARTITION))/results/6_final.odb PARTITION_SPEF_DIR=$(abspath $(PARTITION))/spef
 own-checks:
 	mkdir -p $(OWN_CHECKS)
 	status=0; \

@@ -19,10 +19,8 @@ reports=$1
 
 # Inputs, overridden from the environment
 TOP_ODB=${TOP_ODB:-build/banister_hist/results/6_final.odb}
-TOP_NETLIST=${TOP_NETLIST:-build/banister_hist/results/6_final.v}
 TOP_SPEF_DIR=${TOP_SPEF_DIR:-build/banister_hist/spef}
 PARTITION_ODB=${PARTITION_ODB:-build/hist_partition/results/6_final.odb}
-PARTITION_NETLIST=${PARTITION_NETLIST:-build/hist_partition/results/6_final.v}
 PARTITION_SPEF_DIR=${PARTITION_SPEF_DIR:-build/hist_partition/spef}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
@@ -45,6 +43,19 @@ spef() {
   return $status
 }
 
+# Write a level's netlist from the database that the parasitics come from, with its antenna
+# diodes, which the flow's final netlist leaves out though they are loads in the parasitics.
+# A netlist named in the environment (TOP_NETLIST, PARTITION_NETLIST) is read in its place.
+# netlist ODB VERILOG
+netlist() {
+  mkdir -p "$(dirname "$2")" || return 1
+  NETLIST_ODB=$1 NETLIST_OUTPUT=$2 \
+    openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl > "${2%.v}.log" 2>&1
+  status=$?
+  grep '^NETLIST' "${2%.v}.log"
+  [ $status -eq 0 ] && grep -q '^NETLIST DONE' "${2%.v}.log"
+}
+
 # Prepare the parasitics
 failed=0
 incomplete=0
@@ -52,14 +63,20 @@ top_suffix=spef
 if [ $estimate -eq 1 ]; then
   echo "ESTIMATE: the top's wires are estimated from its placed database $TOP_ODB"
   top_suffix=estimate.spef
-  TOP_NETLIST=$TOP_SPEF_DIR/placed.v
-  rm -f "$TOP_NETLIST" "$TOP_SPEF_DIR"/*.estimate.spef
+  rm -f "$TOP_SPEF_DIR"/*.estimate.spef
+fi
+if [ -z "${PARTITION_NETLIST:-}" ]; then
+  PARTITION_NETLIST=$PARTITION_SPEF_DIR/netlist.v
+  netlist "$PARTITION_ODB" "$PARTITION_NETLIST" || failed=1
+fi
+if [ $partition -eq 0 ] && [ -z "${TOP_NETLIST:-}" ]; then
+  TOP_NETLIST=$TOP_SPEF_DIR/netlist.v
+  netlist "$TOP_ODB" "$TOP_NETLIST" || failed=1
 fi
 for corner in slow fast; do
   spef "$PARTITION_ODB" "$PARTITION_SPEF_DIR/$corner.spef" $corner 0 || failed=1
   if [ $partition -eq 0 ]; then
-    spef "$TOP_ODB" "$TOP_SPEF_DIR/$corner.$top_suffix" $corner $estimate \
-      "$([ $estimate -eq 1 ] && echo "$TOP_NETLIST")" || failed=1
+    spef "$TOP_ODB" "$TOP_SPEF_DIR/$corner.$top_suffix" $corner $estimate || failed=1
   fi
 done
 if [ $failed -ne 0 ]; then
@@ -96,13 +113,13 @@ fi
 sections="Regions|Branches|Earliest and latest sinks (ns)|Generated clocks of core_clk|Registers behind a regional gate|Trunk latency at the regional gates (ns)|Port clock trees"
 
 # Show each corner's tables, and keep them in the report file
-# SPEF names that the netlists lack are an unread SPEF, except the antenna diodes,
-# which the final netlist leaves out as physical-only cells.
+# A SPEF name that the netlists lack is an unread part of the parasitics.
 summary=$reports/clock_report.txt
 {
   echo "Per-region clock report"
   echo "Databases: $TOP_ODB, $PARTITION_ODB"
   echo "Parasitics: scripts/extract_spef.tcl at each corner, in $TOP_SPEF_DIR and $PARTITION_SPEF_DIR"
+  echo "Netlists: ${TOP_NETLIST:-none}, $PARTITION_NETLIST"
 } > "$summary"
 for corner in slow fast; do
   log=$reports/clock_$corner.log
@@ -111,9 +128,9 @@ for corner in slow fast; do
     echo "== $corner ($log)"
     awk '/^Clock report,/ { report = 1 } (report || /^(Parasitics:|Note:|ESTIMATE|FAIL:)/) && !/^(CLOCK|FIGURE) / { print }' "$log"
   } | tee -a "$summary"
-  unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
+  unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -c -v '\.estimate\.spef')
   if [ "$unknown" -ne 0 ]; then
-    grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -v '\.estimate\.spef' | head -5
+    grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v '\.estimate\.spef' | head -5
     echo "FAIL: $unknown SPEF names are not in the netlists" | tee -a "$summary"
     incomplete=1
   fi

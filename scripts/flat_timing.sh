@@ -18,10 +18,8 @@ reports=$1
 
 # Inputs, overridden from the environment
 TOP_ODB=${TOP_ODB:-build/banister_hist/results/6_final.odb}
-TOP_NETLIST=${TOP_NETLIST:-build/banister_hist/results/6_final.v}
 TOP_SPEF_DIR=${TOP_SPEF_DIR:-build/banister_hist/spef}
 PARTITION_ODB=${PARTITION_ODB:-build/hist_partition/results/6_final.odb}
-PARTITION_NETLIST=${PARTITION_NETLIST:-build/hist_partition/results/6_final.v}
 PARTITION_SPEF_DIR=${PARTITION_SPEF_DIR:-build/hist_partition/spef}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
@@ -39,19 +37,38 @@ spef() {
   return $status
 }
 
+# Write a level's netlist from the database that the parasitics come from, with its antenna
+# diodes, which the flow's final netlist leaves out though they are loads in the parasitics.
+# A netlist named in the environment (TOP_NETLIST, PARTITION_NETLIST) is read in its place.
+# netlist ODB VERILOG
+netlist() {
+  mkdir -p "$(dirname "$2")" || return 1
+  NETLIST_ODB=$1 NETLIST_OUTPUT=$2 \
+    openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl > "${2%.v}.log" 2>&1
+  status=$?
+  grep '^NETLIST' "${2%.v}.log"
+  [ $status -eq 0 ] && grep -q '^NETLIST DONE' "${2%.v}.log"
+}
+
 # Prepare the parasitics of both levels
 failed=0
 top_suffix=spef
 if [ $estimate -eq 1 ]; then
   echo "ESTIMATE: the top's wires are estimated from its placed database $TOP_ODB"
   top_suffix=estimate.spef
-  TOP_NETLIST=$TOP_SPEF_DIR/placed.v
-  rm -f "$TOP_NETLIST" "$TOP_SPEF_DIR"/*.estimate.spef
+  rm -f "$TOP_SPEF_DIR"/*.estimate.spef
+fi
+if [ -z "${PARTITION_NETLIST:-}" ]; then
+  PARTITION_NETLIST=$PARTITION_SPEF_DIR/netlist.v
+  netlist "$PARTITION_ODB" "$PARTITION_NETLIST" || failed=1
+fi
+if [ -z "${TOP_NETLIST:-}" ]; then
+  TOP_NETLIST=$TOP_SPEF_DIR/netlist.v
+  netlist "$TOP_ODB" "$TOP_NETLIST" || failed=1
 fi
 for corner in slow fast; do
   spef "$PARTITION_ODB" "$PARTITION_SPEF_DIR/$corner.spef" $corner 0 || failed=1
-  spef "$TOP_ODB" "$TOP_SPEF_DIR/$corner.$top_suffix" $corner $estimate \
-    "$([ $estimate -eq 1 ] && echo "$TOP_NETLIST")" || failed=1
+  spef "$TOP_ODB" "$TOP_SPEF_DIR/$corner.$top_suffix" $corner $estimate || failed=1
 done
 if [ $failed -ne 0 ]; then
   echo "FAIL: parasitics could not be made"
@@ -72,8 +89,7 @@ done
 wait
 
 # Collect the results
-# SPEF names that the netlists lack are an unread SPEF, except the antenna diodes,
-# which the final netlist leaves out as physical-only cells.
+# A SPEF name that the netlists lack is an unread part of the parasitics.
 verdicts=""
 for corner in slow fast; do
   for mode in func shift; do
@@ -82,11 +98,10 @@ for corner in slow fast; do
     echo "== $mode $corner ($log)"
     sed -n -e '/^Summary,/,/^$/p' -e '/^Paths through the partition pins/,/^$/p' \
       -e '/^Parasitics:\|^Note:\|^FAIL:\|^ESTIMATE/p' "$log"
-    unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -c -v '\.estimate\.spef')
-    diodes=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -c 'ANTENNA_')
-    echo "SPEF names not in the netlists: $unknown, antenna diode pins left out: $diodes"
+    unknown=$(grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -c -v '\.estimate\.spef')
+    echo "SPEF names not in the netlists: $unknown"
     if [ "$unknown" -ne 0 ]; then
-      grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v 'ANTENNA_' | grep -v '\.estimate\.spef' | head -5
+      grep -a 'Warning 16[0-9][0-9]: .*\.spef' "$log" | grep -v '\.estimate\.spef' | head -5
       echo "FAIL: $unknown SPEF names are not in the netlists"
       failed=1
     fi

@@ -89,8 +89,23 @@ copy $partition_results/hist_partition.lef lef/hist_partition.lef "$partition_ab
 for corner in slow typ fast; do
   copy $partition_results/hist_partition_$corner.lib lib/hist_partition_$corner.lib "$partition_abstract"
 done
-copy $partition_results/6_final.v netlist/hist_partition.v "$partition_final"
-copy $top_results/6_final.v netlist/banister_hist.v "$top_final"
+
+# Write each level's netlist with its antenna diodes, which are loads in the SPEF views
+echo "Views: netlists with their antenna diodes"
+for level in hist_partition banister_hist; do
+  results=$partition_results
+  stage=$partition_final
+  if [ $level = banister_hist ]; then
+    results=$top_results
+    stage=$top_final
+  fi
+  NETLIST_ODB=$results/6_final.odb NETLIST_OUTPUT=$views/netlist/$level.v \
+    openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl > "$work/netlist_$level.log" 2>&1
+  status=$?
+  grep '^NETLIST' "$work/netlist_$level.log"
+  [ $status -eq 0 ] && grep -q '^NETLIST DONE' "$work/netlist_$level.log" || fail "the netlist of $level was not written"
+  record "netlist/$level.v" "$stage" "scripts/write_netlist.tcl on $results/6_final.odb"
+done
 
 # Write the chip's outline
 echo "Views: chip outline LEF"
@@ -115,8 +130,8 @@ record netlist/scan_chains.txt "$top_final" "tests/scan_shift_netlist.py on both
 # Measure the clocks, which extracts both levels at the slow and fast corners
 echo "Views: clock report, with its extraction at the slow and fast corners"
 extraction=$work/extraction
-TOP_ODB=$top_results/6_final.odb TOP_NETLIST=$top_results/6_final.v TOP_SPEF_DIR=$extraction/banister_hist \
-PARTITION_ODB=$partition_results/6_final.odb PARTITION_NETLIST=$partition_results/6_final.v \
+TOP_ODB=$top_results/6_final.odb TOP_NETLIST=$views/netlist/banister_hist.v TOP_SPEF_DIR=$extraction/banister_hist \
+PARTITION_ODB=$partition_results/6_final.odb PARTITION_NETLIST=$views/netlist/hist_partition.v \
 PARTITION_SPEF_DIR=$extraction/hist_partition CLOCK_THREADS=$THREADS \
   scripts/clock_report.sh "$work/clock" > "$work/clock_report.log" 2>&1
 clock_status=$?
