@@ -262,11 +262,12 @@ foreach line [split $annotation \n] {
   }
 }
 puts "Parasitics: $dangling unloaded drivers and $pads pad nets without parasitics, [llength $missing] loaded nets without"
-if {[llength $partial] > 0} {
-  puts "Note: [llength $partial] nets lack a load pin in their parasitics: [lrange $partial 0 9]"
-}
 if {[llength $missing] > 0} {
   stop "[llength $missing] loaded nets have no parasitics: [lrange $missing 0 9]"
+}
+# A net whose parasitics lack a load pin has lost the wire up to that pin, and any wire beyond it
+if {[llength $partial] > 0} {
+  stop "[llength $partial] nets lack a load pin in their parasitics: [lrange $partial 0 9]"
 }
 
 # Propagate the clocks
