@@ -293,9 +293,10 @@ Because ``out_clk`` leaves through the same pad type into the same load as the
 data, these budgets include the pad delays. Route the 18 traces with matched
 lengths. A load above 10 pF slows the pads beyond what sign-off timed.
 Sign-off met setup and hold with these budgets at every corner (slack
-check, 39 of 39 items, ``runs/release-2.2.rst``). Flat timing of that chip
-gives at least +1.744 ns of setup on every output at the slow corner and
-+1.277 ns at the fast corner, and at least +4.544 ns of hold.
+check, 39 of 39 items, ``runs/release-2.2.rst``). Flat timing of that chip,
+with netlists that keep the antenna diodes (``runs/flat-netlist-diodes.rst``),
+gives at least +1.747 ns of setup on every output at the slow corner and
++1.278 ns at the fast corner, and at least +4.541 ns of hold.
 
 A record is four beats, most significant first, each with ``out_valid``
 high. The first valid beat after ``READOUT.START`` begins a record, and you
@@ -534,8 +535,11 @@ LEF            ``lef/banister_hist.lef``                    the chip's outline w
 Liberty        ``lib/hist_partition_{slow,typ,fast}.lib``   the partition's timing model at
                                                             each corner, each written in a
                                                             session of its own
-Netlist        ``netlist/LEVEL.v``                          the final netlist of each level,
-                                                            with its scan chains
+Netlist        ``netlist/LEVEL.v``                          each level's netlist, written from
+                                                            its routed database with its scan
+                                                            chains and its antenna diodes,
+                                                            which are loads in the SPEF
+                                                            (``scripts/write_netlist.tcl``)
 Netlist        ``netlist/scan_chains.txt``                  each chain with its scan flops,
                                                             lockup latches and shift cycles
 SPEF           ``spef/LEVEL_{slow,typ,fast}.spef``          each level's own nets at each
@@ -553,7 +557,10 @@ Pinout         ``pinout.rst``                               the table above, fro
 
 The chip's SPEF holds the top's own nets. For a flat analysis you read the
 partition's SPEF once for each instance, under its path (``u_partition0`` to
-``u_partition3``). The SDC files are written by ``write_sdc`` from the
+``u_partition3``). Read the SPEF with these netlists and not with the flow's
+final netlists, which leave out the antenna diodes: some diode pins lie
+inside a net's wiring, and a reader that lacks them loses the wire beyond
+them (``runs/flat-netlist-diodes.rst``). The SDC files are written by ``write_sdc`` from the
 committed constraints on the routed database, with propagated clocks, so
 that they stand alone. The reasons for the timing exceptions are given in the
 committed constraints. The partition's port budgets count from the register

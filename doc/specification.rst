@@ -524,7 +524,10 @@ the release 2.1 and release 2.2 clean runs (``runs/release-2.1.rst``,
 ``runs/release-2.2.rst``). The four lockup latches of the top's chains open
 on the falling edge of their clock, which the input pad passes later than
 the rising one, and so they are the latest sinks. They take the readout
-region's free branch and stand 0.017 ns below the limit. In releases 1.0 and 1.1 the
+region's free branch and stand 0.017 ns below the limit. Read with
+netlists that keep the antenna diodes (``runs/flat-netlist-diodes.rst``),
+the same layout gives ``out_clk`` at its pin 11.686 / 4.831 ns and every
+other figure of the table unchanged. In releases 1.0 and 1.1 the
 same count gives 7.348 ns at the output registers on ``out_div_clk`` and
 5.989 ns at the falling-edge divider.
 
@@ -567,6 +570,12 @@ Total                       2.7
 Limit                       3.5
 Margin                      0.8
 ==========================  ========
+
+On release 2.2's layout, read with the antenna diodes
+(``runs/flat-netlist-diodes.rst``), the latest rx sinks, each port's scan
+lockup latch on the falling edge, are at 2.583, 2.553, 2.917 and 2.923 ns
+for ports 0 to 3 at the slow corner: rx2 and rx3 are over the budget's
+total and within the limit.
 
 The data may change 1.0 ns after its clock at the pins, which is less than the
 tree delay. The partition's rx inputs are therefore constrained against

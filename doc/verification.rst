@@ -443,10 +443,17 @@ RTL.
      - Both levels timed flat in both modes at both corners (DR-9). It reads
        the standard cells from the flow's platform folder, as the flows and
        sign-off do, because the kit's later copy of that Liberty is slower
-       and would open a gap that has no cause in the hierarchy.
+       and would open a gap that has no cause in the hierarchy. Each level's
+       netlist is written from the database that it extracts, with the
+       antenna diodes (``scripts/write_netlist.tcl``). It fails on any SPEF
+       name that the netlists lack and on any net whose parasitics lack a
+       load pin; with the flow's final netlists, which leave out the
+       diodes, it failed on release 2.2's layout with 3857 such names
+       (``runs/flat-netlist-diodes.rst``).
      - ``FLAT PASS``
    * - ``scripts/clock_report.sh``
-     - The clock targets of the specification at both corners.
+     - The clock targets of the specification at both corners, on the same
+       netlists and with the same parasitics checks as the flat timing.
      - ``CLOCK PASS``
    * - ``scripts/check_chip_floorplan.tcl``
      - The chip's floorplan (``make check-floorplan-banister_hist``, in CI

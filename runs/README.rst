@@ -568,3 +568,15 @@ stage did not produce the figure.
      - 0
      - 0 (sign-off deck)
      - 19.05 mm² die
+   * - `Flat timing with the antenna diodes <flat-netlist-diodes.rst>`_
+     - top, release 2.2
+     - ``0221866``, ``19f3657`` on ``4e4d483``'s layout
+     - flat timing and clock report (PASS; FAIL, as they should, with the
+       flow's final netlists); views (30 files); rx insertion at most
+       2.923 ns, was read as 2.696
+     - +0.039 (flat)
+     - 0
+     - +0.032 (flat)
+     - 
+     - 
+     - 

@@ -94,18 +94,18 @@ specification's section "Clock structure").
 | Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.040 ns, hold +0.032 ns | release 2.2 |
 | Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.240 ns (functional, slow), hold +0.058 ns (fast) | release 2.2 |
 | The same, release 1.0 and release 1.1 | 0 ns | setup +0.128 and +0.130 ns, hold +0.108 ns | sixth clean run |
-| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.039 ns slow, hold +0.032 ns fast; shift: setup +2.313 ns slow, hold +0.032 ns fast | release 2.2 |
+| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.039 ns slow, hold +0.032 ns fast; shift: setup +2.312 ns slow, hold +0.032 ns fast | release 2.2, with diodes |
 | Setup uncertainty; hold uncertainty | 3% of each period; 50 ps | in the constraints of both modes; held by sign-off's sdc check | `constraints/` |
 | core_clk insertion delay, every register and SRAM at its active edge | at most 5.9 ns | 5.883 ns slow (a scan lockup latch, falling edge), 2.488 ns fast; 5.184 ns at the latest rising-edge sink | release 2.2 |
 | The same, release 1.0 and release 1.1 | at most 5.9 ns | missed: 7.348 ns at the output registers on `out_div_clk`, 5.989 ns at the falling-edge divider | sixth clean run, new clock report |
 | Trunk latency across the five regional gates | within 0.3 ns | spread 0.242 ns slow, 0.123 ns fast | release 2.2 |
 | core_clk skew within a region | 0.5 ns | partitions 0.333 ns, readout region 0.325 ns (rising edge) and 0.039 ns (the lockup latches, falling edge) slow; 0.157, 0.135 and 0.018 ns fast | release 2.2 |
 | core_clk skew across the domain | 0.8 ns | 0.504 ns slow, 0.195 ns fast | release 2.2 |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.696 ns and 0.156 ns slow | release 2.2 |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.923 ns (P3) and 0.156 ns slow | release 2.2, with diodes |
 | core_clk registers behind a regional gate | at least 90% | 94.560% | release 2.2 |
 | Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | release 2.2 |
 | Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | release 2.2 |
-| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +1.744 ns slow, +1.277 ns fast; hold +4.544 ns slow, +5.940 ns fast (flat, worst pin) | release 2.2 |
+| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +1.747 ns slow, +1.278 ns fast; hold +4.541 ns slow, +5.939 ns fast (flat, worst pin) | release 2.2, with diodes |
 | Partition die area, at 52% from the frozen RTL | at most 1,764,000 um² | 1,763,642 um² (1581.60 x 1115.10 um) | [runs/signoff.csv](runs/signoff.csv) |
 | Chip die area, pad-limited square | at most 19,054,000 um² | 19,053,225 um² (4365 um square) | [runs/signoff.csv](runs/signoff.csv) |
 | Top cells of its own | about 11,000 | 3,455 synthesized, 6,613 placed after routing | release 2.2 |
@@ -120,7 +120,7 @@ specification's section "Clock structure").
 | Sign-off, release 2.0, commit `e638b40` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.0 |
 | Sign-off, release 1.0 (commit `c99b6b0`) and release 1.1 (commit `1f02e79`) | SIGNOFF PASS, or OPEN on the 'tool:' routing row alone | partition PASS; both chips OPEN on the 'tool:' routing row alone | fifth and sixth clean runs |
 
-"release 2.2" is the [release 2.2 clean run](runs/release-2.2.rst), "release 2.1" the [release 2.1 clean run](runs/release-2.1.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
+"release 2.2" is the [release 2.2 clean run](runs/release-2.2.rst), "release 2.2, with diodes" the flat timing and clock report on that run's layout with netlists that keep the antenna diodes ([runs/flat-netlist-diodes.rst](runs/flat-netlist-diodes.rst)), "release 2.1" the [release 2.1 clean run](runs/release-2.1.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
 [runs/fifth-clean-run.rst](runs/fifth-clean-run.rst) and "sixth clean run"
 [runs/sixth-clean-run.rst](runs/sixth-clean-run.rst). The clock figures come from the project's
 own clock report on the flat chip with extracted parasitics, at the slow corner unless the cell
