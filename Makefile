@@ -59,7 +59,7 @@ partition_hash_place := $(call hash,flow/common/scan_stitch.tcl \
 	flow/hist_partition/pins.tcl flow/common/place_repair.tcl \
 	flow/common/check_place.tcl,$(partition_hash_floorplan))
 partition_hash_cts := $(call hash,flow/hist_partition/post_cts.tcl flow/hist_partition/clock_balance.tcl flow/common/clock_delay.tcl flow/common/clock_tree.tcl,$(partition_hash_place))
-partition_hash_route := $(call hash,flow/common/route_layers.tcl,$(partition_hash_cts))
+partition_hash_route := $(call hash,flow/common/route_layers.tcl flow/hist_partition/route_setup.tcl,$(partition_hash_cts))
 PARTITION_ECO_HOLD_MARGIN ?= 0.03
 PARTITION_ECO_SETUP_MARGIN ?= 0.1
 partition_hash_eco := $(call hash,flow/hist_partition/eco.tcl scripts/extract_spef.tcl,$(partition_hash_route) \

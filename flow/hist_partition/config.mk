@@ -105,6 +105,6 @@ export SKIP_REPORT_METRICS = 1
 # Routing on Metal2 to Metal5, fill without decap
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/route_setup.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1

@@ -45,7 +45,7 @@ foreach net [$block getNets] {
 # Repair, with global routing in step so that the new nets get guides
 remove_fillers
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname $::env(FASTROUTE_TCL)] route_layers.tcl]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
