@@ -138,9 +138,9 @@ jitter term of their own. The setup uncertainty, 3% of each period, is the
 whole allowance for the period jitter of your clock sources. No period of
 ``core_clk`` may therefore be shorter than 8.695 - 0.261 = 8.434 ns, and no
 period of an rx clock shorter than 9.700 ns. If your source jitters more,
-lower its frequency by the excess. Sign-off found +0.040 ns of setup slack
-beyond the uncertainty in the partition and flat timing +0.039 ns across
-the chip (functional mode, slow corner, ``runs/release-2.2.rst``). Do not count on it for jitter, because it is
+lower its frequency by the excess. Sign-off found +0.060 ns of setup slack
+beyond the uncertainty in the partition and flat timing +0.059 ns across
+the chip (functional mode, slow corner, ``runs/release-2.3.rst``). Do not count on it for jitter, because it is
 the slack of one routed database at one corner.
 
 The constraints take ``core_clk`` with a 50% duty cycle. Every register of
@@ -293,10 +293,9 @@ Because ``out_clk`` leaves through the same pad type into the same load as the
 data, these budgets include the pad delays. Route the 18 traces with matched
 lengths. A load above 10 pF slows the pads beyond what sign-off timed.
 Sign-off met setup and hold with these budgets at every corner (slack
-check, 39 of 39 items, ``runs/release-2.2.rst``). Flat timing of that chip,
-with netlists that keep the antenna diodes (``runs/flat-netlist-diodes.rst``),
-gives at least +1.747 ns of setup on every output at the slow corner and
-+1.278 ns at the fast corner, and at least +4.541 ns of hold.
+check, 39 of 39 items, ``runs/release-2.3.rst``). Flat timing of that chip
+gives at least +2.511 ns of setup on every output at the slow corner and
++1.521 ns at the fast corner, and at least +3.673 ns of hold.
 
 A record is four beats, most significant first, each with ``out_valid``
 high. The first valid beat after ``READOUT.START`` begins a record, and you
@@ -371,6 +370,16 @@ patterns are made for the chip.
 Releases
 --------
 
+Release 2.3 (commit ``6879970``) is release 2.2's RTL with an antenna diode
+beside every non-clock input pin of the partition, inside it. On release
+2.2's chip the first gates behind the south pins of P1 to P3 had antenna
+ratios up to 1802 against 200 when read layer by layer, which sign-off does
+not see (``runs/antenna-layers.rst``). The pins, the pinout, the die and
+every pin's timing budget are unchanged. The hand-off netlists now keep the
+antenna diodes, so that they match the SPEF views. Its clean run is recorded
+in ``runs/release-2.3.rst``: the partition is signed off, and the chip is
+open on the 'tool:' routing row alone.
+
 Release 2.2 (commit ``4e4d483``) mends three faults of release 2.1. A port
 soft reset no longer lets the rest of an event, or of an event whose header
 arrives during the reset, start events after the release (the
@@ -425,7 +434,7 @@ Known limitations
 ``make signoff`` from a clean checkout gives the partition ``SIGNOFF PASS``
 and the chip ``SIGNOFF OPEN`` on one item only, the routing check's
 ``top_layer``, whose reason starts with 'tool:' (see "Open sign-off items").
-Every own check of the project passes (the run record "Release 2.2 clean
+Every own check of the project passes (the run record "Release 2.3 clean
 run"). These limitations apply:
 
 .. list-table::
@@ -436,18 +445,25 @@ run"). These limitations apply:
      - Figure
      - Source
    * - Core clock frequency at the slow corner
-     - 115 MHz is met at every corner. The thinnest margins: setup +0.040 ns
-       in the partition's sign-off (a counter bank's forwarding loop,
-       functional mode, 1.08 V, 125 C), hold +0.032 ns in the partition at
-       the fast corner.
-     - ``runs/release-2.2.rst``
+     - 115 MHz is met at every corner. The thinnest margins: setup +0.060 ns
+       in the partition's sign-off (the record splitter's buffer, functional
+       mode, 1.08 V, 125 C), hold +0.037 ns in the partition at the fast
+       corner.
+     - ``runs/release-2.3.rst``
    * - Clock tree margins
      - The latest sink, a scan lockup latch at its falling edge, is at
-       5.883 ns against 5.9 ns, the domain skew 0.504 ns against 0.8 ns and
-       the trunk spread at the regional gates 0.242 ns against 0.3 ns, at the
-       slow corner. Nothing is needed on the board; a later ECO of the clock
-       has almost no room.
-     - ``runs/release-2.2.rst``
+       5.866 ns against 5.9 ns, the domain skew 0.459 ns against 0.8 ns and
+       the trunk spread at the regional gates 0.271 ns (falling edge) against
+       0.3 ns, at the slow corner. Nothing is needed on the board; a later
+       ECO of the clock has almost no room.
+     - ``runs/release-2.3.rst``
+   * - Antenna ratios read layer by layer
+     - Three gates of the top, two of them inputs of the readout FIFO's
+       SRAMs, read 204.4 to 212.7 against 200 when a diode counts only on
+       the layers that join it to the gate. Sign-off's antenna check passes.
+       This reading was run by hand on the release; no step of the flow
+       makes it.
+     - ``runs/antenna-layers.rst``
    * - Standard-cell Liberty revision
      - The design was closed and signed off with the Liberty in the flow's
        platform folder (revision 0.1.3). With the kit's revision 0.1.4, the
@@ -494,9 +510,9 @@ check, or the project's script. One row is open.
      - What it means for you
    * - ``banister_hist:routing:top_layer`` (a ``tool:`` row)
      - the 106 chip ports reach TopMetal2 at the kit's bond pads
-     - ``runs/release-2.2.rst``
+     - ``runs/release-2.3.rst``
      - Nothing. No signal or clock wire runs above TopMetal1
-       (``scripts/check_top_layer.tcl``: 0 of 6,358 routed nets), and the
+       (``scripts/check_top_layer.tcl``: 0 of 6,385 routed nets), and the
        check counts the bond pads as routing.
 
 Hand-off views

@@ -504,30 +504,31 @@ insertion, the region skew and the domain skew, and gives ``out_clk`` at its
 pin as a figure:
 
 ===============================================  ===============  ===============
-Sinks                                            Release 2.1      Release 2.2
+Sinks                                            Release 2.2      Release 2.3
                                                  slow / fast      slow / fast
 ===============================================  ===============  ===============
-Every sink, latest (a lockup latch, falling      5.825 / 2.463    5.883 / 2.488
+Every sink, latest (a lockup latch, falling      5.883 / 2.488    5.866 / 2.474
 edge of the pad)
-Registers and SRAMs on the pad's rising edge,    5.087 / 2.137    5.184 / 2.194
+Registers and SRAMs on the pad's rising edge,    5.184 / 2.194    5.165 / 2.199
 latest
-Readout region skew, rising edge                 0.320 / 0.125    0.325 / 0.135
-Partition skew, rising edge                      0.280 / 0.130    0.333 / 0.157
-Domain skew, rising edge                         0.581 / 0.220    0.504 / 0.195
-Trunk spread at the regional gates               0.219 / 0.121    0.242 / 0.123
-Lockup latches, falling edge, skew (4 sinks)     0.060 / 0.030    0.039 / 0.018
-out_clk at its pin, into 10 pF                   11.537 / 4.761   11.683 / 4.829
+Readout region skew, rising edge                 0.325 / 0.135    0.215 / 0.114
+Partition skew, rising edge                      0.333 / 0.157    0.304 / 0.143
+Domain skew, rising edge                         0.504 / 0.195    0.459 / 0.184
+Trunk spread at the regional gates, rising edge  0.242 / 0.123    0.238 / 0.144
+Trunk spread at the regional gates, falling      0.201 / 0.114    0.271 / 0.156
+edge
+Lockup latches, falling edge, skew (4 sinks)     0.039 / 0.018    0.042 / 0.020
+out_clk at its pin, into 10 pF                   11.686 / 4.831   12.629 / 5.131
 ===============================================  ===============  ===============
 
 The figures (ns, from the core_clk edge at the pad, with 5% OCV) come from
-the release 2.1 and release 2.2 clean runs (``runs/release-2.1.rst``,
-``runs/release-2.2.rst``). The four lockup latches of the top's chains open
-on the falling edge of their clock, which the input pad passes later than
-the rising one, and so they are the latest sinks. They take the readout
-region's free branch and stand 0.017 ns below the limit. Read with
-netlists that keep the antenna diodes (``runs/flat-netlist-diodes.rst``),
-the same layout gives ``out_clk`` at its pin 11.686 / 4.831 ns and every
-other figure of the table unchanged. In releases 1.0 and 1.1 the
+the release 2.2 and release 2.3 clean runs' layouts
+(``runs/release-2.2.rst``, ``runs/release-2.3.rst``), read with netlists
+that keep the antenna diodes (``runs/flat-netlist-diodes.rst``). The four
+lockup latches of the top's chains open on the falling edge of their clock,
+which the input pad passes later than the rising one, and so they are the
+latest sinks. They take the readout region's free branch and stand 0.034 ns
+below the limit. In releases 1.0 and 1.1 the
 same count gives 7.348 ns at the output registers on ``out_div_clk`` and
 5.989 ns at the falling-edge divider.
 
@@ -571,11 +572,10 @@ Limit                       3.5
 Margin                      0.8
 ==========================  ========
 
-On release 2.2's layout, read with the antenna diodes
-(``runs/flat-netlist-diodes.rst``), the latest rx sinks, each port's scan
-lockup latch on the falling edge, are at 2.583, 2.553, 2.917 and 2.923 ns
-for ports 0 to 3 at the slow corner: rx2 and rx3 are over the budget's
-total and within the limit.
+On release 2.3's layout (``runs/release-2.3.rst``), the latest rx sinks,
+each port's scan lockup latch on the falling edge, are at 2.581, 2.551,
+2.846 and 2.922 ns for ports 0 to 3 at the slow corner: rx2 and rx3 are
+over the budget's total and within the limit.
 
 The data may change 1.0 ns after its clock at the pins, which is less than the
 tree delay. The partition's rx inputs are therefore constrained against
@@ -732,7 +732,8 @@ banks' 20 gates added 97 ``sg13g2_buf_8`` (42 at the branch levels, 55 at
 the last) and 27 delay buffers to the partition's tree, and the lockup
 latches on the free branch 18 ``sg13g2_buf_16`` to the top's (counts of
 ``scripts/tree_buffers.tcl``). Release 2.2's clean run (``runs/release-2.2.rst``)
-measured 5.701 mW a partition and 47.684 mW for the chip.
+measured 5.701 mW a partition and 47.684 mW for the chip, and release 2.3's
+(``runs/release-2.3.rst``) 5.700 mW and 47.757 mW.
 
 Floorplan
 ---------
@@ -888,6 +889,19 @@ diodes of P2's rx pins, whose channel has no rows, about 800 um west of the
 pins while their repeaters stand 800 um east, and the north lane had no
 rows at 15 um, so P1's diodes went to the east lane. Both detours added
 up to 1.6 mm to a route.
+
+Those diodes guard a partition input only once the top's route has joined
+them, and the router often joins them on Metal4. The south pins of P1 to P3
+lie in channels without rows, and the top reaches them by Metal3 runs of up
+to 900 um. While Metal3 is etched, such a run hangs on the partition's first
+gate behind the pin alone, often a hold delay cell of 0.109 um². On release
+2.2's chip that gave layer-by-layer antenna ratios up to 1802 against 200,
+which sign-off's antenna check cannot see, since the partition's abstract
+gives its pins no gate area. From release 2.3 the partition therefore puts
+a diode of its own beside every non-clock input pin, in its own rows, and
+joins it on Metal3 or below (``flow/hist_partition/route_setup.tcl``). On
+release 2.3's chip no gate of a partition is over 200
+(``runs/antenna-layers.rst``).
 
 ``scripts/pad_load_report.tcl`` on the top of the release 2.2 clean run
 (``runs/release-2.2.rst``), slow corner: its placed database routed
@@ -1048,8 +1062,8 @@ Sizes as built
 The figures below come from the fifth clean run (commit ``c99b6b0``,
 `fifth clean run <../runs/fifth-clean-run.rst>`_), with DECODERS at 2, the
 one-entry bank stage of DR-17 and the partition placed at a density of 0.70,
-and the figures of release 2.2 from its clean run
-(`release 2.2 clean run <../runs/release-2.2.rst>`_). Release 2.1's smaller
+and the figures of release 2.3 from its clean run
+(`release 2.3 clean run <../runs/release-2.3.rst>`_). Release 2.1's smaller
 clock trees took 203 cells out of the partition and 219 out of the top
 against release 2.0 (`release 2.1 build <../runs/release-2.1-build.rst>`_),
 and the counter banks' gates put 362 back into the partition.
@@ -1071,30 +1085,30 @@ cells, the pad ring and the SRAMs are not counted as cells.
      - 16,000
      - ``runs/first-synthesis.rst``
    * - Partition, synthesized cells
-     - 20,229 (release 2.2; 20,000 in release 2.1, 19,991 in release 1.0, 20,635 with the
+     - 20,229 (releases 2.2 and 2.3; 20,000 in release 2.1, 19,991 in release 1.0, 20,635 with the
        four-entry queues)
      - 
      - ``runs/signoff.csv``, ``runs/partition-rebuild.rst``
    * - Partition, placed cells after routing
-     - 26,099 (release 2.2; 25,591 in release 2.1, 25,432 in release 1.0)
+     - 26,152 (release 2.3; 26,099 in release 2.2, 25,432 in release 1.0)
      - 16,000
-     - ``runs/release-2.2.rst``
+     - ``runs/release-2.3.rst``
    * - Partition, standard-cell area
-     - 0.355 mm² (release 2.2; 0.366 mm² in release 1.0)
+     - 0.355 mm² (release 2.3; 0.366 mm² in release 1.0)
      - 0.320 mm²
-     - ``runs/release-2.2.rst``
+     - ``runs/release-2.3.rst``
    * - Top, synthesized cells of its own, with the pad cells
-     - 3,455 (releases 2.0 to 2.2; 3,467 in release 1.0)
+     - 3,455 (releases 2.0 to 2.3; 3,467 in release 1.0)
      - 11,000
      - ``runs/signoff.csv``
    * - Top, placed cells of its own after routing
-     - 6,613 (release 2.2; 6,740 in release 1.0)
+     - 6,587 (release 2.3; 6,613 in release 2.2, 6,740 in release 1.0)
      - 11,000
-     - ``runs/release-2.2.rst``
+     - ``runs/release-2.3.rst``
    * - Chip, placed cells
-     - 111,009 (4 x 26,099 + 6,613, release 2.2)
+     - 111,195 (4 x 26,152 + 6,587, release 2.3)
      - 75,000
-     - ``runs/release-2.2.rst``
+     - ``runs/release-2.3.rst``
    * - SRAMs, RM_IHPSG13_2P_512x32_c2_bm_bist
      - 18 (4 in each partition, 2 in the top), 2.712 mm²
      - 18

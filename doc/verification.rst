@@ -468,9 +468,9 @@ RTL.
 
 The flat bench (``workload`` and ``test_mode`` on the flat routed netlists),
 the chip's scan shift simulation and sign-off's gate simulation ran on
-release 2.2's netlists in its clean run (``runs/release-2.2.rst``) and
+release 2.3's netlists in its clean run (``runs/release-2.3.rst``) and
 passed: 2 of 2 flat runs with every output phase checked, and 8 of 8 scan
-shift checks. They passed on the netlists of releases 2.0 and 2.1 in their
+shift checks. They passed on the netlists of releases 2.0 to 2.2 in their
 clean runs as well.
 
 The partition's ECO stops when an antenna violation remains after its
@@ -490,8 +490,8 @@ cycle, so a glitch inside a cycle is not seen.
 Mutants
 -------
 
-On release 2.2's RTL, in its clean run (``runs/release-2.2.rst``), the
-default draws of both levels passed the bar with the survivors of the table
+On release 2.2's RTL, in the clean runs of releases 2.2 and 2.3
+(``runs/release-2.2.rst``, ``runs/release-2.3.rst``), the default draws of both levels passed the bar with the survivors of the table
 below: the chip's #6, #18 and #27 in the main draw and #96, #99 and #103 in
 the control draw (with #98 set aside by rule and redrawn), and the
 partition's #13 in the main draw and #95, #103 and #105 in the control
@@ -517,7 +517,7 @@ with its other survivors in units that release 2.0 does not change (the
 record splitter, a reset mux, the ``scan_en`` pad, the status counters and a
 reset synchronizer). They have not been worked on.
 
-These mutants survive in the default draws of release 2.2, and no test at
+These mutants survive in the default draws of releases 2.2 and 2.3, and no test at
 the pins reaches them within the time limit of the runs, or, for the
 partition's #13, within what the interface allows a link to send:
 

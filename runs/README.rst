@@ -580,3 +580,37 @@ stage did not produce the figure.
      - 
      - 
      - 
+   * - `Antenna ratios layer by layer <antenna-layers.rst>`_
+     - top, releases 2.2 and 2.3
+     - ``4e4d483``, ``6879970``
+     - the kit's antenna deck with a diode counted per layer, on each chip's
+       GDS: 32 gates over 200 (worst 1802, behind P1 to P3's south pins),
+       then 3 (worst 212.7, SRAM inputs of the top)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Release 2.3 clean run <release-2.3.rst>`_
+     - partition
+     - ``6879970``
+     - make signoff from an empty folder: whole sign-off (PASS, 5.700 mW);
+       47 diodes at the input pins
+     - +0.060 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - 1.764 mm² die, 55% used
+   * - `Release 2.3 clean run <release-2.3.rst>`_
+     - top, release 2.3
+     - ``6879970``
+     - own checks (all pass), views, whole sign-off (OPEN: the 'tool:'
+       routing row alone; 47.757 mW)
+     - +0.184 (sign-off); +0.059 (flat)
+     - 0
+     - +0.080 (sign-off); +0.037 (flat)
+     - 0
+     - 0 (sign-off deck)
+     - 19.05 mm² die

@@ -16,24 +16,28 @@ SRAMs.
 
 ## Status
 
-`main` holds release 2.2, built from commit `4e4d483`. The commits after it add the run record,
-documents, the sign-off figures of its run (`runs/signoff.csv`), the layout pictures and the
-wording of the 'tool:' pending row, and change no RTL, testbench, constraint or flow setting. Release 2.2 mends three faults of release 2.1: a
-port soft reset now keeps the port's count of payload words running, so that the rest of an event
-is never taken as headers after the release; the rx FIFO's read pointer assertion samples the free
-clock and holds across a soft reset; and the channels between the partitions are at most 50 um
-(49.92, 49.14 and 49.14 um), checked on the chip's floorplan in CI. The testbench gained the run
-`soft_reset`, an empty readout with gating disabled and a readout of all 8192 words. The lock
-holds the sign-off limits and the pending list; the testbench under `tb/` is the project's own. Release
-2.2 is a new layout of both levels from its RTL; it uses no ECO script or patch of an earlier
-release; the flow's own ECO stage on the routed chip ran four rounds.
+`main` holds release 2.3, built from commit `6879970`. The commits after it add the run records,
+documents, the sign-off figures of its run (`runs/signoff.csv`) and the layout pictures, and change
+no RTL, testbench, constraint or flow setting. Release 2.3 is release 2.2's RTL with one layout
+change: every non-clock input pin of the partition has an antenna diode in the rows beside it. The
+top reaches the south pins of P1 to P3 by long Metal3 runs that join their drivers only on Metal4,
+and on release 2.2's chip the kit's antenna deck, read layer by layer, found ratios up to 1802
+against 200 at the first gates behind those pins; sign-off's antenna check does not see gates
+inside a partition. On release 2.3's chip the worst gate reads 212.7
+([antenna ratios layer by layer](runs/antenna-layers.rst)). The flat timing, the clock report and
+the hand-off views now read netlists that keep the antenna diodes, which the flow's final netlists
+leave out while the parasitics hold them ([flat timing with the antenna
+diodes](runs/flat-netlist-diodes.rst)). The lock holds the sign-off limits and the pending list;
+the testbench under `tb/` is the project's own. Release 2.3 is a new layout of both levels from its
+RTL; it uses no ECO script or patch of an earlier release; the flow's own ECO stage on the routed
+chip ran four rounds.
 
-`make signoff`, run in a clean clone of commit `4e4d483` with an empty build folder
-([release 2.2 clean run](runs/release-2.2.rst)), gave:
+`make signoff`, run in a clean clone of commit `6879970` with an empty build folder
+([release 2.3 clean run](runs/release-2.3.rst)), gave:
 
-- `hist_partition`: `SIGNOFF PASS` (28 passed), with 5.701 mW of power against the goal of
+- `hist_partition`: `SIGNOFF PASS` (28 passed), with 5.700 mW of power against the goal of
   7.0 mW.
-- `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing), with 47.684 mW against the goal of
+- `banister_hist`: `SIGNOFF OPEN` (28 passed; open: routing), with 47.757 mW against the goal of
   52.0 mW. The one open item is the `top_layer` row of the pending list, whose reason starts with
   'tool:': sign-off counts the kit's bond pads, drawn on TopMetal2, as routing of the 106 chip
   ports, while no signal or clock wire of the chip runs above TopMetal1. The chip is therefore not
@@ -44,6 +48,12 @@ release; the flow's own ECO stage on the routed chip ran four rounds.
   (`TOPLAYER PASS`).
 
 `make views` then collected the hand-off views (30 files, `CLOCK PASS`, the pinout unchanged).
+
+Release 2.2, commit `4e4d483`: `make signoff` in a clean clone ([release 2.2 clean
+run](runs/release-2.2.rst)) gave the partition `SIGNOFF PASS` (5.701 mW) and the chip `SIGNOFF
+OPEN` on the 'tool:' routing row alone (47.684 mW), with every own check passing. It mended a port
+soft reset inside an event, the rx FIFO's read pointer assertion, and the channels between the
+partitions, now at most 50 um (49.92, 49.14 and 49.14 um) and checked on the chip's floorplan in CI.
 
 Release 2.1, commit `758979f`: `make signoff` in a clean clone ([release 2.1 clean
 run](runs/release-2.1.rst)) gave the partition `SIGNOFF PASS` (5.630 mW) and the chip `SIGNOFF
@@ -88,39 +98,41 @@ specification's section "Clock structure").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core, rx and output clocks | 115, 100 and 57.5 MHz | met at every corner in both levels' sign-off | release 2.2 |
+| Core, rx and output clocks | 115, 100 and 57.5 MHz | met at every corner in both levels' sign-off | release 2.3 |
 | Histogrammed hits per 1000 core cycles, lowest port, dense stream | at least 2000 | 2099 (link ceiling 2099) | testbench `workload`, [runs/signoff.csv](runs/signoff.csv) |
 | Crossbar and bank updates per core cycle, hits spread over the banks | 4 | 4.000 | `tests/run_crossbar_bank.sh` |
-| Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.040 ns, hold +0.032 ns | release 2.2 |
-| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.240 ns (functional, slow), hold +0.058 ns (fast) | release 2.2 |
+| Partition setup and hold slack, sign-off, slow and fast corners | 0 ns | setup +0.060 ns, hold +0.037 ns | release 2.3 |
+| Chip setup and hold slack, sign-off (partitions by their timing views), both modes, three corners | 0 ns | setup +0.184 ns (functional, slow), hold +0.080 ns (fast) | release 2.3 |
 | The same, release 1.0 and release 1.1 | 0 ns | setup +0.128 and +0.130 ns, hold +0.108 ns | sixth clean run |
-| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.039 ns slow, hold +0.032 ns fast; shift: setup +2.312 ns slow, hold +0.032 ns fast | release 2.2, with diodes |
+| Chip setup and hold slack, flat across the hierarchy, both modes, slow and fast corners | 0 ns | functional: setup +0.059 ns slow, hold +0.037 ns fast; shift: setup +2.523 ns slow, hold +0.037 ns fast | release 2.3 |
 | Setup uncertainty; hold uncertainty | 3% of each period; 50 ps | in the constraints of both modes; held by sign-off's sdc check | `constraints/` |
-| core_clk insertion delay, every register and SRAM at its active edge | at most 5.9 ns | 5.883 ns slow (a scan lockup latch, falling edge), 2.488 ns fast; 5.184 ns at the latest rising-edge sink | release 2.2 |
+| core_clk insertion delay, every register and SRAM at its active edge | at most 5.9 ns | 5.866 ns slow (a scan lockup latch, falling edge), 2.474 ns fast; 5.165 ns at the latest rising-edge sink | release 2.3 |
 | The same, release 1.0 and release 1.1 | at most 5.9 ns | missed: 7.348 ns at the output registers on `out_div_clk`, 5.989 ns at the falling-edge divider | sixth clean run, new clock report |
-| Trunk latency across the five regional gates | within 0.3 ns | spread 0.242 ns slow, 0.123 ns fast | release 2.2 |
-| core_clk skew within a region | 0.5 ns | partitions 0.333 ns, readout region 0.325 ns (rising edge) and 0.039 ns (the lockup latches, falling edge) slow; 0.157, 0.135 and 0.018 ns fast | release 2.2 |
-| core_clk skew across the domain | 0.8 ns | 0.504 ns slow, 0.195 ns fast | release 2.2 |
-| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.923 ns (P3) and 0.156 ns slow | release 2.2, with diodes |
-| core_clk registers behind a regional gate | at least 90% | 94.560% | release 2.2 |
-| Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | release 2.2 |
-| Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | release 2.2 |
-| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +1.747 ns slow, +1.278 ns fast; hold +4.541 ns slow, +5.939 ns fast (flat, worst pin) | release 2.2, with diodes |
+| Trunk latency across the five regional gates | within 0.3 ns | spread 0.238 ns (rising edge) and 0.271 ns (falling edge) slow; 0.144 and 0.156 ns fast | release 2.3 |
+| core_clk skew within a region | 0.5 ns | partitions 0.304 ns, readout region 0.215 ns (rising edge) and 0.042 ns (the lockup latches, falling edge) slow; 0.143, 0.114 and 0.020 ns fast | release 2.3 |
+| core_clk skew across the domain | 0.8 ns | 0.459 ns slow, 0.184 ns fast | release 2.3 |
+| rx_clk insertion delay and skew | 3.5 ns and 0.5 ns | at most 2.922 ns (P3) and 0.153 ns slow | release 2.3 |
+| core_clk registers behind a regional gate | at least 90% | 94.560% | release 2.3 |
+| Static IR drop | at most 3% per rail (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | release 2.3 |
+| Input port timing, data 1.0 to 4.5 ns after the rx clock | setup and hold met | met at the partition pins, both corners (sign-off slack check) | release 2.3 |
+| Output port, 7.0 ns max and -1.5 ns min against out_clk into 10 pF | setup and hold met | met: setup +2.511 ns slow, +1.521 ns fast; hold +3.673 ns slow, +5.659 ns fast (flat, worst pin) | release 2.3 |
 | Partition die area, at 52% from the frozen RTL | at most 1,764,000 um² | 1,763,642 um² (1581.60 x 1115.10 um) | [runs/signoff.csv](runs/signoff.csv) |
 | Chip die area, pad-limited square | at most 19,054,000 um² | 19,053,225 um² (4365 um square) | [runs/signoff.csv](runs/signoff.csv) |
-| Top cells of its own | about 11,000 | 3,455 synthesized, 6,613 placed after routing | release 2.2 |
-| Chip cells, and SRAMs | about 75,000, and 18 | 78,036 cells of every level counted by sign-off, and 18 | release 2.2 |
-| Partition power, sign-off, workload at the typical corner | at most 7.0 mW (goal) | 5.701 mW (5.630 mW in release 2.1, 10.506 mW in release 2.0) | release 2.2 |
-| Chip power, sign-off, workload at the typical corner | at most 52.0 mW (goal) | 47.684 mW (47.533 mW in release 2.1, 67.073 mW in release 2.0) | release 2.2 |
-| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | release 2.2 |
-| Exceptions on `scan_out` in the functional constraints | none | none (19 exceptions, one of them the output port's multicycle hold) | release 2.2 |
+| Top cells of its own | about 11,000 | 3,455 synthesized, 6,587 placed after routing | release 2.3 |
+| Chip cells, and SRAMs | about 75,000, and 18 | 78,036 cells of every level counted by sign-off, and 18 | release 2.3 |
+| Partition power, sign-off, workload at the typical corner | at most 7.0 mW (goal) | 5.700 mW (5.701 mW in release 2.2, 10.506 mW in release 2.0) | release 2.3 |
+| Chip power, sign-off, workload at the typical corner | at most 52.0 mW (goal) | 47.757 mW (47.684 mW in release 2.2, 67.073 mW in release 2.0) | release 2.3 |
+| Coverage of the RTL by the testbench | 90% lines and branches | passes sign-off's coverage check at both levels | release 2.3 |
+| Exceptions on `scan_out` in the functional constraints | none | none (19 exceptions, one of them the output port's multicycle hold) | release 2.3 |
 | Channels between the partitions | at most 50 um | 49.92 um (P0/P1), 49.14 um (P1/P2, P2/P3) | release 2.2, `scripts/check_chip_floorplan.tcl` |
+| Antenna ratio at every gate, the kit's deck with a diode counted only on the layers that join it | at most 200 | missed at 3 gates of the top, two of them SRAM inputs, at 204.4 to 212.7; none over 220 and none in a partition (1802 in release 2.2) | [antenna ratios layer by layer](runs/antenna-layers.rst) |
+| Sign-off, release 2.3, commit `6879970` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.3 |
 | Sign-off, release 2.2, commit `4e4d483` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.2 |
 | Sign-off, release 2.1, commit `758979f` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.1 |
 | Sign-off, release 2.0, commit `e638b40` | SIGNOFF PASS at both levels | partition PASS; chip OPEN on the 'tool:' routing row alone | release 2.0 |
 | Sign-off, release 1.0 (commit `c99b6b0`) and release 1.1 (commit `1f02e79`) | SIGNOFF PASS, or OPEN on the 'tool:' routing row alone | partition PASS; both chips OPEN on the 'tool:' routing row alone | fifth and sixth clean runs |
 
-"release 2.2" is the [release 2.2 clean run](runs/release-2.2.rst), "release 2.2, with diodes" the flat timing and clock report on that run's layout with netlists that keep the antenna diodes ([runs/flat-netlist-diodes.rst](runs/flat-netlist-diodes.rst)), "release 2.1" the [release 2.1 clean run](runs/release-2.1.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
+"release 2.3" is the [release 2.3 clean run](runs/release-2.3.rst), "release 2.2" the [release 2.2 clean run](runs/release-2.2.rst), "release 2.1" the [release 2.1 clean run](runs/release-2.1.rst), "release 2.0" the [release 2.0 clean run](runs/release-2.0.rst), "fifth clean run"
 [runs/fifth-clean-run.rst](runs/fifth-clean-run.rst) and "sixth clean run"
 [runs/sixth-clean-run.rst](runs/sixth-clean-run.rst). The clock figures come from the project's
 own clock report on the flat chip with extracted parasitics, at the slow corner unless the cell
